@@ -328,6 +328,7 @@ module grackle_bist
     localparam int FIRST = first_engine_of_log(k, NUM_ENGINES);
     localparam int LAST  = first_engine_of_log(k + 1, NUM_ENGINES);
     localparam int COUNT = LAST - FIRST;
+    localparam logic [9:0] ENGINE_MASK = 10'((1 << LAST) - (1 << FIRST));
 
     access_rsp_t     log_rsp;
     access_rsp_t     seed_rsp;
@@ -420,7 +421,10 @@ module grackle_bist
     // A store answers only accesses addressed to it, so the two can be ORed.
     assign tile_rsp_in[k] = log_rsp | seed_rsp;
 
-    gb_tile_repeater u_tile (
+    gb_tile_repeater #(
+      .ENGINE_MASK     (ENGINE_MASK),
+      .CONTROLLER_MASK (4'(1 << k))
+    ) u_tile (
       .clk                 (clk_core),
       .rst_n               (rst_n),
       .dispatch_in         (dispatch),
