@@ -1,0 +1,83 @@
+# DESIGN
+export DESIGN_NAME        = grackle_bist
+export PLATFORM           = asap7
+export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+# LVT first, since the first flavour gives the flops and clock buffers, then SLVT for critical paths.
+VT_TAGS                   = L SL
+LIB_DIR                   = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF           = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS          = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES        = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+export MACRO_LEFS         = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS         = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+SLOW_LIB_KINDS            = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+                            OA_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib \
+                            SIMPLE_%VT_SS_nldm_211120.lib.gz
+export SLOW_LIBS          = $(foreach vt,LVT SLVT,$(foreach kind,$(SLOW_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
+export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+# Small-drive cells crowd the pins, scan cells are put in after the floorplan, and DFFHQx4
+# and DFFLQx4 have no scan twin.
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*
+export RESET_PORTS        = rst_core_n rst_fabric_n trst_n
+
+# FLOORPLAN
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT        = 5
+export CORE_MARGIN        = 0.54
+export MIN_CORE_HEIGHT    = 50
+export PLACE_SITE         = asap7sc7p5t
+export MACRO_HALO_X       = 2.16
+export MACRO_HALO_Y       = 1.08
+export MIN_ROW_WIDTH      = 14
+export TAP_CELL           = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE       = 20
+
+# PINS
+export PINS_NORTH_SOUTH   = M5 M7
+export PINS_EAST_WEST     = M4 M6
+
+# POWER GRID
+export PDN_M5_WIDTH       = 0.12
+export PDN_M5_SPACING     = 0.072
+export PDN_M5_PITCH       = 5.4
+export PDN_M5_OFFSET      = 0.3
+export PDN_M6_WIDTH       = 0.288
+export PDN_M6_SPACING     = 0.096
+export PDN_M6_PITCH       = 5.4
+export PDN_M6_OFFSET      = 0.513
+export PDN_M7_WIDTH       = 0.288
+export PDN_M7_SPACING     = 0.288
+export PDN_M7_PITCH       = 10.8
+export PDN_M7_OFFSET      = 2.7
+export PDN_M8_WIDTH       = 1.6
+export PDN_M8_SPACING     = 3.8
+export PDN_M8_PITCH       = 10.8
+export PDN_M8_OFFSET      = 2.0
+export PDN_M9_WIDTH       = 1.6
+export PDN_M9_SPACING     = 3.4
+export PDN_M9_PITCH       = 10.0
+export PDN_M9_OFFSET      = 2.0
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export POWER_LAYERS       = M8 M9
+
+# SCAN
+export SCAN_CHAINS        = 32
+export SCAN_BALANCE_PCT   = 1
+export LOCKUP_CELL        = DLLx1_ASAP7_75t_L
+export SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+export SYNC_FIRST_STAGE   = *stage_1*
+
+# PLACEMENT
+export PLACE_DENSITY      = 0.65
+export PLACE_SEED         = 1
