@@ -1,0 +1,189 @@
+Timing constraints
+==================
+
+Grackle-BIST has three functional clocks that are asynchronous to each other,
+and a scan shift in which the tester drives all three from one edge. The flow
+times one SDC with the functional clocks and the test inputs free. Sign-off
+times four modes, each of which holds the test inputs by case analysis. Times
+are in ps and capacitances in fF, the units of the ASAP7 libraries.
+
+============================ ======== =========================================
+file                         used by  contents
+============================ ======== =========================================
+constraints/grackle_bist.sdc flow     clocks, derates, drivers, port budgets,
+                                      crossings and reset bounds
+constraints/func.sdc         sign-off ``test_mode`` 0, ``scan_en`` 0, then the
+                                      flow SDC
+constraints/capture.sdc      sign-off ``test_mode`` 1, ``scan_en`` 0, then the
+                                      flow SDC
+constraints/mbist.sdc        sign-off as ``func``, with every collar held in BIST
+constraints/shift.sdc        sign-off all clocks at 5 ns, scan and shift budgets
+============================ ======== =========================================
+
+Clocks
+------
+
+========== ========== ======== ============= ============
+clock      port       period   setup uncert. hold uncert.
+========== ========== ======== ============= ============
+core_clk   clk_core   943      28            10
+fabric_clk clk_fabric 2500     75            10
+tck        tck        20000    600           10
+========== ========== ======== ============= ============
+
+In ``shift`` all three clocks have a period of 5000 ps with the same waveform,
+and 150 ps of setup and 10 ps of hold uncertainty. They are synchronous there,
+so chains that change domain are timed like any other path.
+
+Every cell and net has a 5% derate, early and late. The three SRAM macros
+(``fakeram_256x64``, ``fakeram7_128x64``, ``fakeram7_256x32``) have a typical
+view only, so their cell delays carry 10%. Figures that depend on them are
+estimates.
+
+Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_L`` and every
+output has a load of 5 fF.
+
+Port budgets
+------------
+
+Each external delay counts from the mean clock arrival at the port registers,
+which the SDC takes from the sign-off helper (``at_mean_arrival``). Before the
+clock tree is built this is the ideal clock edge. The flow must source the SDC
+again after the tree is built so that its later repair sees the same
+reference. Minimum delays are 0 everywhere.
+
+What is left inside the block for clock-to-output, wire and setup is the
+period less the external delay and the setup uncertainty:
+
+=========================== ====== ======== =========================
+interface                   clock  external inside the block
+                                   delay
+=========================== ====== ======== =========================
+memory-test collars, north  core   470      943 - 470 - 28 = 445
+logic-test channels, south  core   425      943 - 425 - 28 = 490
+boot and fault, east        core   330      943 - 330 - 28 = 585
+scan ports, east            core   330      943 - 330 - 28 = 585
+AHB-Lite, west              fabric 1000     2500 - 1000 - 75 = 1425
+``tms`` and ``tdi``, west   tck    8000     20000 - 8000 - 600 = 11400
+``tdo``, west               tck    8000     10000 - 8000 - 600 = 1400
+=========================== ====== ======== =========================
+
+``tdo`` is launched on the falling edge of ``tck`` (IEEE 1149.1) and sampled
+outside on the rising edge, so its delay is given against the rising edge and
+only half a period is left. The 5% derate takes about 22 ps more of the north
+budget, which leaves about 423 ps for a register next to its pin.
+
+The scan ports have no functional budget of their own. In the functional
+clocks we give them the east edge's 330 ps, which is tighter than their shift
+budget. ``scan_en`` and ``test_mode`` hold still through every shift and
+capture and change only between them, so they get an external delay of 0 and
+are timed like register outputs. This keeps the scan-enable tree and the
+reset-bypass selects timed in the flow, where both are free, without making
+them critical.
+
+Shift budgets
+-------------
+
+The specification gives the scan ports 40% of the shift period (2000 ps) in
+and out. The functional ports in ``shift`` are covered by our own numbers
+against the shift clocks:
+
+- The core and fabric interfaces keep their functional delays (470, 425, 330
+  and 1000 ps), because the delay belongs to the neighbouring block and does
+  not scale with the period.
+- The TAP ports take 2000 ps, 40% of the period as their 8 ns is of 20 ns.
+  ``tdo`` then has 2500 - 2000 - 150 = 350 ps from the falling edge.
+- Scan ports count from ``core_clk``. A chain that begins or ends in the fabric
+  or TAP domain is timed against the core clock, which has the same edge in
+  this mode.
+
+Modes
+-----
+
+======= ========= ======= =========== =========================================
+mode    test_mode scan_en clocks      further case analysis
+======= ========= ======= =========== =========================================
+func    0         0       functional  none
+shift   1         1       5 ns        none
+capture 1         0       functional  none
+mbist   0         0       functional  ``bist_active`` of every collar held at 1
+======= ========= ======= =========== =========================================
+
+In ``mbist`` the collar select register (``bist_active`` in each ``u_collar``)
+is held through its inverted output (``QN`` at 0), so that only the collar's
+own March generator drives each macro and the functional side of the
+multiplexer is not timed. The owner register keeps every functional access
+away from the macros during the run.
+
+Case analysis on ``test_mode`` cuts the raw resets only where the bypass
+multiplexer of each reset synchronizer is a cell of its own. Synthesis builds
+the multiplexer of an asynchronous input with a consensus term to avoid a
+glitch, and through that term the timer and the crossing search see
+``rst_core_n`` reach every core flop in ``func`` and ``mbist``. The bypass is
+therefore an ``AO22x1`` and an inverter instantiated in the reset synchronizer.
+
+Note that ``scan_en`` at 0 does not remove the scan input arcs of the ASAP7
+scan flops, and ``scan_en`` at 1 does not remove their data arcs, because both
+have unconditional setup and hold arcs. Scan paths therefore stay timed in the
+functional modes, and functional paths in ``shift``.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment beside it in the SDC. There is no
+clock group, no full false path and no multicycle path.
+
+Crossings. Every path between two functional clocks ends at a two-flop
+synchronizer or at data held stable while a synchronized handshake qualifies
+it. Each pair of clocks that has such paths gets a maximum delay of 943 ps
+(one core period, the shortest) with ``-ignore_clock_latency``, and a hold
+false path:
+
+============ ============ ===================================================
+from         to           what crosses
+============ ============ ===================================================
+fabric_clk   core_clk     AHB request, held address and write data
+core_clk     fabric_clk   acknowledge, held read data and response, core
+                          reset state
+tck          core_clk     macro-BIST request, held selection and set
+core_clk     tck          macro-BIST acknowledge, held results
+============ ============ ===================================================
+
+The bound keeps held data settled one core period after launch, while its
+qualifier needs at least two edges of the receiving clock to pass the
+synchronizer. The same bound covers the scan paths through lockup latches in
+the functional modes. There is no bound between ``fabric_clk`` and ``tck``, so
+no chain may pass directly between those two domains.
+
+Asynchronous resets. ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no
+input delay. Each has a maximum delay of 943 ps and a hold false path in every
+mode. In ``func`` and ``mbist`` they reach the reset synchronizers, and
+``trst_n`` also the asynchronous reset of the TAP controller, its IR and its
+request flop. Their release is not synchronized, so ``tms`` must be held high
+while ``trst_n`` rises, and the controller then stays in Test-Logic-Reset. In ``shift``
+and ``capture`` the resets pass the synchronizers and reach the synchronous
+reset logic of every flop, so the bound also sets the reset tree.
+
+Shift hold. In ``shift`` the functional data inputs (``D``) of flops fed from
+another domain are not used, yet the timer still checks their hold across two
+clock trees that the flow did not balance against each other. Their hold
+checks are false in this mode, for each of the four clock pairs above. Scan
+inputs keep every check. A chain that changes domain must do so through a
+lockup latch clocked by the launching domain, so that the latch input stays
+inside one clock and the latch output ends at a scan input.
+
+Case analysis. ``test_mode`` and ``scan_en`` in every sign-off mode, and the
+collar select in ``mbist``, as in the mode table.
+
+Checks
+------
+
+We read every SDC with the static timer on a synthesized netlist of the RTL,
+and ran the early sign-off run on it. Its ``sdc``, ``constrained`` and
+``exceptions`` checks pass in all four modes. On the same netlist, linked
+without a layout, every crossing entry of the sign-off configuration matches
+its structure once the reset bypass is built from those two cells.
+
+Slack, the port-register window after the tree, the scan paths through lockup
+latches and the shift hold of the stitched chains are judged only by the full
+sign-off run on the routed layout.
