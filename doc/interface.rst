@@ -7,7 +7,7 @@ verify the block from. Sizes, floorplan and clocking are in the Grackle-BIST
 specification. Numbers are decimal unless written as hexadecimal (``0x``).
 
 The block is built with the parameter ``NUM_ENGINES`` (March engines, 6 to 10).
-Port widths below are given for the chosen count of 8. Engine ``e`` logs into
+Port widths below are given for the chosen count of 10. Engine ``e`` logs into
 fail log ``floor(4 * e / NUM_ENGINES)``, and its index within that log is
 ``e`` minus the lowest engine of the log.
 
@@ -51,12 +51,12 @@ Engine ``e`` owns bit ``e`` of ``mt_ce`` and ``mt_we`` and the slices
 ========== === ========== ========================================================
 port       dir width      description
 ========== === ========== ========================================================
-mt_ce      out 8          operation in this cycle
-mt_we      out 8          the operation is a write (only with ``mt_ce``)
-mt_addr    out 8 x 16     word address
-mt_wdata   out 8 x 72     data of the operation (written data, or the expected
+mt_ce      out 10         operation in this cycle
+mt_we      out 10         the operation is a write (only with ``mt_ce``)
+mt_addr    out 10 x 16    word address
+mt_wdata   out 10 x 72    data of the operation (written data, or the expected
                           data of a read)
-mt_rdata   in  8 x 72     read data, valid exactly ``MT_LATENCY`` = 2 cycles after
+mt_rdata   in  10 x 72    read data, valid exactly ``MT_LATENCY`` = 2 cycles after
                           the read appears on ``mt_ce``
 ========== === ========== ========================================================
 
@@ -178,13 +178,15 @@ Handshake
 ~~~~~~~~~
 
 A record is transferred at each rising edge of ``clk_core`` at which
-``sys_boot_valid`` and ``sys_boot_ready`` are both high. ``sys_boot_ready`` is
-low during core reset and rises within 4 cycles after reset ends. It stays high
-while the port waits for a header and during a load, and falls after the
-checksum record of a correct load. It can drop for a few cycles during a load
-and while a header waits for the owner register, and it is low while macro BIST
-holds the macros. A two-entry buffer behind the port means that no offered
-record is lost.
+``sys_boot_valid`` and ``sys_boot_ready`` are both high. ``sys_boot_ready``
+falls at the first rising edge of ``clk_core`` after ``rst_core_n`` is asserted,
+stays low during core reset and rises within 4 cycles after reset ends. It stays
+high while the port waits for a header and during a load, and falls after the
+checksum record of a correct load. It can drop for a cycle during a load and
+while a header waits for the owner register, and it is low while macro BIST
+holds the macros (from the cycle after the owner register passes to MBIST). A
+record that arrives in the cycle in which ``sys_boot_ready`` falls is held in the
+port's input register, so no transferred record is lost.
 
 Records
 ~~~~~~~

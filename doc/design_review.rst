@@ -1,0 +1,210 @@
+Design review
+=============
+
+Before design work the architecture went to reviewers who had only the
+requirements and the architecture itself. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show. Rows
+R1 to R14 come from that review. Rows R15 to R19 come from a second review of
+the architecture together with the interface, and their fixes are now stated in
+the Grackle-BIST interface specification. The Grackle-BIST specification carries
+the fixes of all rows.
+
+The bench runs named below are ``workload``, ``boot``, ``regs``,
+``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. None of the
+covering runs or checks has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - List "March on engine 0, March on engine 0, wait-for-all, end". The
+       sequencer judged units by their busy flags, which come back through the
+       tile repeaters several cycles late. It sent the second entry while the
+       first was still starting, wait-for-all found all units idle, and
+       ``sys_done`` reported a pass about 41,000 cycles early.
+     - high
+     - One outstanding bit per unit, set at dispatch and cleared only by that
+       unit's done event. Dispatch and wait-for-all read only these bits.
+     - ``sequencing``: back-to-back entries for one unit and a wait-for-all
+       just after a dispatch (planned)
+   * - R2
+     - A TAP start during a cold-boot load was accepted because the sequencer
+       was not yet busy, and the collars overwrote the lists while load records
+       kept arriving. A TAP start and a run-time start two cycles apart were
+       both accepted. A window write during macro BIST got OKAY.
+     - high
+     - One owner register in the core domain grants the ten macros and decides
+       each request in one cycle, with a stated order for requests in the
+       same cycle.
+     - ``mbist``: start during a boot load, same-cycle starts, window access
+       during macro BIST (planned)
+   * - R3
+     - In mission mode TCK is stopped, so TAP flops with a synchronous reset
+       were never reset. A request flop that powered up at 1 started macro
+       BIST over the lists after core reset.
+     - high
+     - The TAP controller, IR and request flop reset asynchronously on
+       ``trst_n`` and are off the chains. The core ignores TAP requests while
+       its synchronized ``trst_n`` is asserted.
+     - netlist simulation from all-ones and random starts with TCK stopped,
+       four-state reset simulation (planned)
+   * - R4
+     - A macro-BIST request still high through a core reset alone started a
+       second run two cycles after release. An AHB write did the same when the
+       core reset was shorter than the synchronizer latency.
+     - high
+     - Every four-phase receiver leaves reset waiting for its request to be
+       low, and the sender sees the transfer as aborted.
+     - ``resets``: each domain reset alone with a request in flight (planned)
+   * - R5
+     - Clock gates opened only while busy, so the synchronous resets got no
+       clock edge at power-up. ``mt_ce``, ``mt_we`` and ``lt_se`` stayed
+       unknown, and the lock flag could come up unlocked.
+     - high
+     - Gates are open for the whole of core reset and while a pipeline or FIFO
+       holds data. Key state, watchdog, busy flags and crossings run on the
+       free clock.
+     - four-state reset simulation, ``regs``: watchdog expiry with no AHB
+       traffic after unlock (planned)
+   * - R6
+     - A core reset at record 137 of a 400-record load made record 138 the
+       next header, so the block ran a half-written list or wrote seeds into
+       the boot list.
+     - high
+     - Fixed type code in the header, lengths checked against each memory, a
+       closing checksum. Any mismatch raises the boot fault and the port waits
+       for a new header.
+     - ``boot``: malformed header, over-length header, wrong checksum.
+       ``resets``: core reset in mid-load (planned)
+   * - R7
+     - A run-time logic test folded the first unload, which holds the CPU
+       cluster's live state (X in four-state simulation), into the MISR, where
+       it stayed.
+     - high
+     - The MISR keeps its seed until the first capture. Its fold window is
+       ``lt_se`` delayed by the round trip to the MISR.
+     - ``logic``: X or random data on ``lt_so`` before the first capture,
+       signature checked against the model (planned)
+   * - R8
+     - A clock trunk fed from the east end put tile 0 140 to 250 ps behind the
+       east column, so the ``sys_`` registers sat over 70 ps from the mean
+       against 47 ps allowed, and gated branches added about 40 ps.
+     - high
+     - Unloaded feed to the middle of the strip, then a balanced trunk with
+       equal wire and buffer depth to every tap. Port registers within 30 ps of
+       the mean at both corners.
+     - port-skew script and the sign-off clocks check after the first clock
+       tree (planned)
+   * - R9
+     - Columns of 30 + 4 x 70 + 40 + 20 = 370 um on a 330 um outline gave 46%
+       at 5.6:1. The two 42 um lists cannot stack in 66 um, and side by side
+       they left 6.6 um of a 40 um column, under the 14 um row minimum.
+     - high
+     - Columns of 26, 4 x 58, 52 and 20 um, scaled with the real area. Both
+       lists flush north in the centre facing a common channel, the sequencer
+       in the full rows below.
+     - CI floorplan check on the first placed design (planned)
+   * - R10
+     - VDD and VSS bumps alternating on one 50 um grid over a 66 um strip left
+       each VDD bump 100 um from the next, feeding about 6,600 um2. Scaled, the
+       drop came to 3.2 to 6% against 2.4% at peak.
+     - high
+     - Each rail has its own 50 um grid, VSS offset from VDD by half a pitch
+       (VDD rows at 8 and 58 um, VSS at 33 um). Both rails are judged, and the
+       grid is sized against an early drop estimate.
+     - sign-off IR check with these bumps, early drop estimate recorded with
+       the runs (planned)
+   * - R11
+     - At 10 engines log 0 serves engines 0 to 2. With all failing under
+       March C-, engines 0 and 2 read on the same cycles and a fixed-priority
+       arbiter never served engine 2.
+     - medium
+     - Round-robin arbitration.
+     - ``fail_logs``: all engines of one log failing all reads, records and
+       drop counts checked per engine (planned)
+   * - R12
+     - March SS with solid and then checkerboard backgrounds gave identical
+       records for different reads, so a log could not be decoded.
+     - medium
+     - The record carries element, read index, background and the engine
+       within its log.
+     - ``fail_logs``: records checked against the model's (planned)
+   * - R13
+     - The load filled whole memories in address order. A 16-entry list and
+       13 words for each controller needed 68 records, but reaching seed
+       store 3 took 653.
+     - medium
+     - The header gives a length for the boot list and for each seed store,
+       and each memory loads from its address 0.
+     - ``boot``: cold boot with short lists (planned)
+   * - R14
+     - The unit estimates give 46,000 cells at 8 engines and 49,000 at 9, so
+       the sizing rule picks 9, and log 0 then serves three engines, which the
+       pair-based tiles did not allow for.
+     - medium
+     - Tiles are defined by fail log, so any count from 6 to 10 fits. The
+       count is still set from the first synthesis.
+     - record of the first synthesis, bench runs at the chosen count
+       (planned)
+   * - R15
+     - List "March on engine 3, end". The end entry did not wait for running
+       tests, so ``sys_done`` could rise before engine 3 reported a failure,
+       and the owner register could release the macros to a TAP start while a
+       controller still had checkpoints to read.
+     - high
+     - An end entry and every sequence fault stop dispatch, and the sequence
+       ends only when every outstanding bit is clear and the fail logs have
+       written their last record. Then ``sys_done`` rises and the macros are
+       released.
+     - ``sequencing``: end and a faulty entry just after a dispatch.
+       ``mbist``: TAP start while units still run (planned)
+   * - R16
+     - Macro BIST cleared a seed store, and the next header loaded only the
+       list. The logic test then read a seed, shift count and pattern count of
+       zero, compared a zero MISR with a zero signature, and passed without
+       running.
+     - high
+     - A zero PRPG seed, shift count or pattern count is an invalid setup, and
+       the test fails with ``LT_STATUS.INVALID``.
+     - ``logic``: each of the three fields zero. ``mbist``: a logic test after
+       macro BIST without a reload (planned)
+   * - R17
+     - An AHB write in the first cycles after fabric reset was lost but
+       answered OKAY.
+     - high
+     - An address phase taken while the bridge is held in reset is answered
+       with ``ahb_hreadyout`` low until the bridge leaves reset, and then with
+       ERROR.
+     - ``resets``: transfers during and in the first cycle after fabric reset
+       (planned)
+   * - R18
+     - A core reset shorter than the sender's clock period left the receiver
+       waiting for its request to fall and the sender waiting for the
+       acknowledge, and the handshake deadlocked.
+     - high
+     - A receiver that leaves reset and finds its request high answers it as
+       aborted and completes the four phases.
+     - ``resets``: short core reset with an AHB and a TAP request in flight
+       (planned)
+   * - R19
+     - One rule let a fail log be read once its own engines were idle, and
+       another refused every window access while the sequencer held the
+       macros, so a read during a run had no defined outcome.
+     - medium
+     - Every window access, fail logs included, ends in ERROR while the
+       sequencer holds the macros. The macros are released only after all
+       units are done and the fail logs have written their last record.
+     - ``fail_logs``: log read while other engines run, and after the
+       sequence ends (planned)
+
+The reviewers recomputed and found sound the macro sizes and total area, the
+pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps
+north, 490 ps south), the path budget of about 870 ps, the IR limit of 2.4% at
+peak, 40,960 cycles for a March C- pass over 4,096 words, two cycles from
+``lt_so`` to the MISR and the early macro tap against setup.

@@ -1,0 +1,659 @@
+Grackle-BIST specification
+==========================
+
+Grackle-BIST is the self-test controller of the safety microcontroller. At
+power-up it runs the boot-time self-test that a one-time-programmed record
+selects, and in the field it runs the tests that software starts over
+AHB-Lite. A sequencer walks linked lists of test entries and hands memory tests
+to eight March engines and logic tests to four logic-test controllers, which all
+run in parallel. The engines drive memory collars in the memory subsystem to the
+north. The controllers drive 128 scan channels each into the lockstep CPU
+cluster to the south. Ten single-port SRAM macros inside the block hold the
+lists, the seeds and the fail logs, and they are tested by macro BIST through an
+IEEE 1149.1 TAP.
+
+The block is one flat level in ASAP7 of about 50,000 cells and ten macros, in a
+5:1 strip. The core clock is 943 ps (1.06 GHz) at SS, 0.63 V and 100 C. Ports,
+registers, record formats and reset behaviour are given in the Grackle-BIST
+interface specification, and this document does not repeat them. Figures that
+rest on the SRAM macros are estimates, because the macros have a typical view
+only.
+
+Units
+-----
+
+The top level is ``grackle_bist`` with the parameter ``NUM_ENGINES``. Engines
+are built in one generate loop and the fail logs, seed stores and controllers in
+a loop over the four tiles, and those instance names carry the loop index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - module
+     - instances
+     - clock
+     - contents
+   * - ``gb_march_engine``
+     - ``g_engine[e].u_engine``
+     - core, gated
+     - element sequencer, address and background generator, port registers,
+       expected-data delay line, 72-bit compare, fail FIFO, drop counter
+   * - ``gb_lbist_ctrl``
+     - ``g_tile[k].u_lbist``
+     - core, gated
+     - parameter load, 64-bit PRPG, phase shifter, X mask, compactor, 64-bit
+       MISR, shift, capture and pattern counters, signature compare
+   * - ``gb_fail_log``
+     - ``g_tile[k].u_fail_log``
+     - core
+     - round-robin arbiter, record count, 256x32 macro
+   * - ``gb_seed_store``
+     - ``g_tile[k].u_seed``
+     - core
+     - 128x64 macro of one controller
+   * - ``gb_tile_repeater``
+     - ``g_tile[k].u_tile``
+     - core
+     - repeater registers of the dispatch, access and done buses
+   * - ``gb_list_store``
+     - ``u_boot_list``, ``u_run_list``
+     - core
+     - 256x64 macros of the boot and run-time lists
+   * - ``gb_sequencer``
+     - ``u_seq``
+     - core, gated
+     - list walker, outstanding bits, dispatcher, result collector
+   * - ``gb_macro_owner``
+     - ``u_owner``
+     - core
+     - owner register of the ten macros, access bus
+   * - ``gb_boot_port``
+     - ``u_boot``
+     - core
+     - boot handshake with skid buffer, header and checksum checks, load
+       writes, east-edge outputs
+   * - ``gb_reg_bank``
+     - ``u_regs``
+     - core
+     - registers, key, configuration watchdog, windows
+   * - ``gb_ahb_bridge``
+     - ``u_ahb``
+     - fabric
+     - AHB-Lite slave, four-phase request to the register bank
+   * - ``gb_tap``
+     - ``u_tap``
+     - tck
+     - 1149.1 controller, IR, IDCODE, BYPASS, MBIST_CTRL, MBIST_STAT
+   * - ``gb_mbist_ctrl``
+     - ``u_mbist``
+     - core
+     - TAP handshake, command to the collars, results
+   * - ``gb_mbist_collar``
+     - ``u_collar`` in each store
+     - core
+     - March generator and compare for its macro, functional/BIST mux
+   * - ``gb_reset_sync``
+     - ``u_rst_core``, ``u_rst_fabric``, ``u_rst_tap``
+     - own clock
+     - reset synchronizers
+
+SRAMs, clock gates and synchronizers are used only through their wrappers:
+``gb_sram_sp`` picks the macro by depth and width, ``gb_clock_gate`` holds
+``ICGx2_ASAP7_75t_L``, and ``gb_sync`` is the two-flop synchronizer.
+
+Data flow
+---------
+
+Boot
+~~~~
+
+After core reset the boot port raises ``sys_boot_ready`` and waits for a
+header. A valid header asks the owner register for the macros. The load records
+then go over the access bus into the boot list and the seed stores, each from
+its address 0 and only as far as the header's lengths say, and the closing
+record is checked against a running XOR. A two-entry skid buffer lets
+``sys_boot_ready`` come from a register and still lose no record that was
+offered in the cycle in which it fell.
+
+A correct load passes the macros straight to the sequencer at the head pointer
+of the header, and no other request can take them in between. A failed check raises
+the boot fault, returns the macros and leaves the port waiting for a header. The
+type code, the per-memory lengths and the checksum are needed because a core
+reset in mid-load would otherwise let the next load record be decoded as a
+header.
+
+Sequencing
+~~~~~~~~~~
+
+The sequencer reads one entry a cycle from its list (data one cycle after the
+read), follows the next pointer and dispatches March and logic entries without
+waiting for them to end. For each engine and controller it keeps an outstanding
+bit that is set in the dispatch cycle and cleared only by that unit's done
+event. Dispatch and wait-for-all look at these bits alone. A unit's busy flag
+reaches the centre several cycles after the dispatch has left it, and a
+sequencer that used it would send a second entry to a unit that had not yet
+started the first, or find all units idle just after a dispatch.
+
+Dispatch is a registered broadcast bus (``dispatch_t``). The sequencer drives it
+from the centre into one repeater register in each tile, and a unit takes the
+word only in a cycle in which it is valid and names that unit. The configuration
+fields (fail logging and capture cycles) ride in the same word. A unit
+therefore samples configuration only at dispatch, and no configuration path
+spans the strip. Done events, fail flags, the fail logs' busy flags and store responses
+come back through the same repeater registers.
+
+A walk stops at an end entry or at a sequence fault. In both cases nothing more
+is dispatched, and the sequencer waits until every outstanding bit is clear and
+no fail log has a record in flight before it tells the owner register that the
+sequence has ended. Only then are ``sys_done`` raised and the macros released.
+Without this wait a run could report done before a failure had come back, and a
+TAP start could take the macros from a controller that still had checkpoints to
+read.
+
+March engine
+~~~~~~~~~~~~
+
+An engine puts out one operation a cycle with no bubble at element turns or at
+the address wrap. Its pipeline is:
+
+1. The element sequencer and the address and background generator form the
+   operation, and the port registers put it on ``mt_ce``, ``mt_we``,
+   ``mt_addr`` and ``mt_wdata``.
+2. For a read, the expected word, element, read index and address go down a
+   delay line of ``MT_LATENCY`` stages, so that they line up with the data on
+   ``mt_rdata``.
+3. ``mt_rdata`` is registered next to its pins, beside the end of the delay line.
+4. In the next cycle the 72 bits are compared with the expected word and
+   OR-reduced, and the difference is registered with its fail flag.
+5. The record (first failing bit, more-than-one flag and the delayed fields) is
+   encoded and pushed into the four-entry fail FIFO.
+
+The compare is the longest logic in the block, about ten gates, and it sits
+next to the ``mt_rdata`` registers so that the 72-bit buses stay local.
+
+The engine never stalls, because a stall would change the March timing under
+test. A fail log takes one record a cycle, while the last element of either set
+reads in each cycle. Engines that fail all their reads therefore overrun their
+FIFOs, and the excess is dropped and counted in ``DROP``. The FIFO only absorbs
+bursts.
+
+Fail logs
+~~~~~~~~~
+
+Engine ``e`` logs into fail log ``floor(4e / NUM_ENGINES)``, which gives these
+groups:
+
+=============== ========== ========== ========== ==========
+``NUM_ENGINES`` log 0      log 1      log 2      log 3
+=============== ========== ========== ========== ==========
+6               0, 1       2          3, 4       5
+7               0, 1       2, 3       4, 5       6
+8               0, 1       2, 3       4, 5       6, 7
+9               0 to 2     3, 4       5, 6       7, 8
+10              0 to 2     3, 4       5 to 7     8, 9
+=============== ========== ========== ========== ==========
+
+Each log grants the heads of its engines' FIFOs in round-robin order. A fixed
+priority would starve the last engine of a three-engine log when all of them
+fail on the same cycles. The taken record is written to the macro in the next
+cycle at the record count. Records past the 256th are taken and discarded, so
+that the FIFOs keep draining. The log's busy flag is high while a taken record
+is not yet written, and the sequencer waits for it before it ends a sequence.
+
+Logic-test controller
+~~~~~~~~~~~~~~~~~~~~~
+
+On dispatch a controller reads its parameter block from its seed store. A zero
+PRPG seed, shift count or pattern count ends the test as invalid before the
+first window. Without this check a seed store that macro BIST had cleared, with
+only the list loaded again, would pass with zero signatures on both sides.
+
+The shift path runs from the PRPG register through the phase shifter (three
+taps XORed per channel) into the ``lt_si`` output registers at the pins.
+``lt_se`` also comes from a register. The response path runs from the ``lt_so``
+input registers at the pins through the X mask, the XOR of channel ``i`` with
+channel ``i + 64`` and the MISR step into the MISR, all in one cycle. A value on
+the pin is therefore in the MISR two cycles later, inside the three cycles that
+the expected signatures allow.
+
+The fold enable is the ``lt_se`` output register delayed by one cycle, which
+matches the ``lt_so`` input register. It is held off through the first window,
+whose unload is the chains' state from before the test (unknown in four-state
+simulation), and the MISR keeps its seed until the first capture. Expected
+signatures are compared against the store's read data in the cycle after the
+read.
+
+The south edge is the tightest place in the block. A controller's 128 ``lt_so``
+registers sit next to their pins along the 37 um of its tile that the seed
+store leaves free, and all of them must reach the MISR in one cycle. With the
+MISR and the compactor placed in the middle of that span, the farthest
+register is about 19 um away through three gate levels.
+
+Register interface
+~~~~~~~~~~~~~~~~~~
+
+The bridge takes an address phase and rejects a wrong size or alignment by
+itself. Any other transfer becomes a four-phase request to the register bank
+with the address, direction and write data held stable, and ``ahb_hreadyout``
+stays low until the answer is back. The bank executes the request, including a
+window access through the owner register, and returns the read data with an
+error or abort flag. The low half of a 64-bit window write is held in the bank.
+
+The key state, the lock and the watchdog are in the bank on the free core clock.
+The bank also drives a core-alive level to the bridge, low in core reset, so
+that the bridge can answer ERROR while the core domain is in reset.
+
+Macro BIST and the owner register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The owner register (``u_owner``) grants the ten macros to one holder at a time
+and decides each request and refusal in the cycle in which it arrives, with the
+states and priority given in the interface specification, section "Macro
+ownership". It also drives the access bus, which carries both boot load writes
+and window accesses to the stores. A store answers only accesses to its own
+number, a fixed number of cycles later, and the responses are ORed on the way
+back.
+
+A start from MBIST_CTRL crosses from the TAP to ``u_mbist`` as a four-phase
+request. ``u_mbist`` ignores it while its synchronized ``trst_n`` is asserted
+and otherwise asks the owner register. An accepted run clears VALID and sends
+one command (select and set) to all collars. Each selected collar switches its
+macro to the BIST side of its mux, runs the set over all words with the solid
+background at the core clock and holds done, fail and the first failing
+address. When all selected collars have finished, ``u_mbist`` raises VALID and
+releases the macros.
+
+For an accepted run the TAP withdraws its request only after its synchronized
+VALID has gone low, and the core starts the collars only when it sees the
+request withdrawn. Otherwise a Capture-DR soon after the start could take
+results that are being cleared while the copy of VALID in the TAP is still
+high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 10 16 18
+
+   * - macro
+     - use
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x64``
+     - boot list, run-time list
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - ``fakeram7_128x64``
+     - seed stores (parameter blocks, masks, signatures)
+     - 4
+     - 16.72 x 21.6
+     - 1,445
+   * - ``fakeram7_256x32``
+     - fail logs
+     - 4
+     - 8.36 x 42.0
+     - 1,404
+   * - total
+     -
+     - 10
+     -
+     - 4,254
+
+The three macros have a typical view only (clock to read data 218 ps, setup
+and hold 50 ps), and their delays carry a 10% derate where the cells carry 5%.
+Timing figures through a macro are estimates. The macros block M1 to M4 and
+have their pins on one side edge on M4, and M5 and above cross them freely. We
+write simulation models for all three, since the kit ships none for
+``fakeram7_128x64``.
+
+A macro-BIST run leaves each tested macro at all zeros, because both sets end
+by reading 0 over the solid background. Lists and seeds must be loaded again
+after it. A sequence started on what is left fails (an all-zero entry and a
+zero seed are both invalid) and does not pass.
+
+Clocks, resets and modes
+------------------------
+
+============== ============== ====== ======== ============ =========== ==============
+clock          port           edge   period   setup unc.   hold unc.   units
+============== ============== ====== ======== ============ =========== ==============
+``core_clk``   ``clk_core``   east   943 ps   28 ps        10 ps       all others
+``fabric_clk`` ``clk_fabric`` west   2.5 ns   75 ps        10 ps       AHB bridge
+``tck``        ``tck``        west   20 ns    600 ps       10 ps       TAP
+scan shift     all three             5 ns     150 ps       10 ps       scan flops
+============== ============== ====== ======== ============ =========== ==============
+
+Setup uncertainty is 3% of each period. The three functional clocks are
+asynchronous to each other. In shift the tester drives all three pins from one
+edge, and they are timed there as synchronous clocks.
+
+The core and fabric domains use synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset. Each reset pin goes through a ``gb_reset_sync``
+(two flops that assert at once and release on their clock), and ``test_mode``
+bypasses the synchronizers so that the reset pins act directly in scan test.
+``trst_n`` is synchronized to the core clock by ``u_rst_tap`` for the core's
+use. The TAP controller, its IR and its request flop reset asynchronously on
+``trst_n``, because in mission mode TCK is stopped and a synchronous reset
+would never act. A request flop that powered up high would otherwise start
+macro BIST over the lists after the next core reset.
+
+Each four-phase receiver leaves reset waiting to see its request low. If it
+finds the request high, it answers it as aborted and completes the four
+phases, as the interface specification states in section "Handshakes across
+resets". A request is thus not executed late, and the sender does not wait for
+an answer that cannot come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 24 50
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - clocks
+     - what is timed
+   * - ``func``
+     - 0, 0
+     - functional
+     - all functional paths, with the specification's port budgets
+   * - ``shift``
+     - 1, 1
+     - all three at 5 ns
+     - scan paths and lockup latches, with the scan ports at 40% of the
+       period
+   * - ``capture``
+     - 1, 0
+     - functional
+     - at-speed launch and capture, reset synchronizers bypassed
+   * - ``mbist``
+     - 0, 0
+     - functional
+     - collar paths, with the BIST select of each collar held by case
+       analysis
+
+The layout flow times the common constraints with ``test_mode`` and ``scan_en``
+free. Each mode's file adds its case analysis, and the shift file its own
+clocks. Setup is checked at SS and hold at SS and FF in all four modes.
+
+Every path between two clocks goes through one of the crossings below. Each is
+bounded by ``set_max_delay`` of one core period (943 ps) with its hold check
+dropped, and not by a clock group. The bound makes held data settle before
+its qualifier has passed the two synchronizer flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - crossing
+     - direction
+     - scheme
+   * - AHB request
+     - fabric to core
+     - four-phase, request through ``gb_sync``, address, direction and write
+       data held by the bridge until acknowledged
+   * - AHB answer
+     - core to fabric
+     - acknowledge through ``gb_sync``, read data, error and abort held by the
+       bank until the request falls
+   * - core-alive level
+     - core to fabric
+     - level through ``gb_sync``
+   * - macro-BIST request
+     - tck to core
+     - four-phase, request through ``gb_sync``, select and set held by the TAP
+   * - macro-BIST answer
+     - core to tck
+     - acknowledge through ``gb_sync``, outcome held until the request falls
+   * - macro-BIST status
+     - core to tck
+     - RUNNING and VALID through ``gb_sync``, results held stable while VALID
+       is high
+   * - test reset
+     - ``trst_n`` to core
+     - ``u_rst_tap``, the core ignores requests while it is asserted
+   * - reset release
+     - pin to own domain
+     - ``u_rst_core`` and ``u_rst_fabric``
+   * - scan chains
+     - any, shift only
+     - lockup latch at each change of clock
+
+Clock gating
+------------
+
+Each engine, each controller and the sequencer sits behind a ``gb_clock_gate``.
+A gate is open while its unit is busy, in the cycle in which it is dispatched
+to, while its pipeline or FIFO still holds data, and for the whole of core
+reset. The last condition is needed because the resets are synchronous, and a
+gate that stayed shut at power-up would leave ``mt_ce``, ``mt_we`` and ``lt_se``
+unknown. The gates take ``scan_en`` on their test enable. The key state, the
+watchdog, the busy flags and the core side of the crossings run on the free
+core clock.
+
+Scan
+----
+
+The block has 32 chains from ``scan_in`` to ``scan_out`` on the east edge. Scan
+flops are put in after the floorplan, and the chains are stitched in placement
+order after the first global placement and balanced by flop count. A lockup
+latch is placed wherever a chain passes from one clock to another, because the
+three trees have different insertion delays even when the tester drives them
+from one edge. The fabric and TCK flops come first and fill chains of their own
+as far as the balance allows, to keep the latches few. A chain does not pass
+directly between the fabric and TCK domains, which have no timing bound between
+them. Falling-edge flops (``tdo``) lead their part of a chain, because a
+rising-edge flop ahead of one would pass its bit on twice. ``scan_en`` is
+buffered by a separate tree.
+
+The only non-scan flops are the TAP controller, its IR and its request flop
+(all reset asynchronously on ``trst_n``) and the six flops of the reset
+synchronizers. The scan chain definition lists them with the chains.
+
+Floorplan
+---------
+
+The outline follows the data flow. Engines sit under their north pins,
+controllers over their south pins, the register interface and TAP at the west
+end and the boot port at the east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - region
+     - width (um)
+     - north half
+     - south half
+   * - west column
+     - 26
+     - AHB bridge, register bank, TAP, macro-BIST control
+     - the same, full height
+   * - tile 0
+     - 58
+     - engines of log 0, fail log 0 between them, flush north
+     - controller 0, seed store 0 flush south
+   * - tile 1
+     - 58
+     - engines of log 1, fail log 1
+     - controller 1, seed store 1
+   * - centre
+     - 52
+     - boot and run-time lists flush north, side by side
+     - sequencer and owner register in the full rows under the lists
+   * - tile 2
+     - 58
+     - engines of log 2, fail log 2
+     - controller 2, seed store 2
+   * - tile 3
+     - 58
+     - engines of log 3, fail log 3
+     - controller 3, seed store 3
+   * - east column
+     - 20
+     - boot port, fault outputs, scan ports, core reset
+     - the same, full height
+
+The widths add up to 330 um. They scale with the area of the first synthesis,
+and a tile whose log has three engines is made wider.
+
+Macro placement follows these rules:
+
+* A 42 um macro flush north and a 21.6 um macro flush south leave 2.4 um
+  between them in a 66 um core. North and south macros therefore never share an
+  x range. A tile's fail log sits in the middle of its north half and its seed
+  store at the end of the tile away from the centre.
+* The two 42 um lists cannot stack, so both are flush north in the centre with
+  their pins facing each other across an 18.6 um channel (52 - 2 x 16.72).
+* Macros are in R0 or MY only, with their pin edge towards the centre, where
+  the sequencer and the lists are, and a routing channel on that side.
+* No row beside a macro is shorter than 14 um.
+
+North and south pins are on M5 and M7, east and west pins on M4 and M6. Each
+engine's and controller's pins lie over its own span, in bit order and clear of
+the tile's macro. ``clk_core`` enters at mid-height on the east edge.
+
+The core clock runs unloaded from its pin to the middle of the strip. From there
+a balanced trunk (centre, two halves, then one tap for each tile and column)
+gives all taps the same wire length and buffer depth, matched to the two
+columns, which are about 155 um from the middle. The tree builder makes the
+leaves below the taps. Port registers at both ends of the strip, and behind
+gated and free branches alike, must lie within 30 ps of the mean arrival,
+measured after the tree at both corners. A trunk fed from the east end would
+put tile 0 140 to 250 ps behind the east column, which no leaf balancing can
+recover. The macros are tapped about 60 ps early so that their 50 ps input hold
+needs no buffers. The 60 ps come out of the write setup. With 10 ps of hold
+uncertainty this leaves about 10 ps of hold margin at FF, so macro input hold is
+checked after each tree build.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the rows, M7 straps
+where M6 has to reach M8, and M8 and M9 straps to the bumps. M9 carries the
+supply pins, and signals use M1 to M7 only. Each rail's bumps lie on a 50 um grid
+over the block, and the VSS grid is offset from the VDD grid by half a pitch.
+This puts VDD rows at 8 and 58 um and a VSS row at 33 um from the south edge,
+so VSS has one row over the strip and VDD two, and both rails are judged. Each
+bump feeds the M9 straps under its 20 um footprint. A single grid that
+alternated VDD and VSS would feed each VDD bump about 6,600 um2 and miss the
+drop limit (Design review, R10).
+
+Sizes and margins
+-----------------
+
+Engine count
+~~~~~~~~~~~~
+
+``NUM_ENGINES`` is 8 in this document and may be set from 6 to 10. Our
+estimates are about 3,000 cells an engine, 3,500 a controller and 8,000 for the
+rest, or 22,000 + 3,000 x ``NUM_ENGINES``: 46,000 at 8, 49,000 at 9 and 52,000
+at 10. The first synthesis counts the real cells, and the count is then set to
+come nearest 50,000. The tiles are defined by fail log, so any count fits the
+floorplan. Memory-test time for a fixed set of collars scales inversely with the
+count, and the north pins scale with it (162 per engine).
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+At 0.14 um2 a cell, 50,000 cells take about 7,000 um2. The macros take
+2 x 16.72 x 42.0 + 4 x 16.72 x 21.6 + 4 x 8.36 x 42.0 = 4,254 um2, for
+11,254 um2 in all. At the starting utilization of 52% this needs 21,640 um2 of
+core, which at 5:1 is about 330 x 66 um (21,780 um2, 51.7%). A tile then holds
+about 9,500 cells (two engines and a controller) in 3,116 um2 of rows, about
+43% before its collars, log and repeater. The first synthesis gives the real
+area, and the outline is fixed at RTL freeze.
+
+Timing
+~~~~~~
+
+A core path has 943 ps. Setup uncertainty takes 28 ps, and the 5% derate on
+roughly 900 ps of clock and data delay takes about 45 ps more, which leaves
+about 870 ps for clock to output, logic, wire and setup.
+
+Port budgets count from the mean clock arrival at the port registers. What the
+neighbour's external delay and the uncertainty leave is the block's share,
+before derate:
+
+=================== ========== ============ ================================
+ports               clock      edge         inside the block
+=================== ========== ============ ================================
+``mt_`` (north)     core_clk   rising       943 - 470 - 28 = 445 ps
+``lt_`` (south)     core_clk   rising       943 - 425 - 28 = 490 ps
+``sys_`` (east)     core_clk   rising       943 - 330 - 28 = 585 ps
+``ahb_`` (west)     fabric_clk rising       2,500 - 1,000 - 75 = 1,425 ps
+``tms``, ``tdi``    tck        rising       20,000 - 8,000 - 600 = 11,400 ps
+``tdo``             tck        falling      10,000 - 8,000 - 600 = 1,400 ps
+scan, in shift      shift      rising       5,000 - 2,000 - 150 = 2,850 ps
+=================== ========== ============ ================================
+
+``tdo`` is launched on the falling edge and taken by the next device on the
+rising edge, so it has half a period. In the functional modes the scan and test
+ports are held to the 330 ps of the east edge, which is tighter than their shift
+budget. Each port budget leaves room for an input or output buffer and a
+short wire, because the port registers sit next to their pins.
+
+Macro paths carry the 60 ps early tap. Read data leaves a macro
+218 x 1.10 - 60 = 180 ps after the mean edge, so a read path has
+943 - 28 - 180 = 735 ps before derate. A write path gives up the early tap and
+the 50 ps setup and has 943 - 28 - 60 - 50 = 805 ps before derate.
+
+Throughput
+~~~~~~~~~~
+
+A March C- pass over 4,096 words takes 4,096 x 10 = 40,960 cycles against the
+specification's limit of 41,000, a margin of 40 cycles. The engine can lose no
+cycle per word, which is why element turns and the address wrap run without a
+bubble. The ``workload`` run measures the figure at the ports. A March SS pass
+over the same words takes 90,112 cycles.
+
+Pins
+~~~~
+
+========= ================================================================ =====
+edge      ports                                                            pins
+========= ================================================================ =====
+north     8 engines x (1 + 1 + 16 + 72 + 72)                               1,296
+south     4 controllers x (128 + 128 + 1)                                  1,028
+west      AHB-Lite 90, TAP 5, ``clk_fabric`` and ``rst_fabric_n`` 2          97
+east      boot and fault 72, scan 66, ``clk_core`` and ``rst_core_n`` 2     140
+total                                                                      2,561
+========= ================================================================ =====
+
+Pins stay clear of their tile's macro, which leaves about 181 um of the north
+edge and 148 um of the south edge. At 48 nm on M5 and 64 nm on M7 that is
+3,777 + 2,833 = 6,610 tracks north and 3,080 + 2,310 = 5,390 south. Pins on one
+layer are kept two tracks apart, and only half of these can take a pin. The
+north pins fill 39% of them and the south pins 38%, before the power straps. The
+66 um end edges have 1,375 + 1,031 = 2,406 tracks on M4 and M6, of which the
+east edge uses 140.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification allows 3% static drop on each rail at 1.25 times peak load.
+Static drop is linear in load, which puts the limit at peak at
+3 / 1.25 = 2.4%. Peak
+load is the workload with all engines and controllers running and all macros
+active. The macros add 2 x 2.5 + 8 x 1.5 = 17 mW. We estimate about 18 mW for
+the cells at that activity until the workload gives a figure, for a peak of
+about 35 mW, or 1.6 W/mm2 over 21,780 um2. With each rail fed every 50 um we
+expect a drop of about 1.5%. This is an estimate, and the first grid is checked
+against an early drop estimate before placement. The block
+takes its bumps directly, so no part of the limit goes to a level above it.
+
+Cell limits
+~~~~~~~~~~~
+
+* Vt. LVT for flops, clock buffers and most logic. SLVT only on critical paths
+  and at most 28% of cells, about 14,000 of 50,000.
+* Hold buffers stay under 8% of cell area, about 560 um2 at 7,000 um2. The early
+  macro tap and the placement-ordered chains keep the hold fix small.
+* Chain balance. The longest chain must be within 1% of the shortest. Balancing
+  by count makes chains differ by at most one flop, which is within 1% for
+  chains of 100 flops or more, that is 3,200 scan flops. The port registers
+  alone come to about 2,500, and the masks, MISRs, delay lines and FIFOs add
+  several thousand.
+
+Figures that sign-off does not give (utilization, Vt share, chain balance,
+hold-buffer area, port-register skew, pin sides) come from the project's own
+scripts.
