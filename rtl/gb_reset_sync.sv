@@ -19,6 +19,22 @@ module gb_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage_2;
+  // TEST BYPASS
+  // The bypass is built from cells, because a synthesized mux gains a redundant
+  // term through which the raw reset would reach the core's flops in functional mode.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (stage_2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

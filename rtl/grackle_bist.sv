@@ -2,7 +2,7 @@
 module grackle_bist
   import gb_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 10
 ) (
   // CLOCKS AND RESETS
   input  logic                      clk_core,
