@@ -662,7 +662,9 @@ passes from one clock to another. The chains and their cells are listed in the
 scan chain definition that the flow writes. The TAP controller, its instruction
 register, its request flop and the reset synchronizers' flops are not on a
 chain. With ``test_mode`` high the reset synchronizers are bypassed, so that the
-reset pins act directly.
+reset pins act directly. Outside scan shift ``scan_out[c]`` shows the last
+cell of chain ``c`` and has no functional meaning; it can be unknown after
+reset.
 
 ========= ============ ========== =========================================
 mode      ``test_mode`` ``scan_en`` clocks
