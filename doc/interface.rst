@@ -180,7 +180,8 @@ Handshake
 A record is transferred at each rising edge of ``clk_core`` at which
 ``sys_boot_valid`` and ``sys_boot_ready`` are both high. ``sys_boot_ready``
 falls at the first rising edge of ``clk_core`` after ``rst_core_n`` is asserted,
-stays low during core reset and rises within 4 cycles after reset ends. It stays
+stays low during core reset and rises within 6 cycles of ``clk_core`` after
+``rst_core_n`` is released. It stays
 high while the port waits for a header and during a load, and falls after the
 checksum record of a correct load. It can drop for a cycle during a load and
 while a header waits for the owner register, and it is low while macro BIST
@@ -288,7 +289,8 @@ fail log has written its last record. Only then does ``sys_done`` rise, the
 owner register return to IDLE and ``sys_busy`` fall. A unit that reports a
 failure sets its bit in ``RESULT`` and, at the end of the sequence, the test
 failure ``sys_fault[3]``. ``sys_done`` and ``RESULT`` are cleared when the next
-sequence starts (a boot load or an accepted run-time start).
+sequence starts (a boot load or an accepted run-time start). The fault bits are
+not: they stay set until core reset or ``CTRL.CLEAR_FAULTS``.
 
 March engines
 -------------
@@ -332,9 +334,10 @@ bits   field
 
 The record goes into the engine's four-entry fail FIFO if the entry's fail
 logging is enabled (``CFG.FAIL_LOG_EN`` at dispatch). The engine never stalls:
-when the FIFO is full the record is dropped, and the engine's 16-bit drop
-counter (``DROP``) counts it, saturating at ``0xFFFF``. The drop counter is
-cleared at dispatch. The engine reports done, with a fail flag that is set if
+when the FIFO holds four records at the start of a cycle, a record made in that
+cycle is dropped, and the engine's 16-bit drop counter (``DROP``) counts it,
+saturating at ``0xFFFF``. The drop counter is cleared at dispatch, so after a
+sequence with two entries for one engine it holds the drops of the second. The engine reports done, with a fail flag that is set if
 any read failed, once its last read has been compared and its FIFO is empty.
 
 Fail logs
@@ -342,7 +345,8 @@ Fail logs
 
 Each fail log takes at most one record a cycle from the FIFOs of its engines,
 in round-robin order (after a grant to engine ``j`` the next grant goes to the
-first engine after ``j``, cyclically, that has a record). It keeps the first 256
+first engine after ``j``, cyclically, that has a record). The first grant after
+core reset is free. It keeps the first 256
 records since the start of the sequence, writing them to its 256x32 macro from
 address 0, and counts them in ``LOG_COUNT`` (0 to 256). Records past 256 are
 taken from the FIFOs and discarded. ``LOG_COUNT`` is cleared at the start of
@@ -529,7 +533,8 @@ block between them) unlocks it and starts the configuration watchdog at
 
 * every further write of ``0x4B455932`` to KEY reloads the watchdog,
 * a write of any other value to KEY locks it again,
-* ``CTRL.START`` locks it and stops the watchdog,
+* ``CTRL.START`` locks it and stops the watchdog, whether the start is
+  accepted or refused,
 * expiry of the watchdog locks it and raises the configuration fault
   (``sys_fault[2]``, ``STATUS.CFG_FAULT``).
 
@@ -591,9 +596,13 @@ bits     name        meaning
                      26+8m+7:26+8m
 ======== =========== ========================================================
 
-Bits 105:6 read as zero while VALID is low. Each selected macro is tested with
-the chosen set over all its words with the solid background, and read data is
-compared in full width.
+Bits 105:6 read as zero while VALID is low. VALID falls when a request is
+accepted and rises when every selected collar has finished; a refused or
+aborted request leaves VALID and the results of the last run as they were, and
+core reset clears VALID. Each selected macro is tested with the chosen set over
+all its words with the solid background, and read data is compared in full
+width. A run over ``n`` words takes ``10n`` (March C-) or ``22n`` (March SS)
+cycles of ``clk_core`` and at most 64 more.
 
 Clock gating
 ------------

@@ -282,6 +282,12 @@ def fail_log_cases(out, rng):
                          8: stuck(7, (40, 1))}
     write_case(run, out, head=0, run_time=True, fail_section=True, expect_fault=False)
 
+    # The testbench makes engines 8 and 9 fail in chosen cycles of this pass.
+    idle = Case("fail_arbiter_idle")
+    idle.entries(0, [gb.march_entry(1, 8, 0, 63, 0), gb.march_entry(2, 9, 0, 63, 1),
+                     gb.end_entry()])
+    write_case(idle, out, head=0, expect_fault=False)
+
     # The three engines of fail log 0 fail every read under March C-, three
     # records every two cycles against one a cycle taken by the log.
     arbiter = Case("fail_round_robin")
