@@ -46,7 +46,8 @@ set_reset_inputs $::env(RESET_PORTS)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence check, and the netlist is the same with or without them.
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
