@@ -22,7 +22,7 @@ RTL_PARAMETERS     = $(if $(NUM_ENGINES),NUM_ENGINES=$(NUM_ENGINES))
 SYNTH_DIR          = $(BUILD)/synth
 FLOORPLAN_DIR      = $(BUILD)/floorplan
 PLACE_DIR          = $(BUILD)/place
-NETLIST            = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_NETLIST      = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs' content changes, whatever their dates.
@@ -43,7 +43,7 @@ SYNTH_SETTINGS     = $(TOOL_VERSIONS) $(RTL_FILES) $(RTL_INCLUDES) $(RTL_PARAMET
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files ($(DESIGN_JSON))"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "synth: no constraints $(FLOW_SDC)"; exit 1; }
 	DESIGN_TOP=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
@@ -53,20 +53,20 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 -B flow/unit_counts.py --netlist $@ --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --out $(SYNTH_DIR)/units.rst
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
-synth: $(NETLIST)
+synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_INPUTS   = $(NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk
 FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS)
 
-$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
-	python3 flow/floorplan.py --netlist $(NETLIST) $(if $(NUM_ENGINES),--engines $(NUM_ENGINES)) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(if $(NUM_ENGINES),--engines $(NUM_ENGINES)) \
 	  --tcl $(FLOORPLAN_DIR)/plan.tcl --json $(FLOORPLAN_DIR)/plan.json --regions $(FLOORPLAN_DIR)/unit_regions.tcl
-	NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl RESULTS_DIR=$(FLOORPLAN_DIR) \
+	NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl RESULTS_DIR=$(FLOORPLAN_DIR) \
 	  $(PNR_RUN) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep -E "^scan:|utilization" $(FLOORPLAN_DIR)/floorplan.log || true
 
@@ -90,6 +90,156 @@ $(PLACE_DIR)/3_place.odb: $(PLACE_DIR)/inputs.sha
 	@grep -E "^scan:|^worst slack|^tns|^Design area|gates passed" $(PLACE_DIR)/place.log || true
 
 place: $(PLACE_DIR)/3_place.odb
+
+# LAYOUT STAGES
+# From the clock tree on, a stage reruns when its own settings change, not on any edit of the
+# settings file.
+settings_of        = $(foreach name,$(1),$(name)=$($(name)))
+TIMING_SCRIPTS     = flow/load_corners.tcl flow/timing_setup.tcl flow/read_constraints.tcl flow/clock_arrivals.tcl \
+                     flow/stage_report.tcl flow/clock_report.tcl tools/tools.mk
+TIMING_VARIABLES   = TOOL_VERSIONS CORNERS SLOW_LIBS FAST_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER CLOCK_NAMES CORE_CLOCK \
+                     CLOCK_GATE_CELLS MACRO_CLOCK_PIN PORT_SKEW_LIMIT UNBUDGETED_PORTS TAP_CELL THREADS
+
+# CLOCK TREE
+CTS_DIR            = $(BUILD)/cts
+CTS_INPUTS         = $(PLACE_DIR)/3_place.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl \
+                     flow/clock_balance.tcl flow/mode_hold.tcl $(HOLD_MODE_SDCS)
+CTS_VARIABLES      = CORE_CLOCK_PORT CLOCK_PORTS PORT_BUFFER SMALL_CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_LEVELS \
+                     CLOCK_FEED_STEP CLOCK_GATE_MIN_SINKS CLOCK_BUFFER_CELLS CLOCK_LEAF_BUFFERS CLOCK_CLUSTER_SIZE \
+                     CLOCK_CLUSTER_DIAMETER CLOCK_PAD_BUFFER CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS \
+                     HOLD_MODE_SDCS MACRO_CLOCK_LEAD MACRO_CLOCK_CORNER MACRO_CLOCK_TOLERANCE MACRO_HALO_X MACRO_HALO_Y \
+                     CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
+CTS_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(CTS_VARIABLES))
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha
+	FLOW_SDC=$(FLOW_SDC) PLACE_ODB=$(PLACE_DIR)/3_place.odb RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) \
+	  $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { rm -f $@; tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	@rm -f $(CTS_DIR)/mode_hold.log
+	for sdc in $(HOLD_MODE_SDCS); do \
+	  MODE_SDC=$$sdc RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) flow/mode_hold.tcl >> $(CTS_DIR)/mode_hold.log 2>&1 \
+	    || { rm -f $@; tail -30 $(CTS_DIR)/mode_hold.log; exit 1; }; \
+	done
+	@grep -E "^hold in|^worst slack" $(CTS_DIR)/mode_hold.log || true
+	@grep -E "^clock:|^worst slack|^tns|^hold|^Design area" $(CTS_DIR)/cts.log || true
+
+cts: $(CTS_DIR)/4_cts.odb
+
+# GLOBAL ROUTE
+GRT_DIR            = $(BUILD)/grt
+GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/global_route.tcl
+GRT_VARIABLES      = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
+GRT_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(GRT_VARIABLES))
+
+$(GRT_DIR)/inputs.sha: $(CTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS),$(GRT_SETTINGS))
+
+$(GRT_DIR)/5_1_grt.odb: $(GRT_DIR)/inputs.sha
+	FLOW_SDC=$(FLOW_SDC) CTS_ODB=$(CTS_DIR)/4_cts.odb RESULTS_DIR=$(GRT_DIR) REPORTS_DIR=$(GRT_DIR) \
+	  $(PNR_RUN) flow/global_route.tcl > $(GRT_DIR)/grt.log 2>&1 || { rm -f $@; tail -30 $(GRT_DIR)/grt.log; exit 1; }
+	@grep -E "^clock:|^worst slack|^tns|^Design area|^slvt|GRT-0(096|211)|overflow" $(GRT_DIR)/grt.log || true
+
+grt: $(GRT_DIR)/5_1_grt.odb
+
+# DETAILED ROUTE
+ROUTE_DIR          = $(BUILD)/route
+ROUTE_INPUTS       = $(GRT_DIR)/5_1_grt.def $(GRT_DIR)/route.guide $(FLOW_SDC) $(TIMING_SCRIPTS) flow/detail_route.tcl
+ROUTE_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES))
+
+$(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/inputs.sha
+	FLOW_SDC=$(FLOW_SDC) GRT_ODB=$(GRT_DIR)/5_1_grt.odb GRT_GUIDES=$(GRT_DIR)/route.guide \
+	  RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR) \
+	  $(PNR_RUN) flow/detail_route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { rm -f $@; tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E "DRT-0267|violations" $(ROUTE_DIR)/route.log | tail -5 || true
+
+route: $(ROUTE_DIR)/5_route.odb
+
+# FILL AND FINAL VIEWS
+FINAL_DIR          = $(BUILD)/final
+FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/final.tcl
+FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
+	FLOW_SDC=$(FLOW_SDC) ROUTE_ODB=$(ROUTE_DIR)/5_route.odb RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
+	  $(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { rm -f $@; tail -30 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -E "^clock:|^worst slack|^tns|^Design area|^slvt" $(FINAL_DIR)/final.log || true
+
+final: $(FINAL_DIR)/$(DESIGN_NAME).odb
+
+# GDS AND PICTURE
+# KLayout streams the final DEF with each cell's own layout; the SRAMs have none in the kit.
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd gds_file=$@ \
+	  -rd tech_file=$(KLAYOUT_TECH_FILE) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(CELL_GDS_FILES)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl
+	DEF=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+
+$(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch $(BUMP_PITCH) \
+	  --footprint $(BUMP_FOOTPRINT) --rows $(BUMP_ROWS) --out $@
+
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml
+
+# ECO
+# A round of repairs on the routed block, with any edit scripts named in ECO_SCRIPTS, routed
+# again in place. It writes its own folder and leaves the final views as they are.
+ECO_DIR            = $(BUILD)/eco
+ECO_SCRIPTS       ?=
+
+eco: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	@mkdir -p $(ECO_DIR)
+	FLOW_SDC=$(FLOW_SDC) FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  ECO_SCRIPTS="$(ECO_SCRIPTS)" RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR) \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E "^clock:|^worst slack|^tns|^Design area|DRT-0199" $(ECO_DIR)/eco.log | tail -12
+
+# HAND-OFF VIEWS
+# Each Liberty view and each mode's constraints come from a session of their own.
+VIEWS_DIR          = $(BUILD)/views
+VIEW_RUN           = FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+                     VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/view_abstract.tcl flow/view_timing.tcl \
+                     flow/view_sdc.tcl $(VIEW_MODE_SDCS) $(FLOW_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) $(PNR_RUN) flow/view_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	for corner in $(CORNERS); do \
+	  $(VIEW_RUN) CORNERS=$$corner VIEW_SDC=$(VIEW_TIMING_SDC) $(PNR_RUN) flow/view_timing.tcl \
+	    > $(VIEWS_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	  cp $(FINAL_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	for sdc in $(VIEW_MODE_SDCS); do \
+	  $(VIEW_RUN) MODE_SDC=$$sdc $(PNR_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
+	@ls $(VIEWS_DIR) | grep -v "\.log$$"
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+# PORT REGISTER SKEW
+# Arrival at the port registers against their clock's mean, on the routed and extracted block.
+port-skew: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	FLOW_SDC=$(FLOW_SDC) FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  REPORTS_DIR=$(FINAL_DIR) $(PNR_RUN) flow/port_skew.tcl > $(FINAL_DIR)/port_skew.log 2>&1 \
+	  || { grep -E "^clock:|Error" $(FINAL_DIR)/port_skew.log; exit 1; }
+	@grep -E "^clock:" $(FINAL_DIR)/port_skew.log
 
 # CHECKS AND PICTURES
 check-floorplan: $(PLACE_DIR)/3_place.odb
@@ -120,6 +270,251 @@ image: $(PLACE_DIR)/3_place.odb
 	DEF=$(PLACE_DIR)/3_place.def IMAGE=$(PLACE_DIR)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1
 
+# NETLIST SIMULATION
+# The checks take the placed netlist unless NETSIM_NETLIST and NETSIM_CHAINS name another,
+# such as the routed one. Each prints its verdict last and exits non-zero on a failure.
+NETSIM_DIR         = $(BUILD)/netsim
+NETSIM_NETLIST    ?= $(PLACE_DIR)/3_place.v
+NETSIM_CHAINS     ?= $(PLACE_DIR)/scan_chains.json
+NETSIM_TIMEOUT     = 1800
+CELL_MODELS        = $(NETSIM_DIR)/cells/asap7_cells.v
+MACRO_MODELS       = sim/macros/gb_macro_fault_pkg.sv $(foreach macro,$(MACRO_NAMES),sim/macros/$(macro).sv)
+
+# Inputs in the placement folder are made by placement, and any others must exist.
+NETSIM_MADE        = $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST) $(NETSIM_CHAINS))
+
+$(PLACE_DIR)/3_place.v $(PLACE_DIR)/scan_chains.json: $(PLACE_DIR)/3_place.odb
+	@test -f $@ || { echo "placement wrote no $@"; exit 1; }
+
+$(CELL_MODELS): scripts/cell_models.py $(SLOW_LIBS) $(CELL_LEFS)
+	@mkdir -p $(@D)
+	python3 -B scripts/cell_models.py --lib $(SLOW_LIBS) --lef $(CELL_LEFS) --out $@ \
+	  || { rm -f $@; echo "netlist simulation: FAIL, no cell models"; exit 1; }
+
+# Arguments: check name, files that must exist.
+define netsim_need
+	@for file in $(2); do test -s $$file || { echo "$(1): FAIL, no $$file"; exit 1; }; done
+endef
+
+# Arguments: check name, testbench top, files and plusargs, log. A run that ends without
+# the testbench's verdict, by a compile error, a crash or the time limit, is a failure.
+define netsim_run
+	@mkdir -p $(dir $(4))
+	@status=0; timeout $(NETSIM_TIMEOUT) $(call sim_run,$(2),$(3)) > $(4) 2>&1 || status=$$?; \
+	  grep -v "$(1): \(PASS\|FAIL\)" $(4) | head -150; \
+	  if [ $$status -eq 0 ] && grep -q "^$(1): PASS" $(4); then grep "^$(1): PASS" $(4); \
+	  elif [ $$status -eq 124 ]; then echo "$(1): FAIL, no verdict within $(NETSIM_TIMEOUT) s"; exit 1; \
+	  elif grep -q "$(1): FAIL" $(4); then grep -o "$(1): FAIL.*" $(4) | head -1; exit 1; \
+	  else echo "$(1): FAIL, the simulation ended without a verdict (exit $$status)"; exit 1; fi
+endef
+
+# Scan shift
+SCAN_SIM_DIR       = $(NETSIM_DIR)/scan
+SCAN_BAD_DIR       = $(NETSIM_DIR)/scan_bad
+
+scan-sim: $(NETSIM_MADE) $(CELL_MODELS)
+	$(call netsim_need,scan-sim,$(NETSIM_NETLIST) $(NETSIM_CHAINS))
+	@mkdir -p $(SCAN_SIM_DIR)
+	@python3 -B scripts/scan_bench.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) \
+	  --out $(SCAN_SIM_DIR)/scan_shift_tb.sv || { echo "scan-sim: FAIL, no testbench"; exit 1; }
+	$(call netsim_run,scan-sim,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) \
+	  $(SCAN_SIM_DIR)/scan_shift_tb.sv,$(SCAN_SIM_DIR)/scan_sim.log)
+
+# The check must fail on a chain file that lists chain_7 one cell too long, and on a netlist
+# in which chain_12 is cut, each time on that chain alone.
+scan-sim-fails: $(NETSIM_MADE)
+	$(call netsim_need,scan-sim-fails,$(NETSIM_NETLIST) $(NETSIM_CHAINS))
+	@mkdir -p $(SCAN_BAD_DIR)
+	@python3 -B scripts/netsim_faults.py lengthen --chains $(NETSIM_CHAINS) --chain chain_7 \
+	  --out $(SCAN_BAD_DIR)/long_chains.json
+	@python3 -B scripts/netsim_faults.py cut --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) --chain chain_12 \
+	  --out $(SCAN_BAD_DIR)/cut.v
+	@! $(MAKE) --no-print-directory scan-sim NETSIM_CHAINS=$(SCAN_BAD_DIR)/long_chains.json \
+	    SCAN_SIM_DIR=$(SCAN_BAD_DIR)/long > $(SCAN_BAD_DIR)/long.log 2>&1 \
+	  || { cat $(SCAN_BAD_DIR)/long.log; echo "scan-sim-fails: FAIL, a chain listed too long passed"; exit 1; }
+	@grep -q "^chain_7 .*FAIL length" $(SCAN_BAD_DIR)/long.log && grep -q "^scan-sim: FAIL, 1 of" $(SCAN_BAD_DIR)/long.log \
+	  || { cat $(SCAN_BAD_DIR)/long.log; echo "scan-sim-fails: FAIL, the long chain failed for another reason"; exit 1; }
+	@! $(MAKE) --no-print-directory scan-sim NETSIM_NETLIST=$(SCAN_BAD_DIR)/cut.v \
+	    SCAN_SIM_DIR=$(SCAN_BAD_DIR)/cut > $(SCAN_BAD_DIR)/cut.log 2>&1 \
+	  || { cat $(SCAN_BAD_DIR)/cut.log; echo "scan-sim-fails: FAIL, a cut chain passed"; exit 1; }
+	@grep -q "^chain_12 .*FAIL does not shift" $(SCAN_BAD_DIR)/cut.log && grep -q "^scan-sim: FAIL, 1 of" $(SCAN_BAD_DIR)/cut.log \
+	  || { cat $(SCAN_BAD_DIR)/cut.log; echo "scan-sim-fails: FAIL, the cut chain failed for another reason"; exit 1; }
+	@echo "scan-sim-fails: PASS, the check failed on the long chain_7 and on the cut chain_12 alone"
+
+# Reset to known outputs
+RESET_SIM_DIR      = $(NETSIM_DIR)/reset
+RESET_BAD_DIR      = $(NETSIM_DIR)/reset_bad
+
+reset-sim: $(CELL_MODELS)
+	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/gb_reset_x_tb.sv, \
+	  $(RESET_SIM_DIR)/reset_sim_rtl.log)
+
+reset-sim-netlist: $(NETSIM_MADE) $(CELL_MODELS)
+	$(call netsim_need,reset-sim,$(NETSIM_NETLIST))
+	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) tb/gb_reset_x_tb.sv, \
+	  $(RESET_SIM_DIR)/reset_sim_netlist.log)
+
+# The check must fail on a copy of the RTL that leaves sys_busy undriven, on that output alone.
+reset-sim-fails: $(CELL_MODELS)
+	@mkdir -p $(RESET_BAD_DIR)
+	@sed 's/\.sys_busy\( *\)(sys_busy)/.sys_busy\1()/' rtl/grackle_bist.sv > $(RESET_BAD_DIR)/grackle_bist.sv
+	@! cmp -s rtl/grackle_bist.sv $(RESET_BAD_DIR)/grackle_bist.sv \
+	  || { echo "reset-sim-fails: FAIL, sys_busy could not be disconnected"; exit 1; }
+	@! $(MAKE) --no-print-directory reset-sim RESET_SIM_DIR=$(RESET_BAD_DIR) \
+	    RTL_FILES="$(filter-out rtl/grackle_bist.sv,$(RTL_FILES)) $(RESET_BAD_DIR)/grackle_bist.sv" \
+	    > $(RESET_BAD_DIR)/undriven.log 2>&1 \
+	  || { cat $(RESET_BAD_DIR)/undriven.log; echo "reset-sim-fails: FAIL, an undriven sys_busy passed"; exit 1; }
+	@grep -q "^sys_busy .*FAIL" $(RESET_BAD_DIR)/undriven.log && grep -q "^reset-sim: FAIL, 1 of" $(RESET_BAD_DIR)/undriven.log \
+	  || { cat $(RESET_BAD_DIR)/undriven.log; echo "reset-sim-fails: FAIL, the check failed for another reason"; exit 1; }
+	@echo "reset-sim-fails: PASS, the check failed on the undriven sys_busy alone"
+
+# Macro BIST through the TAP
+MBIST_SIM_DIR      = $(NETSIM_DIR)/mbist
+MBIST_BAD_DIR      = $(NETSIM_DIR)/mbist_bad
+MBIST_SIM_ARGS     =
+
+mbist-sim: $(NETSIM_MADE) $(CELL_MODELS)
+	$(call netsim_need,mbist-sim,$(NETSIM_NETLIST))
+	$(call netsim_run,mbist-sim,gb_tap_mbist_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) \
+	  tb/gb_tap_mbist_tb.sv $(MBIST_SIM_ARGS),$(MBIST_SIM_DIR)/mbist_sim.log)
+
+# The check must fail on a wrong expected IDCODE, and on fail logs that pass although a
+# stuck bit is expected in them.
+mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
+	$(call netsim_need,mbist-sim-fails,$(NETSIM_NETLIST))
+	@mkdir -p $(MBIST_BAD_DIR)
+	@! $(MAKE) --no-print-directory mbist-sim MBIST_SIM_ARGS=+idcode=1047B003 MBIST_SIM_DIR=$(MBIST_BAD_DIR)/idcode \
+	    > $(MBIST_BAD_DIR)/idcode.log 2>&1 \
+	  || { cat $(MBIST_BAD_DIR)/idcode.log; echo "mbist-sim-fails: FAIL, a wrong IDCODE passed"; exit 1; }
+	@grep -q "FAIL IDCODE read 1047b001, expected 1047b003" $(MBIST_BAD_DIR)/idcode.log \
+	  && grep -q "^mbist-sim: FAIL, 1 errors" $(MBIST_BAD_DIR)/idcode.log \
+	  || { cat $(MBIST_BAD_DIR)/idcode.log; echo "mbist-sim-fails: FAIL, the IDCODE case failed for another reason"; exit 1; }
+	@! $(MAKE) --no-print-directory mbist-sim MBIST_SIM_ARGS=+withhold_fault=2 MBIST_SIM_DIR=$(MBIST_BAD_DIR)/withheld \
+	    > $(MBIST_BAD_DIR)/withheld.log 2>&1 \
+	  || { cat $(MBIST_BAD_DIR)/withheld.log; echo "mbist-sim-fails: FAIL, fail logs without their stuck bit passed"; exit 1; }
+	@for macro in 6 7 8 9; do \
+	  grep -q "FAIL .*: macro $$macro fail is 0, expected 1" $(MBIST_BAD_DIR)/withheld.log \
+	    || { cat $(MBIST_BAD_DIR)/withheld.log; echo "mbist-sim-fails: FAIL, macro $$macro was not caught"; exit 1; }; \
+	done
+	@grep -q "^mbist-sim: FAIL, 8 errors" $(MBIST_BAD_DIR)/withheld.log \
+	  || { cat $(MBIST_BAD_DIR)/withheld.log; echo "mbist-sim-fails: FAIL, other macros failed too"; exit 1; }
+	@echo "mbist-sim-fails: PASS, the check failed on the wrong IDCODE and on the four fail logs alone"
+
+.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails mbist-sim mbist-sim-fails
+
+# EQUIVALENCE
+# The placed netlist is proved against the RTL. A later netlist named by NETLIST, such as the
+# routed one, is then proved against the placed netlist, scan chains included.
+# Each proof runs in its own folder under build/equiv, named after the netlist that it proves.
+EQUIV_BASE         ?= $(PLACE_DIR)/3_place.v
+NETLIST            ?= $(EQUIV_BASE)
+EQUIV_DIR           = $(BUILD)/equiv
+EQUIV_REFERENCE_DIR = $(EQUIV_DIR)/rtl
+EQUIV_RTL_DIR       = $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_BASE)))
+EQUIV_LAYOUT_DIR    = $(EQUIV_DIR)/$(basename $(notdir $(NETLIST)))$(if $(filter $(notdir $(EQUIV_BASE)),$(notdir $(NETLIST))),_layout)
+EQUIV_MADE          = $(filter $(PLACE_DIR)/%,$(EQUIV_BASE) $(NETLIST))
+
+# The RTL ties the scan outputs low and the netlist drives them from the chains, so they are
+# left out of the proof against the RTL.
+EQUIV_REMOVED_PORTS = scan_out
+
+$(EQUIV_REFERENCE_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/equiv.mk,$(TOOL_VERSIONS) $(RTL_FILES) $(RTL_INCLUDES) $(RTL_PARAMETERS) \
+	  $(EQUIV_LIBERTY) $(EQUIV_REMOVED_PORTS))
+
+$(EQUIV_REFERENCE_DIR)/reference.v: $(EQUIV_REFERENCE_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "equiv: FAIL, no RTL files ($(DESIGN_JSON))"; exit 1; }
+	@$(EQUIV_REFERENCE_RUN) > $(EQUIV_REFERENCE_DIR)/reference.log 2>&1 \
+	  || { rm -f $@; tail -20 $(EQUIV_REFERENCE_DIR)/reference.log; echo "equiv: FAIL, no reference"; exit 1; }
+
+# Arguments: working folder, job template, what is proved. The checker refuses a working folder
+# reached through a symbolic link, as build/ may be, and inputs that lie in the working folder
+# itself, so it runs in the physical folder (cd -P) with its inputs one folder below in in/.
+define equiv_proof
+	@$(call equiv_job,$(2)) > $(1)/job.yaml
+	@cd -P $(1) && { status=0; $(EQUIV_RUN) > run.log 2>&1 || status=$$?; echo $$status > exit_code; }
+	@verdict=$$($(EQUIV_VERDICT) $(1)/report.json $$(cat $(1)/exit_code)) \
+	  && echo "equiv: PASS, $(3), $$verdict" \
+	  || { echo "equiv: FAIL, $(3), $$verdict, see $(1)/run.log"; exit 1; }
+endef
+
+equiv-rtl: $(EQUIV_REFERENCE_DIR)/reference.v $(SYNTH_NETLIST) $(EQUIV_MADE)
+	@test -s "$(EQUIV_BASE)" || { echo "equiv: FAIL, no netlist $(EQUIV_BASE)"; exit 1; }
+	@test -d $(EQUIV_HINTS) || { echo "equiv: FAIL, synthesis left no $(EQUIV_HINTS)"; exit 1; }
+	@rm -rf $(EQUIV_RTL_DIR)
+	@mkdir -p $(EQUIV_RTL_DIR)/in
+	@cp $(addprefix $(EQUIV_REFERENCE_DIR)/,$(EQUIV_REFERENCE_FILES)) $(EQUIV_RTL_DIR)/in/
+	@cp -r $(EQUIV_HINTS) $(EQUIV_RTL_DIR)/in/stages
+	@python3 -B scripts/netlist_edit.py $(EQUIV_BASE) $(EQUIV_RTL_DIR)/in/netlist.v --remove-port $(EQUIV_REMOVED_PORTS) \
+	  || { echo "equiv: FAIL, $(EQUIV_BASE) could not be prepared"; exit 1; }
+	$(call equiv_proof,$(EQUIV_RTL_DIR),$(EQUIV_RTL_JOB),$(EQUIV_BASE) against the RTL)
+
+equiv-layout: equiv-rtl
+	@test -s "$(NETLIST)" || { echo "equiv: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@rm -rf $(EQUIV_LAYOUT_DIR)
+	@mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	@cp $(EQUIV_BASE) $(EQUIV_LAYOUT_DIR)/in/placed.v
+	@cp $(NETLIST) $(EQUIV_LAYOUT_DIR)/in/netlist.v
+	$(call equiv_proof,$(EQUIV_LAYOUT_DIR),$(EQUIV_LAYOUT_JOB),$(NETLIST) against $(EQUIV_BASE))
+
+equiv: equiv-rtl $(if $(filter-out $(EQUIV_BASE),$(NETLIST)),equiv-layout)
+
+# The proof must fail on a copy of the netlist in which the gate before the sys_done flop is
+# replaced by its inverted twin, and fail by finding the difference. A fault in the placed
+# netlist is found by the proof against the RTL, one in a later netlist by the proof against
+# the placed netlist.
+EQUIV_FAULT_REGISTER = u_boot.sys_done*
+EQUIV_FAULT_NETLIST  = $(EQUIV_DIR)/fault/$(basename $(notdir $(NETLIST)))_fault.v
+EQUIV_FAULT_BASE     = $(if $(filter $(EQUIV_BASE),$(NETLIST)),$(EQUIV_FAULT_NETLIST),$(EQUIV_BASE))
+
+equiv-fails: $(EQUIV_MADE)
+	@test -s "$(NETLIST)" || { echo "equiv-fails: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(dir $(EQUIV_FAULT_NETLIST))
+	@python3 -B scripts/netlist_edit.py $(NETLIST) $(EQUIV_FAULT_NETLIST) --invert-gate '$(EQUIV_FAULT_REGISTER)' \
+	  || { echo "equiv-fails: FAIL, no fault could be planted"; exit 1; }
+	@! $(MAKE) --no-print-directory equiv NETLIST=$(EQUIV_FAULT_NETLIST) EQUIV_BASE=$(EQUIV_FAULT_BASE) \
+	    > $(dir $(EQUIV_FAULT_NETLIST))equiv.log 2>&1 \
+	  || { cat $(dir $(EQUIV_FAULT_NETLIST))equiv.log; echo "equiv-fails: FAIL, the faulty netlist passed"; exit 1; }
+	@grep "^equiv: " $(dir $(EQUIV_FAULT_NETLIST))equiv.log
+	@test "$$(cat $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_FAULT_NETLIST)))/exit_code)" = 1 \
+	  || { echo "equiv-fails: FAIL, the proof failed without finding the difference"; exit 1; }
+	@echo "equiv-fails: PASS, the proof found the planted fault"
+
+.PHONY: equiv equiv-rtl equiv-layout equiv-fails
+
+# UNIT TESTBENCHES
+UNIT_BENCHES       = $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_DIR           = $(BUILD)/unit
+
+unit: $(CELL_MODELS)
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  status=0; timeout 600 $(call sim_run,$$bench,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/unit/$$bench.sv) \
+	    > $(UNIT_DIR)/$$bench.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && tail -5 $(UNIT_DIR)/$$bench.log | grep -q "BENCH PASS"; then echo "unit: $$bench PASS"; \
+	  else echo "unit: $$bench FAIL (exit $$status, $(UNIT_DIR)/$$bench.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# SIGN-OFF STEPS OF CI
+SIGNOFF_CONFIG     = signoff/grackle_bist.toml
+SIGNOFF_JOBS      ?= 10
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+early: $(PLACE_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+# The checks that CI runs on every landing, in order of cost.
+ci: tools-versions model-test unit bench place check-floorplan check-floorplan-fails equiv equiv-fails \
+    scan-sim scan-sim-fails reset-sim reset-sim-fails early
+	@echo "ci: every check passed"
+
 FORCE:
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails image FORCE
+.PHONY: unit model-test bench early ci
+.PHONY: all synth floorplan place cts grt route final gds views port-skew eco check-floorplan check-floorplan-fails image FORCE

@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"
   }
-  if {[$box yMax] != [$core yMax] && [$box yMin] != [$core yMin]} {
+  # Flush within one M4 pitch, where the macro's pins meet their tracks.
+  set pitch [ord::microns_to_dbu 0.048]
+  if {[$core yMax] - [$box yMax] >= $pitch && [$box yMin] - [$core yMin] >= $pitch} {
     lappend failures "macro $name is not flush with the core's north or south edge"
   }
   foreach other $macros {

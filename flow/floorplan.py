@@ -9,6 +9,7 @@ import sys
 
 SITE_W = 0.054
 ROW_H = 0.27
+M4_PITCH = 0.048  # the fakeram pins lie a whole number of M4 pitches above the macro origin
 
 # Plan widths in um at 330 um, west to east, before scaling.
 PLAN_WIDTHS = {"west": 26.0, "tile": 58.0, "centre": 52.0, "east": 20.0}
@@ -252,9 +253,14 @@ def main():
     # MACRO PLACES
     placements = []
 
+    # A macro's pins are on M4 tracks only where its origin is on the M4 grid, so a macro goes
+    # to the first grid line inside its edge, at most one pitch from it.
     def add_macro(master, unit, index, x, edge, orient):
         width, height = sizes[master]
-        y = core[3] - height if edge == "north" else core[1]
+        if edge == "north":
+            y = snap_down(core[3] - height, M4_PITCH)
+        else:
+            y = math.ceil(core[1] / M4_PITCH - 1e-9) * M4_PITCH
         placements.append({
             "master": master, "unit": unit, "index": index, "edge": edge, "orient": orient,
             "x": snap(x, SITE_W), "y": round(y, 6), "width": width, "height": height,
@@ -297,6 +303,11 @@ def main():
         east = min([core[2]] + [lo_x for lo_x, hi_x in spans if lo_x >= x + width]) - x - width - halo_x
         return west, east
 
+    # North and south macros together close M1 to M4 across the strip, since their heights add
+    # up to more than the core's. The gap between a tile's fail log and seed store is the only
+    # place where east-west wires can step between the band above the one and the band below
+    # the other, so it is kept as wide as the channel setting.
+    channel_x = env_float("MACRO_CHANNEL_X")
     for k in range(4):
         lo, hi = regions["tile%d" % k]
         seed = next(p for p in placements if p["unit"] == "seed" and p["index"] == k)
@@ -307,7 +318,7 @@ def main():
             x = round(centred + offset * SITE_W, 6)
             if x < lo or x + log_width > hi:
                 continue
-            if x < seed["x"] + seed["width"] + SITE_W * 10 and seed["x"] < x + log_width + SITE_W * 10:
+            if x < seed["x"] + seed["width"] + channel_x and seed["x"] < x + log_width + channel_x:
                 continue
             if row_pieces_ok(x, log_width, "north"):
                 choice = x

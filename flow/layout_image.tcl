@@ -16,4 +16,5 @@ foreach option $hidden {
   }
   lappend options -display_option $option
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $::env(IMAGE)

@@ -16,6 +16,8 @@ SLOW_LIB_KINDS            = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_2201
                             OA_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib \
                             SIMPLE_%VT_SS_nldm_211120.lib.gz
 export SLOW_LIBS          = $(foreach vt,LVT SLVT,$(foreach kind,$(SLOW_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
+FAST_LIB_KINDS            = $(subst _SS_,_FF_,$(SLOW_LIB_KINDS))
+export FAST_LIBS          = $(foreach vt,LVT SLVT,$(foreach kind,$(FAST_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
 export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -34,6 +36,7 @@ export PLACE_SITE         = asap7sc7p5t
 export MACRO_HALO_X       = 2.16
 export MACRO_HALO_Y       = 1.08
 export MIN_ROW_WIDTH      = 14
+export MACRO_CHANNEL_X    = 6.5
 export TAP_CELL           = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE       = 20
 
@@ -81,3 +84,68 @@ export SYNC_FIRST_STAGE   = *stage_1*
 # PLACEMENT
 export PLACE_DENSITY      = 0.65
 export PLACE_SEED         = 1
+
+# TIMING CORNERS
+# Slow (SS, 0.63 V, 100 C) for setup, both for hold; the macros' typical view serves both.
+export CORNERS            = slow fast
+
+# CLOCK TREE
+export CORE_CLOCK         = core_clk
+export CORE_CLOCK_PORT    = clk_core
+export CLOCK_PORTS        = clk_core clk_fabric tck
+export PORT_BUFFER        = BUFx2_ASAP7_75t_L
+export CLOCK_NAMES        = core_clk fabric_clk tck
+export SMALL_CLOCK_PORTS  = clk_fabric tck
+export CLOCK_WIRE_LAYER   = M5
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_LEVELS = 3
+export CLOCK_FEED_STEP    = 55
+export CLOCK_GATE_CELLS   = ICG*
+# A gate's registers under another tap earn a copy of the gate from this many on.
+export CLOCK_GATE_MIN_SINKS = 6
+export CLOCK_BUFFER_CELLS = BUF*
+export CLOCK_LEAF_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE = 20
+export CLOCK_CLUSTER_DIAMETER = 30
+export CLOCK_PAD_BUFFER   = BUFx4_ASAP7_75t_L
+# Half a delay buffer at SS for the registers and at FF for the macros, in ps.
+export CLOCK_BALANCE_TOLERANCE = 12
+export MACRO_CLOCK_TOLERANCE = 7
+export CLOCK_BALANCE_ROUNDS = 12
+export MACRO_CLOCK_PIN    = clk
+export MACRO_CLOCK_LEAD   = 60
+export MACRO_CLOCK_CORNER = fast
+export PORT_SKEW_LIMIT    = 30
+export CTS_SETUP_MARGIN   = 20
+export HOLD_SLACK_MARGIN  = 10
+export HOLD_DELAY_CELLS   = HB*_ASAP7_75t_L
+export HOLD_MODE_SDCS     = constraints/shift.sdc
+export UNBUDGETED_PORTS   = clk_core clk_fabric tck rst_core_n rst_fabric_n trst_n scan_en test_mode
+
+# GLOBAL ROUTE
+# Pairs of layers and the share of their capacity held back for detailed routing. M5 to M7
+# carry no cell pins and keep nothing back: a tile's fail log and seed store close M2 to M4
+# across the strip but for the channel between them, so most east-west wires cross on M6.
+export GRT_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M7 0
+export GRT_SETUP_MARGIN   = 10
+
+# DETAILED ROUTE AND FILL
+export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export KLAYOUT_TECH_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES     = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY    = fakeram.*
+export IMAGE_RESOLUTION   = 0.26
+
+# SUPPLY BUMPS
+# Each rail's bumps on a 50 um grid, the two grids half a pitch apart: rows as NET:Y:X of the
+# first bump, in um from the die's south-west corner. A bump feeds the M9 straps under it.
+export BUMP_ROWS          = VDD:8:25 VDD:58:25 VSS:33:0
+export BUMP_PITCH         = 50
+export BUMP_FOOTPRINT     = 20
+
+# HAND-OFF VIEWS
+export VIEW_MODE_SDCS     = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+export VIEW_TIMING_SDC    = constraints/func.sdc

@@ -230,8 +230,9 @@ def main():
             width, height = height, width
         check("macro %s: R0 or MY" % name, orient in ("R0", "MY"), orient)
         check("macro %s: fixed" % name, macro["status"] in ("FIXED", "COVER"), macro["status"])
-        flush_north = y + height == core[3]
-        flush_south = y == core[1]
+        # Within one M4 pitch, where the macro's pins meet their tracks.
+        flush_north = 0 <= core[3] - (y + height) < round(0.048 * dbu)
+        flush_south = 0 <= y - core[1] < round(0.048 * dbu)
         check("macro %s: flush with north or south edge" % name, flush_north or flush_south, "y %d..%d" % (y, y + height))
         place = planned.get(name)
         if place is None:
