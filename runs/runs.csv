@@ -1,2 +1,13 @@
 run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 synth_first,2026-12-20,synthesis,9,0,,,,5803,"ten engines, 36946 cells; estimate of the layout"
+cts_trunk,2026-12-20,clock tree,,,,,,,"own trunk with leaf trees only: core clock 144 to 498 ps, gated trees 95 to 170 ps below their taps against 51 to 74 ps free"
+cts_balanced,2026-12-20,clock tree,29,0,10,,,7715,"gate copies by tap and delay buffers: groups 357 to 382 ps, port registers -13 to +14 ps of the mean; estimated wires"
+grt_m6_wall,2026-12-20,global route,17,0,10,730,,7793,"653 of the 730 tracks on M6 at x 100 to 110 um, where tile 1's seed store and fail log close M2 to M4"
+grt_upper_reserve,2026-12-20,global route,40,0,10,0,,7793,"no reserve on M5 to M7; 15 tracks over before repair, none after"
+route_macro_access,2026-12-20,detailed route,,,,0,,,"stopped: 552 pins of the four seed stores on no M4 track (DRT-0073)"
+route_first,2026-12-20,final,78,0,7,0,0,7803,"first routed block, extracted; signoff_first below"
+signoff_first,2026-12-20,sign-off slack,164,0,-21,0,0,7803,"hold fails in shift mode at u_tap.tdo after a lockup latch; rst_fabric_n without a port buffer"
+route_wall_rtl,2026-12-20,detailed route,,,,0,48,,"new RTL: 48 router violations left, all at x 102 to 104 um between tile 1's macros"
+final_channel,2026-12-20,final,93,0,8,1,0,7803,"6.5 um channel between each tile's fail log and seed store; shift-mode hold repair; port buffers"
+signoff_second,2026-12-20,sign-off slack,161,0,6,1,0,7803,"slack and electrical pass in every mode and corner"
+signoff_clocks,2026-12-20,sign-off clocks,,,,1,0,7803,"port registers 21 ps from the mean at most (limit 47), clock slew 22 ps at TT; mean core clock 283 ps at SS"

@@ -28,6 +28,12 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# Bump feed points on the M9 straps, written by scripts/power_sources.py from the
+# final outline (make gds): each rail's bumps on a 50 um grid, the two grids half a
+# pitch apart, VDD rows 8 and 58 um and VSS 33 um from the south edge, two points
+# on the straps under each bump.
+sources.VDD = [["M9", 22.540, 8.000], ["M9", 22.540, 58.000], ["M9", 32.540, 8.000], ["M9", 32.540, 58.000], ["M9", 72.540, 8.000], ["M9", 72.540, 58.000], ["M9", 82.540, 8.000], ["M9", 82.540, 58.000], ["M9", 122.540, 8.000], ["M9", 122.540, 58.000], ["M9", 132.540, 8.000], ["M9", 132.540, 58.000], ["M9", 172.540, 8.000], ["M9", 172.540, 58.000], ["M9", 182.540, 8.000], ["M9", 182.540, 58.000], ["M9", 222.540, 8.000], ["M9", 222.540, 58.000], ["M9", 232.540, 8.000], ["M9", 232.540, 58.000], ["M9", 272.540, 8.000], ["M9", 272.540, 58.000], ["M9", 282.540, 8.000], ["M9", 282.540, 58.000]]
+sources.VSS = [["M9", 7.540, 33.000], ["M9", 47.540, 33.000], ["M9", 57.540, 33.000], ["M9", 97.540, 33.000], ["M9", 107.540, 33.000], ["M9", 147.540, 33.000], ["M9", 157.540, 33.000], ["M9", 197.540, 33.000], ["M9", 207.540, 33.000], ["M9", 247.540, 33.000], ["M9", 257.540, 33.000], ["M9", 297.540, 33.000], ["M9", 307.540, 33.000]]
 
 # MODES
 [[mode]]

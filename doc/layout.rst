@@ -1,0 +1,149 @@
+Layout from the clock tree to the hand-off views
+================================================
+
+The placed block is taken on by six more stages, each a Makefile target that
+starts from the database the stage before it saved: ``cts``, ``grt`` (global
+route and repair), ``route`` (detailed route), ``final`` (fill, final views and
+extracted timing), and ``gds`` and ``views`` for the hand-off. ``eco`` runs a
+round of repairs on the routed block when one is needed. Settings are in
+``flow/settings.mk`` by stage, and the tools that run each step are listed in the
+notes of the ``tools/`` folder.
+
+Core clock tree
+---------------
+
+The core clock follows the specification's floorplan section: an unloaded feed
+from the east pin to the middle of the strip, then a balanced trunk.
+
+- The feed has three buffers, one beside the pin and two repeaters about 52 um
+  apart, and drives nothing but the trunk's root.
+- The trunk has three levels below the root. Each level halves the span of the
+  one above, so the eight taps lie at the odd sixteenths of the core width
+  (every 38.9 um, from 20.0 to 292.5 um), each 7/16 of the width (136 um) of
+  wire and four buffers from the root. The west and east columns each get a tap
+  at their inner edge, and the centre, the widest column, gets two.
+- Every register and clock gate hangs on the tap nearest to it along the strip.
+  The tree builder grows the leaf trees below the taps.
+
+Three details keep the branches level.
+
+- A unit's registers can stray far from its gate; every engine's drop counter is
+  placed by the sequencer, 130 um from its engine. A gate whose registers fall
+  under several taps therefore gets a copy for each tap that holds six or more of
+  them, with the same enables (21 copies at ten engines).
+- Gates hang on the tap buffer itself and the free registers on a buffer of their
+  own beside it, since a gated register is a gate and a tree level deeper.
+- The tree builder does not balance its trees against each other. Each tree (one
+  gate, or one tap's free registers) is therefore brought to the latest one by
+  delay buffers in front of its root, each driving that single pin, until every
+  tree is within 12 ps, half a delay buffer at SS. This took 142 buffers.
+
+The SRAMs hang one trunk level above their tap, each through a buffer of its own
+beside its clock pin, and delay buffers in front of that buffer bring the macro
+60 ps ahead of the registers at the fast corner. The 60 ps are set at FF because
+the macros' 50 ps hold time is the same at every corner while the lead grows to
+about 100 ps at SS. The lead comes out of the write and address setup at the
+macro, whose paths still have more slack than the block's worst one.
+
+The fabric and TCK trees (94 and 153 registers, all in the west column) are
+built by the tree builder alone. Clock wires are estimated at M5's resistance,
+since the trunk and the upper leaf levels route on M4 to M7.
+
+Timing repair
+-------------
+
+After the tree, the constraints are read again with the tree built, so that the
+port budgets count from its mean arrival. Setup is repaired at SS and hold at SS
+and FF, with a hold margin of 10 ps for the gap between estimated and extracted
+wires (the routed block kept 8 ps of it, and sign-off read 6). The delay cells
+(``HB1xp67`` to ``HB4xp67``), which synthesis leaves aside with the other small
+cells, are allowed for hold.
+
+The flow's constraints leave the three clocks unrelated, but in shift mode the
+tester drives all three from one edge. Hold is therefore repaired a second time
+in a session under the shift mode's own constraints, for the chains that change
+clock. Every switching port gets a buffer at its pin if the placement left it
+without one.
+
+Most hold buffers sit on input ports. Their minimum delay of 0 counts from the
+mean clock arrival, so the 5% early and late derates on about 220 ps of tree at
+FF, the 10 ps uncertainty and the register's hold time leave each input about
+40 ps short.
+
+Routing
+-------
+
+Signals route on M2 to M7 and reach cell pins on M1. M8 and M9 carry only the
+supply straps and pins that the floorplan's grid builds.
+
+A north macro (42 um) and a south macro (21.6 um) together are taller than the
+62.1 um core, so in every tile the fail log and the seed store close M1 to M4
+along every horizontal line. East-west wires cross a tile either on M6 or by
+stepping between the band above the seed store and the band below the fail log
+through the gap between them. The floorplan keeps that gap at 6.5 um or more,
+and global routing keeps no reserve on M5 to M7, which have no cell pins. M2 to
+M4 keep 25% back for pin access.
+
+An SRAM's M4 pins meet their tracks only where the macro's origin lies on the
+48 nm M4 grid, so the south macros stand 36 nm above the core's edge.
+
+Supply bumps
+------------
+
+The grid's M8 and M9 straps are 1.6 um wide, 10.8 um and 10 um apart. Each
+rail's bumps lie on a 50 um grid with the two grids half a pitch apart: VDD rows
+at 8 and 58 um from the south edge and a VSS row at 33 um. ``make gds`` writes
+the points where each bump's 20 um footprint meets its rail's M9 straps
+(``build/final/power_sources.toml``, 24 points on VDD and 13 on VSS) as the
+sources for sign-off's drop check.
+
+Results
+-------
+
+Figures from the routed and extracted block at ten engines. Timing figures rest
+on the SRAMs' typical-only views and are estimates for paths through them.
+
+=================================  ============================  ==================
+item                               measured                      target
+=================================  ============================  ==================
+setup, worst (sign-off, SS)        +161 ps                       0 or more
+hold, worst (sign-off, all modes)  +6 ps                         0 or more
+port registers from the mean       21 ps at most (sign-off, SS)  within 30 ps
+core clock insertion               283 ps SS, 166 ps FF
+clock slew at registers (TT)       22 ps                         60 ps at most
+SRAM clock lead (flow extraction)  86 to 109 ps SS, 50 to 63 FF  about 60 ps at FF
+global route overflow              1 track at the die edge       none
+router violations                  0                             none
+hold buffers                       6,585 cells, 479 um2, 6.2%    under 8%
+SLVT cells                         1.9%                          28% at most
+=================================  ============================  ==================
+
+Sign-off's slack, electrical and clocks checks pass in all four modes at SS, TT
+and FF. Its routing, drop, DRC and LVS checks have not been run on this layout.
+The flow's own extraction reads the core clock about a third later than
+sign-off does (381 ps against 283 ps mean at SS) but places the port registers
+alike (-16 to +14 ps of the mean).
+
+Hand-off views
+--------------
+
+``make views`` writes these into ``build/views/``.
+
+======================================  =====================================================
+file                                    contents
+======================================  =====================================================
+``grackle_bist.lef``                    abstract, every routing layer closed over the die
+``grackle_bist_slow.lib``, ``_fast``    timing model of each corner, from the ``func`` mode
+``grackle_bist_slow.spef``, ``_fast``   parasitics of the routed block
+``grackle_bist_MODE.sdc``               constraints of each mode, written flat from the block
+``grackle_bist.v``                      final netlist, fill and taps included
+``grackle_bist_scan_chains.json``       the 32 scan chains, from scan input to scan output
+======================================  =====================================================
+
+Each timing model is written in a session that holds its corner alone, since
+with both loaded the fast model would take the slow clock-to-output, and from
+constraints without the input driving cell, which the model would otherwise
+count into every arc. ASAP7 has one set of extraction rules, so both SPEF files
+hold the same extraction. The GDS and its picture come from ``make gds``
+(``build/final/grackle_bist.gds``, ``build/final/layout.png``); the SRAM cells in
+it are empty, as the kit has no layout for them.
