@@ -241,6 +241,21 @@ port-skew: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	  || { grep -E "^clock:|Error" $(FINAL_DIR)/port_skew.log; exit 1; }
 	@grep -E "^clock:" $(FINAL_DIR)/port_skew.log
 
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# SLVT share and hold-buffer area of the final layout; utilization, pin sides and chain
+# balance are in check-floorplan, port skew in port-skew.
+check-targets: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	python3 -B scripts/check_targets.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(CELL_LEFS)
+
+check-targets-fails:
+	@mkdir -p $(BUILD)
+	@! python3 -B scripts/check_targets.py --def tests/cases/bad_targets/place.def --lef $(CELL_LEFS) \
+	    > $(BUILD)/check_targets_bad.log 2>&1 \
+	  || { cat $(BUILD)/check_targets_bad.log; echo "check-targets-fails: the bad case passed"; exit 1; }
+	@grep -q "^FAIL SLVT" $(BUILD)/check_targets_bad.log && grep -q "^FAIL hold" $(BUILD)/check_targets_bad.log \
+	  || { cat $(BUILD)/check_targets_bad.log; echo "check-targets-fails: missed a broken target"; exit 1; }
+	@echo "check-targets-fails: the bad case failed on both targets"
+
 # CHECKS AND PICTURES
 check-floorplan: $(PLACE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --plan $(FLOORPLAN_DIR)/plan.json --floorplan-def $(FLOORPLAN_DIR)/2_floorplan.def \
@@ -509,6 +524,23 @@ bench:
 early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
+# FULL SIGN-OFF
+# Rebuilds the layout from the RTL, runs the sign-off command and then the project's own
+# checks on the routed netlist. Every step runs even if an earlier one failed, and the
+# target fails if any did.
+ROUTED_CHECKS      = scan-sim mbist-sim reset-sim-netlist
+ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=$(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
+OWN_CHECKS         = reset-sim check-floorplan check-targets port-skew
+
+signoff: gds views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
+	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
+
 # The checks that CI runs on every landing, in order of cost.
 ci: tools-versions model-test unit bench place check-floorplan check-floorplan-fails equiv equiv-fails \
     scan-sim scan-sim-fails reset-sim reset-sim-fails early
@@ -516,5 +548,5 @@ ci: tools-versions model-test unit bench place check-floorplan check-floorplan-f
 
 FORCE:
 
-.PHONY: unit model-test bench early ci
+.PHONY: unit model-test bench early ci signoff check-targets check-targets-fails
 .PHONY: all synth floorplan place cts grt route final gds views port-skew eco check-floorplan check-floorplan-fails image FORCE

@@ -32,9 +32,11 @@ proc free_spot {x y} {
   return [list $x $y]
 }
 
+# A net never takes its driver's name: the parasitics file maps names of nets and
+# cells into one table, and a shared name leaves the net without parasitics.
 proc add_trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -131,7 +133,7 @@ foreach gate [lmap iterm $sinks {$iterm getInst}] {
     }
     set name "[$gate getName]_tap$tap"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_gclk]
     $copy_net setSigType CLOCK
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
