@@ -10,8 +10,9 @@ the Grackle-BIST interface specification. The Grackle-BIST specification carries
 the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
-``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. None of the
-covering runs or checks has been made yet.
+``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. "Passes"
+in the last column means the run or check named there was made on the design
+at the commit that the README names and passed.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ covering runs or checks has been made yet.
      - One outstanding bit per unit, set at dispatch and cleared only by that
        unit's done event. Dispatch and wait-for-all read only these bits.
      - ``sequencing``: back-to-back entries for one unit and a wait-for-all
-       just after a dispatch (planned)
+       just after a dispatch (passes)
    * - R2
      - A TAP start during a cold-boot load was accepted because the sequencer
        was not yet busy, and the collars overwrote the lists while load records
@@ -43,7 +44,7 @@ covering runs or checks has been made yet.
        each request in one cycle, with a stated order for requests in the
        same cycle.
      - ``mbist``: start during a boot load, same-cycle starts, window access
-       during macro BIST (planned)
+       during macro BIST (passes)
    * - R3
      - In mission mode TCK is stopped, so TAP flops with a synchronous reset
        were never reset. A request flop that powered up at 1 started macro
@@ -52,8 +53,10 @@ covering runs or checks has been made yet.
      - The TAP controller, IR and request flop reset asynchronously on
        ``trst_n`` and are off the chains. The core ignores TAP requests while
        its synchronized ``trst_n`` is asserted.
-     - netlist simulation from all-ones and random starts with TCK stopped,
-       four-state reset simulation (planned)
+     - sign-off ``gatesim``: every bench run, ``resets`` with ``trst_n`` and
+       TCK stopped among them, on the synthesized and routed netlists from
+       three random starts and from all ones; four-state reset simulation of
+       the RTL and the routed netlist (passes)
    * - R4
      - A macro-BIST request still high through a core reset alone started a
        second run two cycles after release. An AHB write did the same when the
@@ -61,7 +64,7 @@ covering runs or checks has been made yet.
      - high
      - Every four-phase receiver leaves reset waiting for its request to be
        low, and the sender sees the transfer as aborted.
-     - ``resets``: each domain reset alone with a request in flight (planned)
+     - ``resets``: each domain reset alone with a request in flight (passes)
    * - R5
      - Clock gates opened only while busy, so the synchronous resets got no
        clock edge at power-up. ``mt_ce``, ``mt_we`` and ``lt_se`` stayed
@@ -71,7 +74,7 @@ covering runs or checks has been made yet.
        holds data. Key state, watchdog, busy flags and crossings run on the
        free clock.
      - four-state reset simulation, ``regs``: watchdog expiry with no AHB
-       traffic after unlock (planned)
+       traffic after unlock (passes)
    * - R6
      - A core reset at record 137 of a 400-record load made record 138 the
        next header, so the block ran a half-written list or wrote seeds into
@@ -81,7 +84,7 @@ covering runs or checks has been made yet.
        closing checksum. Any mismatch raises the boot fault and the port waits
        for a new header.
      - ``boot``: malformed header, over-length header, wrong checksum.
-       ``resets``: core reset in mid-load (planned)
+       ``resets``: core reset in mid-load (passes)
    * - R7
      - A run-time logic test folded the first unload, which holds the CPU
        cluster's live state (X in four-state simulation), into the MISR, where
@@ -90,7 +93,7 @@ covering runs or checks has been made yet.
      - The MISR keeps its seed until the first capture. Its fold window is
        ``lt_se`` delayed by the round trip to the MISR.
      - ``logic``: X or random data on ``lt_so`` before the first capture,
-       signature checked against the model (planned)
+       signature checked against the model (passes)
    * - R8
      - A clock trunk fed from the east end put tile 0 140 to 250 ps behind the
        east column, so the ``sys_`` registers sat over 70 ps from the mean
@@ -100,7 +103,7 @@ covering runs or checks has been made yet.
        equal wire and buffer depth to every tap. Port registers within 30 ps of
        the mean at both corners.
      - port-skew script and the sign-off clocks check after the first clock
-       tree (planned)
+       tree (passes)
    * - R9
      - Columns of 30 + 4 x 70 + 40 + 20 = 370 um on a 330 um outline gave 46%
        at 5.6:1. The two 42 um lists cannot stack in 66 um, and side by side
@@ -109,7 +112,7 @@ covering runs or checks has been made yet.
      - Columns of 26, 4 x 58, 52 and 20 um, scaled with the real area. Both
        lists flush north in the centre facing a common channel, the sequencer
        in the full rows below.
-     - CI floorplan check on the first placed design (planned)
+     - CI floorplan check on the first placed design (passes)
    * - R10
      - VDD and VSS bumps alternating on one 50 um grid over a 66 um strip left
        each VDD bump 100 um from the next, feeding about 6,600 um2. Scaled, the
@@ -118,8 +121,9 @@ covering runs or checks has been made yet.
      - Each rail has its own 50 um grid, VSS offset from VDD by half a pitch
        (VDD rows at 8 and 58 um, VSS at 33 um). Both rails are judged, and the
        grid is sized against an early drop estimate.
-     - sign-off IR check with these bumps, early drop estimate recorded with
-       the runs (planned)
+     - sign-off ``ir`` with these bumps (passes after the grid was widened,
+       ``runs/`` records ``signoff_whole_second`` and ``ir_grid``). No early
+       drop estimate was made before placement.
    * - R11
      - At 10 engines log 0 serves engines 0 to 2. With all failing under
        March C-, engines 0 and 2 read on the same cycles and a fixed-priority
@@ -127,14 +131,14 @@ covering runs or checks has been made yet.
      - medium
      - Round-robin arbitration.
      - ``fail_logs``: all engines of one log failing all reads, records and
-       drop counts checked per engine (planned)
+       drop counts checked per engine (passes)
    * - R12
      - March SS with solid and then checkerboard backgrounds gave identical
        records for different reads, so a log could not be decoded.
      - medium
      - The record carries element, read index, background and the engine
        within its log.
-     - ``fail_logs``: records checked against the model's (planned)
+     - ``fail_logs``: records checked against the model's (passes)
    * - R13
      - The load filled whole memories in address order. A 16-entry list and
        13 words for each controller needed 68 records, but reaching seed
@@ -142,7 +146,7 @@ covering runs or checks has been made yet.
      - medium
      - The header gives a length for the boot list and for each seed store,
        and each memory loads from its address 0.
-     - ``boot``: cold boot with short lists (planned)
+     - ``boot``: cold boot with short lists (passes)
    * - R14
      - The unit estimates give 46,000 cells at 8 engines and 49,000 at 9, so
        the sizing rule picks 9, and log 0 then serves three engines, which the
@@ -151,7 +155,7 @@ covering runs or checks has been made yet.
      - Tiles are defined by fail log, so any count from 6 to 10 fits. The
        count is still set from the first synthesis.
      - record of the first synthesis, bench runs at the chosen count
-       (planned)
+       (passes)
    * - R15
      - List "March on engine 3, end". The end entry did not wait for running
        tests, so ``sys_done`` could rise before engine 3 reported a failure,
@@ -163,7 +167,7 @@ covering runs or checks has been made yet.
        written their last record. Then ``sys_done`` rises and the macros are
        released.
      - ``sequencing``: end and a faulty entry just after a dispatch.
-       ``mbist``: TAP start while units still run (planned)
+       ``mbist``: TAP start while units still run (passes)
    * - R16
      - Macro BIST cleared a seed store, and the next header loaded only the
        list. The logic test then read a seed, shift count and pattern count of
@@ -172,8 +176,8 @@ covering runs or checks has been made yet.
      - high
      - A zero PRPG seed, shift count or pattern count is an invalid setup, and
        the test fails with ``LT_STATUS.INVALID``.
-     - ``logic``: each of the three fields zero. ``mbist``: a logic test after
-       macro BIST without a reload (planned)
+     - ``logic``: each of the three fields zero, and a logic test after macro
+       BIST without a reload of the seeds (passes)
    * - R17
      - An AHB write in the first cycles after fabric reset was lost but
        answered OKAY.
@@ -182,7 +186,7 @@ covering runs or checks has been made yet.
        with ``ahb_hreadyout`` low until the bridge leaves reset, and then with
        ERROR.
      - ``resets``: transfers during and in the first cycle after fabric reset
-       (planned)
+       (passes)
    * - R18
      - A core reset shorter than the sender's clock period left the receiver
        waiting for its request to fall and the sender waiting for the
@@ -191,7 +195,7 @@ covering runs or checks has been made yet.
      - A receiver that leaves reset and finds its request high answers it as
        aborted and completes the four phases.
      - ``resets``: short core reset with an AHB and a TAP request in flight
-       (planned)
+       (passes)
    * - R19
      - One rule let a fail log be read once its own engines were idle, and
        another refused every window access while the sequencer held the
@@ -201,7 +205,7 @@ covering runs or checks has been made yet.
        sequencer holds the macros. The macros are released only after all
        units are done and the fail logs have written their last record.
      - ``fail_logs``: log read while other engines run, and after the
-       sequence ends (planned)
+       sequence ends (passes)
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps

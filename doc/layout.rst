@@ -90,12 +90,13 @@ An SRAM's M4 pins meet their tracks only where the macro's origin lies on the
 Supply bumps
 ------------
 
-The grid's M8 and M9 straps are 1.6 um wide, 10.8 um and 10 um apart. Each
-rail's bumps lie on a 50 um grid with the two grids half a pitch apart: VDD rows
-at 8 and 58 um from the south edge and a VSS row at 33 um. ``make gds`` writes
-the points where each bump's 20 um footprint meets its rail's M9 straps
-(``build/final/power_sources.toml``, 24 points on VDD and 13 on VSS) as the
-sources for sign-off's drop check.
+The grid's M8 and M9 straps are 2.0 um wide, the widest these layers allow,
+with one strap of each rail every 6 um, because the workload's 81.9 mW gave more
+drop than the first, sparser grid could hold. Each rail's bumps lie on a 50 um
+grid with the two grids half a pitch apart: VDD rows at 8 and 58 um from the
+south edge and a VSS row at 33 um. ``make gds`` writes points every 2 um along
+each M9 strap under a bump's 20 um footprint (``build/final/power_sources.toml``,
+340 points on VDD and 231 on VSS) as the sources for sign-off's drop check.
 
 Results
 -------

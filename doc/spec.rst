@@ -5,7 +5,7 @@ Grackle-BIST is the self-test controller of the safety microcontroller. At
 power-up it runs the boot-time self-test that a one-time-programmed record
 selects, and in the field it runs the tests that software starts over
 AHB-Lite. A sequencer walks linked lists of test entries and hands memory tests
-to eight March engines and logic tests to four logic-test controllers, which all
+to ten March engines and logic tests to four logic-test controllers, which all
 run in parallel. The engines drive memory collars in the memory subsystem to the
 north. The controllers drive 128 scan channels each into the lockstep CPU
 cluster to the south. Ten single-port SRAM macros inside the block hold the
@@ -112,9 +112,10 @@ After core reset the boot port raises ``sys_boot_ready`` and waits for a
 header. A valid header asks the owner register for the macros. The load records
 then go over the access bus into the boot list and the seed stores, each from
 its address 0 and only as far as the header's lengths say, and the closing
-record is checked against a running XOR. A two-entry skid buffer lets
-``sys_boot_ready`` come from a register and still lose no record that was
-offered in the cycle in which it fell.
+record is checked against a running XOR. ``sys_boot_ready`` comes from a
+register and falls one cycle after the port decides to stop, and the port's input
+register holds a record that arrives in that cycle, so no transferred record is
+lost.
 
 A correct load passes the macros straight to the sequencer at the head pointer
 of the header, and no other request can take them in between. A failed check raises
@@ -544,11 +545,11 @@ Sizes and margins
 Engine count
 ~~~~~~~~~~~~
 
-``NUM_ENGINES`` is 8 in this document and may be set from 6 to 10. Our
-estimates are about 3,000 cells an engine, 3,500 a controller and 8,000 for the
-rest, or 22,000 + 3,000 x ``NUM_ENGINES``: 46,000 at 8, 49,000 at 9 and 52,000
-at 10. The first synthesis counts the real cells, and the count is then set to
-come nearest 50,000. The tiles are defined by fail log, so any count fits the
+``NUM_ENGINES`` may be set from 6 to 10. Our first estimates were about 3,000
+cells an engine, 3,500 a controller and 8,000 for the rest. The first synthesis
+counted about 1,440 cells an engine, 2,340 a controller and 8,200 for the rest,
+so 33,600 at eight engines and 36,900 at ten. Ten comes nearest 50,000, and
+``NUM_ENGINES`` is 10. The tiles are defined by fail log, so any count fits the
 floorplan. Memory-test time for a fixed set of collars scales inversely with the
 count, and the north pins scale with it (162 per engine).
 
@@ -560,8 +561,11 @@ At 0.14 um2 a cell, 50,000 cells take about 7,000 um2. The macros take
 11,254 um2 in all. At the starting utilization of 52% this needs 21,640 um2 of
 core, which at 5:1 is about 330 x 66 um (21,780 um2, 51.7%). A tile then holds
 about 9,500 cells (two engines and a controller) in 3,116 um2 of rows, about
-43% before its collars, log and repeater. The first synthesis gives the real
-area, and the outline is fixed at RTL freeze.
+43% before its collars, log and repeater.
+
+The first synthesis at ten engines gave 5,803 um2 of cells, so 52% of the core
+is 19,339 um2 with the macros, and at 5:1 the core is 311.4 x 62.1 um inside a
+die of 312.5 x 63.2 um (19,744 um2). This outline is fixed at RTL freeze.
 
 Timing
 ~~~~~~
@@ -612,18 +616,18 @@ Pins
 ========= ================================================================ =====
 edge      ports                                                            pins
 ========= ================================================================ =====
-north     8 engines x (1 + 1 + 16 + 72 + 72)                               1,296
+north     10 engines x (1 + 1 + 16 + 72 + 72)                              1,620
 south     4 controllers x (128 + 128 + 1)                                  1,028
 west      AHB-Lite 90, TAP 5, ``clk_fabric`` and ``rst_fabric_n`` 2          97
 east      boot and fault 72, scan 66, ``clk_core`` and ``rst_core_n`` 2     140
-total                                                                      2,561
+total                                                                      2,885
 ========= ================================================================ =====
 
 Pins stay clear of their tile's macro, which leaves about 181 um of the north
 edge and 148 um of the south edge. At 48 nm on M5 and 64 nm on M7 that is
 3,777 + 2,833 = 6,610 tracks north and 3,080 + 2,310 = 5,390 south. Pins on one
 layer are kept two tracks apart, and only half of these can take a pin. The
-north pins fill 39% of them and the south pins 38%, before the power straps. The
+north pins fill 49% of them and the south pins 38%, before the power straps. The
 66 um end edges have 1,375 + 1,031 = 2,406 tracks on M4 and M6, of which the
 east edge uses 140.
 
@@ -637,8 +641,10 @@ load is the workload with all engines and controllers running and all macros
 active. The macros add 2 x 2.5 + 8 x 1.5 = 17 mW. We estimate about 18 mW for
 the cells at that activity until the workload gives a figure, for a peak of
 about 35 mW, or 1.6 W/mm2 over 21,780 um2. With each rail fed every 50 um we
-expect a drop of about 1.5%. This is an estimate, and the first grid is checked
-against an early drop estimate before placement. The block
+expect a drop of about 1.5%. This is an estimate. The workload on the routed
+block gives 81.9 mW at the typical corner (sign-off's ``power``), more than twice
+the estimate, about 4.2 W/mm2 over the core, so the grid's M8 and M9 straps
+were widened and packed closer (``runs/`` has the drop runs). The block
 takes its bumps directly, so no part of the limit goes to a level above it.
 
 Cell limits
@@ -657,3 +663,10 @@ Cell limits
 Figures that sign-off does not give (utilization, Vt share, chain balance,
 hold-buffer area, port-register skew, pin sides) come from the project's own
 scripts.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``b08a066``, after the first whole sign-off run on
+the routed block asked for no RTL change. The outline above is fixed with it.
+A later RTL change needs a reason from a report, a review or a failing test.

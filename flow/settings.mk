@@ -57,13 +57,13 @@ export PDN_M7_WIDTH       = 0.288
 export PDN_M7_SPACING     = 0.288
 export PDN_M7_PITCH       = 10.8
 export PDN_M7_OFFSET      = 2.7
-export PDN_M8_WIDTH       = 1.6
-export PDN_M8_SPACING     = 3.8
-export PDN_M8_PITCH       = 10.8
+export PDN_M8_WIDTH       = 2.0
+export PDN_M8_SPACING     = 1.0
+export PDN_M8_PITCH       = 6.0
 export PDN_M8_OFFSET      = 2.0
-export PDN_M9_WIDTH       = 1.6
-export PDN_M9_SPACING     = 3.4
-export PDN_M9_PITCH       = 10.0
+export PDN_M9_WIDTH       = 2.0
+export PDN_M9_SPACING     = 1.0
+export PDN_M9_PITCH       = 6.0
 export PDN_M9_OFFSET      = 2.0
 
 # ROUTING LAYERS

@@ -11,3 +11,6 @@ route_wall_rtl,2026-12-20,detailed route,,,,0,48,,"new RTL: 48 router violations
 final_channel,2026-12-20,final,93,0,8,1,0,7803,"6.5 um channel between each tile's fail log and seed store; shift-mode hold repair; port buffers"
 signoff_second,2026-12-20,sign-off slack,161,0,6,1,0,7803,"slack and electrical pass in every mode and corner"
 signoff_clocks,2026-12-20,sign-off clocks,,,,1,0,7803,"port registers 21 ps from the mean at most (limit 47), clock slew 22 ps at TT; mean core clock 283 ps at SS"
+signoff_whole_first,2026-12-20,sign-off,161,0,6,1,0,7701,"SIGNOFF FAIL: 9 checks, 8 of them from clock nets named after their buffers"
+signoff_whole_second,2026-12-20,sign-off,80,0,8,1,0,7701,"SIGNOFF FAIL: ir (VDD 2.82%, VSS 4.82%), structure (ahb_htrans[0]), record"
+ir_grid,2026-12-20,sign-off ir,,,,0,0,7663,"feed points along each bump's footprint, M8 and M9 straps 2.0 um every 6 um: VDD 1.73%, VSS 1.36%"

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--footprint", type=float, default=20.0)
     parser.add_argument("--rows", nargs="+", required=True, help="NET:Y:X0 for each bump row, in um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of feed points along a strap, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -51,9 +52,17 @@ def main():
         y = float(y)
         bump_x = float(x0)
         while bump_x <= die_x + args.footprint / 2:
+            # A bump touches every strap under its footprint over the footprint's
+            # whole height, so each strap is fed at points along that stretch.
             for x_a, y_a, x_b, y_b in straps.get(net, []):
-                if x_a == x_b and abs(x_a - bump_x) <= args.footprint / 2 and min(y_a, y_b) <= y <= max(y_a, y_b):
-                    sources.setdefault(net, []).append((x_a, y))
+                if x_a != x_b or abs(x_a - bump_x) > args.footprint / 2:
+                    continue
+                low = max(min(y_a, y_b), y - args.footprint / 2)
+                high = min(max(y_a, y_b), y + args.footprint / 2)
+                point = low
+                while point <= high + 1e-6:
+                    sources.setdefault(net, []).append((x_a, round(point, 3)))
+                    point += args.step
             bump_x += args.pitch
 
     with open(args.out, "w") as out:
