@@ -148,3 +148,7 @@ count into every arc. ASAP7 has one set of extraction rules, so both SPEF files
 hold the same extraction. The GDS and its picture come from ``make gds``
 (``build/final/grackle_bist.gds``, ``build/final/layout.png``); the SRAM cells in
 it are empty, as the kit has no layout for them.
+
+The picture ``doc/layout.png`` is ``build/final/layout.png`` of the layout that
+passed the third whole sign-off run, drawn by ``flow/layout_image.tcl`` in
+``make gds``.
