@@ -15,3 +15,4 @@ signoff_whole_first,2026-12-20,sign-off,161,0,6,1,0,7701,"SIGNOFF FAIL: 9 checks
 signoff_whole_second,2026-12-20,sign-off,80,0,8,1,0,7701,"SIGNOFF FAIL: ir (VDD 2.82%, VSS 4.82%), structure (ahb_htrans[0]), record"
 ir_grid,2026-12-20,sign-off ir,,,,0,0,7663,"feed points along each bump's footprint, M8 and M9 straps 2.0 um every 6 um: VDD 1.73%, VSS 1.36%"
 signoff_whole_third,2026-12-20,sign-off,121,0,7,1,0,7663,"SIGNOFF PASS, recorded; own checks pass on the routed netlist"
+signoff_clean,2026-12-20,sign-off,121,0,7,1,0,7663,"make signoff on a clean checkout of 8b3f742: SIGNOFF PASS, 29 checks, record within its bar; every own check passed"

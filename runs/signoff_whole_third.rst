@@ -70,3 +70,18 @@ the four-state reset check of the RTL and the routed netlist, the floorplan chec
 (94 items), SLVT share 1.5%, hold buffers 5.9% of cell area, port registers
 within 14.3 ps of the mean at SS and 9.3 ps at FF, and equivalence of the routed
 netlist with the placed one and of the placed one with the RTL.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit ``8b3f742`` (``signoff_clean``)
+rebuilt the block from the RTL, ran the whole command and then every own check:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS grackle_bist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan-sim: PASS, 32 of 32 chains shift with their listed length and inversion
+   mbist-sim: PASS, IDCODE 1047b001, register lengths as specified, 4 runs of March C- on 10 macros
+   reset-sim: PASS, 10 control outputs known in 651 samples after reset
+   signoff: the sign-off command and every own check passed

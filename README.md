@@ -22,14 +22,14 @@ back end, and `doc/netlist_simulation.rst` the project's own netlist checks.
 
 ## Status
 
-The whole sign-off run on the layout built from commit `874d947`
-(`signoff_whole_third` in `runs/`) gives **SIGNOFF PASS**: 28 checks pass and
-six have nothing to judge (no frozen start, no antenna rules in the kit, no
-rebuilt views, no hardened blocks, no planted faults, and `record`, which that
-run wrote). The project's own checks pass on the same routed netlist. The
-figures below come from that run and that commit. The pieces of `make signoff`
-were run one by one on that build; the single `make signoff` from a clean
-checkout is the closing step listed under open items.
+**Signed off.** `make signoff` on a clean checkout of commit `8b3f742`
+(`signoff_clean` in `runs/`) rebuilt the block from the RTL to GDS and gave
+**SIGNOFF PASS**: 29 checks pass, `record` among them against the figures of
+`runs/signoff.csv`, and five have nothing to judge (no frozen start, no antenna
+rules in the kit, no rebuilt views, no hardened blocks, no planted faults). The
+project's own checks all passed on the routed netlist in the same run. The
+figures below come from the recorded run `signoff_whole_third` on the layout of
+commit `874d947`, which the clean rebuild reproduced within the `record` bar.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
@@ -60,8 +60,6 @@ report, a review or a failing test.
 
 ## Open items
 
-- The single `make signoff` from a clean checkout, which rebuilds everything and
-  runs the command and the own checks in one go, has not been run end to end.
 - The scan ports of the fabric and TCK chains are timed against `core_clk`
   outside shift. The worst setup path of every functional mode is such a path
   (`scan_in[0]` to `u_ahb.ahb_hresp`), and repair spent an inverter chain on it.
