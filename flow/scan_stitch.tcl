@@ -72,28 +72,37 @@ if {$flop_count < $chain_count} {
 }
 
 # DOMAIN ORDER
-# The smaller domains come first and fill chains of their own as far as they go. The largest
-# follows by x, so that each chain takes up a stretch of the strip.
+# Domains with falling-edge flops come first, so that those flops follow the scan input or a flop
+# of their own domain and never a lockup latch, which would give them no half cycle of hold. The
+# smaller domains come next and fill chains of their own as far as they go. The largest follows
+# by x, so that each chain takes up a stretch of the strip.
 set domain_sum [dict create]
 set domain_count [dict create]
+set domain_falling [dict create]
 foreach flop $flops {
   lassign $flop inst port falling x y
   dict incr domain_count $port
   if {![dict exists $domain_sum $port]} {
     dict set domain_sum $port 0.0
+    dict set domain_falling $port 0
   }
   dict set domain_sum $port [expr {[dict get $domain_sum $port] + $x}]
+  if {$falling} {
+    dict incr domain_falling $port
+  }
 }
 set domains {}
 dict for {port count} $domain_count {
-  lappend domains [list $port [expr {[dict get $domain_sum $port] / $count}] $count]
+  lappend domains [list $port [expr {[dict get $domain_sum $port] / $count}] $count \
+                     [expr {[dict get $domain_falling $port] > 0 ? 0 : 1}]]
 }
 set domains [lsort -integer -index 2 $domains]
+set domains [lsort -integer -index 3 $domains]
 set domain_rank [dict create]
 set rank 0
 foreach domain $domains {
   dict set domain_rank [lindex $domain 0] $rank
-  puts "scan: domain [lindex $domain 0]: [lindex $domain 2] flops, mean x [format %.1f [lindex $domain 1]] um"
+  puts "scan: domain [lindex $domain 0]: [lindex $domain 2] flops ([dict get $domain_falling [lindex $domain 0]] falling-edge), mean x [format %.1f [lindex $domain 1]] um"
   incr rank
 }
 set keyed {}
@@ -220,8 +229,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index 0
   foreach flop $ordered {
     lassign $flop inst port falling x y
-    if {$previous_flop ne "" && [lindex $previous_flop 1] ne $port} {
+    if {$previous_flop ne "" && [lindex $previous_flop 1] ne $port && [lindex $previous_flop 2] != $falling} {
+      # Where the chain changes clock between flops of opposite edges, the capturing edge comes
+      # half a shift cycle after the launching one and no latch is needed. A rising-edge flop
+      # ahead of a falling-edge one would pass its bit on twice; the domain order rules it out.
+      if {!$falling} {
+        puts "scan: chain $chain changes clock from a falling-edge flop to a rising-edge one without a latch"
+      } else {
+        error "scan: chain $chain changes clock from a rising-edge flop to a falling-edge one ([$inst getName])"
+      }
+    } elseif {$previous_flop ne "" && [lindex $previous_flop 1] ne $port} {
       # Lockup latch on the launching flop's clock, open while that clock is in its second half.
+      # Both flops take the same edge, so the capturing flop has half a cycle of hold after the
+      # latch closes.
       set launch [lindex $previous_flop 0]
       set master $lockup_master
       if {[lindex $previous_flop 2]} {
