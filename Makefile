@@ -3,6 +3,8 @@ FLOW_HOME         ?= /opt/orfs/flow
 THREADS           ?= 8
 NUM_ENGINES       ?=
 FLOW_SDC          ?= constraints/grackle_bist.sdc
+# Files that the flow SDC sources.
+FLOW_SDC_FILES     = $(FLOW_SDC) constraints/scan_ports.sdc
 SIGNOFF_SDC_DIR   ?= /opt/signoff
 
 all: place check-floorplan
@@ -36,7 +38,7 @@ endef
 FLOW_SCRIPTS       = flow/settings.mk flow/load.tcl flow/timing_setup.tcl flow/read_constraints.tcl
 
 # SYNTHESIS
-SYNTH_INPUTS       = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS       = $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl tools/tools.mk
 SYNTH_SETTINGS     = $(TOOL_VERSIONS) $(RTL_FILES) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SLOW_LIBS) \
                      $(MACRO_LIBS) $(DONT_USE_CELLS) $(RESET_PORTS)
 
@@ -56,7 +58,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk
 FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS)
 
@@ -73,7 +75,7 @@ $(FLOORPLAN_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
 
 # PLACEMENT
-PLACE_INPUTS       = $(FLOORPLAN_DIR)/2_floorplan.def $(FLOORPLAN_DIR)/unit_regions.tcl $(FLOW_SDC) \
+PLACE_INPUTS       = $(FLOORPLAN_DIR)/2_floorplan.def $(FLOORPLAN_DIR)/unit_regions.tcl $(FLOW_SDC_FILES) \
                      $(FLOW_SCRIPTS) flow/place.tcl flow/seed_units.tcl \
                      flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/write_scan_chains.tcl \
                      flow/checks.tcl tools/tools.mk
@@ -103,7 +105,7 @@ TIMING_VARIABLES   = TOOL_VERSIONS CORNERS SLOW_LIBS FAST_LIBS MACRO_LIBS CELL_L
 
 # CLOCK TREE
 CTS_DIR            = $(BUILD)/cts
-CTS_INPUTS         = $(PLACE_DIR)/3_place.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl \
+CTS_INPUTS         = $(PLACE_DIR)/3_place.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl \
                      flow/clock_balance.tcl flow/mode_hold.tcl $(HOLD_MODE_SDCS)
 CTS_VARIABLES      = CORE_CLOCK_PORT CLOCK_PORTS PORT_BUFFER SMALL_CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_LEVELS \
                      CLOCK_FEED_STEP CLOCK_GATE_MIN_SINKS CLOCK_BUFFER_CELLS CLOCK_LEAF_BUFFERS CLOCK_CLUSTER_SIZE \
@@ -130,7 +132,7 @@ cts: $(CTS_DIR)/4_cts.odb
 
 # GLOBAL ROUTE
 GRT_DIR            = $(BUILD)/grt
-GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/global_route.tcl
+GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/global_route.tcl
 GRT_VARIABLES      = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
 GRT_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(GRT_VARIABLES))
 
@@ -146,7 +148,7 @@ grt: $(GRT_DIR)/5_1_grt.odb
 
 # DETAILED ROUTE
 ROUTE_DIR          = $(BUILD)/route
-ROUTE_INPUTS       = $(GRT_DIR)/5_1_grt.def $(GRT_DIR)/route.guide $(FLOW_SDC) $(TIMING_SCRIPTS) flow/detail_route.tcl
+ROUTE_INPUTS       = $(GRT_DIR)/5_1_grt.def $(GRT_DIR)/route.guide $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/detail_route.tcl
 ROUTE_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES))
 
 $(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/5_1_grt.odb FORCE
@@ -162,7 +164,7 @@ route: $(ROUTE_DIR)/5_route.odb
 
 # FILL AND FINAL VIEWS
 FINAL_DIR          = $(BUILD)/final
-FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC) $(TIMING_SCRIPTS) flow/final.tcl
+FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/final.tcl
 FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/5_route.odb FORCE
@@ -241,6 +243,22 @@ port-skew: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	  || { grep -E "^clock:|Error" $(FINAL_DIR)/port_skew.log; exit 1; }
 	@grep -E "^clock:" $(FINAL_DIR)/port_skew.log
 
+# WORST PATHS BY MODE
+# Each mode in a session of its own, at the slow corner for setup and the fast one for hold, on
+# the routed block with the flow's extraction: the worst path, the worst that neither starts nor
+# ends at a scan port, and in shift the hold at every lockup boundary.
+MODE_PATHS_RPT     = $(FINAL_DIR)/mode_paths.rpt
+
+mode-paths: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	@rm -f $(MODE_PATHS_RPT)
+	@for sdc in $(MODE_SDCS); do for corner in slow fast; do \
+	  log=$(FINAL_DIR)/mode_paths_$$(basename $$sdc .sdc)_$$corner.log; \
+	  FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef MODE_SDC=$$sdc \
+	    CORNERS=$$corner $(PNR_RUN) flow/mode_paths.tcl > $$log 2>&1 || { grep -E "Error" $$log; exit 1; }; \
+	  grep "^mode paths:" $$log >> $(MODE_PATHS_RPT) || { echo "mode-paths: no report in $$log"; exit 1; }; \
+	done; done
+	@cat $(MODE_PATHS_RPT)
+
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # SLVT share and hold-buffer area of the final layout; utilization, pin sides and chain
 # balance are in check-floorplan, port skew in port-skew.
@@ -255,6 +273,33 @@ check-targets-fails:
 	@grep -q "^FAIL SLVT" $(BUILD)/check_targets_bad.log && grep -q "^FAIL hold" $(BUILD)/check_targets_bad.log \
 	  || { cat $(BUILD)/check_targets_bad.log; echo "check-targets-fails: missed a broken target"; exit 1; }
 	@echo "check-targets-fails: the bad case failed on both targets"
+
+# SCAN PORT CLOCKS
+# Every path from or to a scan port keeps one clock in each mode, on the placed database.
+MODE_SDCS          = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+SCAN_CLOCKS_DIR    = $(BUILD)/scan_clocks
+SCAN_CLOCKS_ODB   ?= $(PLACE_DIR)/3_place.odb
+SCAN_CLOCKS_SDCS  ?= $(MODE_SDCS)
+
+check-scan-clocks: $(SCAN_CLOCKS_ODB)
+	@mkdir -p $(SCAN_CLOCKS_DIR)
+	@failed=0; for sdc in $(SCAN_CLOCKS_SDCS); do \
+	  log=$(SCAN_CLOCKS_DIR)/$$(basename $$sdc .sdc).log; \
+	  FLOW_SDC=$(FLOW_SDC) CHECK_ODB=$(SCAN_CLOCKS_ODB) MODE_SDC=$$sdc $(PNR_RUN) flow/scan_port_clocks.tcl > $$log 2>&1 \
+	    || failed=1; \
+	  grep -E "^scan clocks:|Error" $$log || { echo "scan clocks: FAIL, no verdict in $$log"; failed=1; }; \
+	done; exit $$failed
+
+# The check must fail on a func-mode SDC that also times chain 0's scan input from the core
+# clock, on that port alone.
+check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
+	@! $(MAKE) --no-print-directory check-scan-clocks SCAN_CLOCKS_SDCS=tests/cases/bad_scan_clocks/func.sdc \
+	    SCAN_CLOCKS_DIR=$(BUILD)/scan_clocks_bad > $(BUILD)/scan_clocks_bad.log 2>&1 \
+	  || { cat $(BUILD)/scan_clocks_bad.log; echo "check-scan-clocks-fails: FAIL, the bad constraints passed"; exit 1; }
+	@grep -q "^scan clocks: FAIL func scan_in\[0\]: scan_in\[0\] on core_clk" $(BUILD)/scan_clocks_bad.log \
+	  && grep -q "^scan clocks: func: .* 1 on two clocks or none" $(BUILD)/scan_clocks_bad.log \
+	  || { cat $(BUILD)/scan_clocks_bad.log; echo "check-scan-clocks-fails: FAIL, the bad case failed for another reason"; exit 1; }
+	@echo "check-scan-clocks-fails: PASS, the check failed on scan_in[0] alone"
 
 # CHECKS AND PICTURES
 check-floorplan: $(PLACE_DIR)/3_place.odb
@@ -519,7 +564,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
@@ -530,7 +575,7 @@ early: $(PLACE_DIR)/3_place.odb
 # target fails if any did.
 ROUTED_CHECKS      = scan-sim mbist-sim reset-sim-netlist
 ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=$(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
-OWN_CHECKS         = reset-sim check-floorplan check-targets port-skew
+OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
 
 signoff: gds views
 	@failed=""; \
@@ -542,11 +587,12 @@ signoff: gds views
 	echo "signoff: the sign-off command and every own check passed"
 
 # The checks that CI runs on every landing, in order of cost.
-ci: tools-versions model-test unit bench place check-floorplan check-floorplan-fails equiv equiv-fails \
+ci: tools-versions model-test unit bench place check-floorplan check-floorplan-fails check-scan-clocks \
+    check-scan-clocks-fails equiv equiv-fails \
     scan-sim scan-sim-fails reset-sim reset-sim-fails early
 	@echo "ci: every check passed"
 
 FORCE:
 
-.PHONY: unit model-test bench early ci signoff check-targets check-targets-fails
+.PHONY: unit model-test bench early ci signoff check-targets check-targets-fails check-scan-clocks check-scan-clocks-fails mode-paths
 .PHONY: all synth floorplan place cts grt route final gds views port-skew eco check-floorplan check-floorplan-fails image FORCE

@@ -53,12 +53,19 @@ set_input_delay {*}$core_reference -min 0 $east_inputs
 set_output_delay {*}$core_reference -max 330 $east_outputs
 set_output_delay {*}$core_reference -min 0 $east_outputs
 
-# Scan ports have no functional budget. At the functional clock they take the
-# east edge's 330 ps, which is tighter than their shift budget.
-set_input_delay {*}$core_reference -max 330 [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 330 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+# SCAN PORTS
+# Each scan input is timed on the clock of the first flop of its chain, and each scan output on
+# the clock of its last flop (the chain table of the placement stage, compared with these lists
+# by the scan-clock check). Chain 0 begins with the TAP's flops; every other chain begins, and
+# every chain ends, in the core domain.
+source constraints/scan_ports.sdc
+
+# Outside shift the scan ports carry no data. Those of the core domain take the east edge's
+# budget; the TAP-domain input takes that of tms and tdi.
+set_input_delay {*}$core_reference -max 330 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 330 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
 # scan_en and test_mode hold still through every shift and capture and change
 # only between them. They count from the clock edge like a register output, so
@@ -83,6 +90,8 @@ set tap_reference [at_mean_arrival tck]
 
 set_input_delay {*}$tap_reference -max 8000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_reference -min 0 [get_ports {tms tdi}]
+set_input_delay {*}$tap_reference -max 8000 $tap_scan_inputs
+set_input_delay {*}$tap_reference -min 0 $tap_scan_inputs
 set_output_delay {*}$tap_reference -max 8000 [get_ports tdo]
 set_output_delay {*}$tap_reference -min 0 [get_ports tdo]
 

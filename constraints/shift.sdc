@@ -31,14 +31,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # SCAN PORTS
-# Scan inputs and outputs get 40% of the shift period. They count from the
-# core clock, which shares its edge with the other two in this mode.
+# Scan inputs and outputs get 40% of the shift period. Each counts from the clock of the flop at
+# its end of the chain, as in the other modes.
+source constraints/scan_ports.sdc
 set core_reference [at_mean_arrival core_clk]
+set tap_reference [at_mean_arrival tck]
 
-set_input_delay {*}$core_reference -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_reference -max 2000 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_input_delay {*}$tap_reference -max 2000 $tap_scan_inputs
+set_input_delay {*}$tap_reference -min 0 $tap_scan_inputs
+set_output_delay {*}$core_reference -max 2000 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
 # FUNCTIONAL PORTS
 # Our own budgets for this mode: each interface keeps its functional delay,
@@ -73,8 +77,6 @@ set_input_delay {*}$fabric_reference -max 1000 $ahb_inputs
 set_input_delay {*}$fabric_reference -min 0 $ahb_inputs
 set_output_delay {*}$fabric_reference -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_reference -min 0 $ahb_outputs
-
-set tap_reference [at_mean_arrival tck]
 
 set_input_delay {*}$tap_reference -max 2000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_reference -min 0 [get_ports {tms tdi}]
