@@ -432,14 +432,25 @@ reset-sim-fails: $(CELL_MODELS)
 MBIST_SIM_DIR      = $(NETSIM_DIR)/mbist
 MBIST_BAD_DIR      = $(NETSIM_DIR)/mbist_bad
 MBIST_SIM_ARGS     =
+MBIST_TAP_DIR      = tap
+TAP_DESCRIPTION    = $(foreach kind,bsdl icl pdl,$(MBIST_TAP_DIR)/$(DESIGN_NAME).$(kind))
 
+# The testbench plays TCK vectors that are expanded from the TAP description's PDL procedures.
 mbist-sim: $(NETSIM_MADE) $(CELL_MODELS)
-	$(call netsim_need,mbist-sim,$(NETSIM_NETLIST))
+	$(call netsim_need,mbist-sim,$(NETSIM_NETLIST) $(TAP_DESCRIPTION))
+	@mkdir -p $(MBIST_SIM_DIR)
+	@python3 -B scripts/tap_vectors.py --bsdl $(MBIST_TAP_DIR)/$(DESIGN_NAME).bsdl \
+	  --icl $(MBIST_TAP_DIR)/$(DESIGN_NAME).icl --pdl $(MBIST_TAP_DIR)/$(DESIGN_NAME).pdl \
+	  --block start "iReset; iCall check_idcode" --block run_mbist "iCall run_mbist 0x3FF C_MINUS" \
+	  --lengths register_lengths --out $(MBIST_SIM_DIR)/tap_vectors.txt \
+	  || { echo "mbist-sim: FAIL, no TAP vectors from the description in $(MBIST_TAP_DIR)"; exit 1; }
 	$(call netsim_run,mbist-sim,gb_tap_mbist_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) \
-	  tb/gb_tap_mbist_tb.sv $(MBIST_SIM_ARGS),$(MBIST_SIM_DIR)/mbist_sim.log)
+	  tb/gb_tap_mbist_tb.sv +tap_vectors=$(abspath $(MBIST_SIM_DIR)/tap_vectors.txt) $(MBIST_SIM_ARGS), \
+	  $(MBIST_SIM_DIR)/mbist_sim.log)
 
-# The check must fail on a wrong expected IDCODE, and on fail logs that pass although a
-# stuck bit is expected in them.
+# The check must fail on a wrong expected IDCODE, on fail logs that pass although a stuck bit
+# is expected in them, and on a description that gives MBIST_CTRL the opcode 1010, which the
+# block decodes as BYPASS.
 mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 	$(call netsim_need,mbist-sim-fails,$(NETSIM_NETLIST))
 	@mkdir -p $(MBIST_BAD_DIR)
@@ -458,7 +469,21 @@ mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 	done
 	@grep -q "^mbist-sim: FAIL, 8 errors" $(MBIST_BAD_DIR)/withheld.log \
 	  || { cat $(MBIST_BAD_DIR)/withheld.log; echo "mbist-sim-fails: FAIL, other macros failed too"; exit 1; }
-	@echo "mbist-sim-fails: PASS, the check failed on the wrong IDCODE and on the four fail logs alone"
+	@mkdir -p $(MBIST_BAD_DIR)/tap
+	@for kind in bsdl icl; do \
+	  sed -e '/MBIST_CTRL *(\|: *MBIST_CTRL/s/1000/1010/' -e '/BYPASS *(\|: *BYPASS/s/1010/1000/' \
+	    $(MBIST_TAP_DIR)/$(DESIGN_NAME).$$kind > $(MBIST_BAD_DIR)/tap/$(DESIGN_NAME).$$kind; \
+	  ! cmp -s $(MBIST_TAP_DIR)/$(DESIGN_NAME).$$kind $(MBIST_BAD_DIR)/tap/$(DESIGN_NAME).$$kind \
+	    || { echo "mbist-sim-fails: FAIL, the MBIST_CTRL opcode could not be changed in the $$kind file"; exit 1; }; \
+	done
+	@cp $(MBIST_TAP_DIR)/$(DESIGN_NAME).pdl $(MBIST_BAD_DIR)/tap/
+	@! $(MAKE) --no-print-directory mbist-sim MBIST_TAP_DIR=$(MBIST_BAD_DIR)/tap MBIST_SIM_DIR=$(MBIST_BAD_DIR)/opcode \
+	    > $(MBIST_BAD_DIR)/opcode.log 2>&1 \
+	  || { cat $(MBIST_BAD_DIR)/opcode.log; echo "mbist-sim-fails: FAIL, a wrong MBIST_CTRL opcode passed"; exit 1; }
+	@grep -m 1 " FAIL " $(MBIST_BAD_DIR)/opcode.log | grep -q "FAIL MBIST_CTRL register is 1 bits long, expected 12$$" \
+	  && grep -q "^mbist-sim: FAIL" $(MBIST_BAD_DIR)/opcode.log \
+	  || { cat $(MBIST_BAD_DIR)/opcode.log; echo "mbist-sim-fails: FAIL, the wrong opcode failed for another reason"; exit 1; }
+	@echo "mbist-sim-fails: PASS, the check failed on the wrong IDCODE, on the four fail logs alone and on the wrong MBIST_CTRL opcode"
 
 .PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails mbist-sim mbist-sim-fails
 

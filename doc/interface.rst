@@ -547,29 +547,76 @@ is sampled by each unit when an entry is dispatched to it.
 Test access port
 ----------------
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register that
-captures ``0101``. ``trst_n`` resets it asynchronously to Test-Logic-Reset with
-IDCODE selected. It is a test port of this block, with no boundary-scan
-register, so EXTEST and SAMPLE/PRELOAD are not provided.
+The TAP is an IEEE 1149.1 controller that serves this block alone. It has no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided and the
+TAP must not be placed in a board's boundary-scan path. ``trst_n`` resets the
+controller asynchronously to Test-Logic-Reset, which selects IDCODE. The TAP
+description that is delivered with the block (``tap/``) gives the same facts
+to test tools: BSDL for the instruction register, the opcodes and IDCODE, ICL
+for the data registers and their selection, and PDL for the macro-BIST
+procedure.
 
-=========== ====== ======= ============================================================
-instruction code   length  data register
-=========== ====== ======= ============================================================
-IDCODE      0001   32      ``0x1047B001``
-MBIST_CTRL  1000   12      bits 9:0 macro select, bit 10 set, bit 11 start
-MBIST_STAT  1001   106     see below
-BYPASS      1111   1       and every other code
-=========== ====== ======= ============================================================
+Instruction register
+~~~~~~~~~~~~~~~~~~~~
 
-Data registers shift from ``tdi`` towards ``tdo``, bit 0 first out.
+=================== ================================================
+length              4 bits
+captured            ``0101`` at Capture-IR
+selected at reset   IDCODE (``0001``), by ``trst_n`` or Test-Logic-Reset
+updated             at Update-IR
+=================== ================================================
 
-Macro select bits: 0 boot list, 1 run-time list, 2 to 5 seed stores 0 to 3, 6 to
-9 fail logs 0 to 3. The set bit chooses March C- (0) or March SS (1).
+Opcodes are written bit 3 first. Bit 0 is shifted in and out first, and every
+register shifts from ``tdi`` towards ``tdo``.
 
-MBIST_CTRL captures its own contents. At Update-DR with bit 11 set, and no
-earlier request still in its handshake, the TAP starts a macro-BIST request
-with the selected macros and set. The request crosses to the core domain as a
-four-phase handshake. The core answers it with one of three outcomes:
+=========== ============================ ============== ======
+instruction opcode                       data register  length
+=========== ============================ ============== ======
+IDCODE      0001                         IDCODE         32
+MBIST_CTRL  1000                         MBIST_CTRL     12
+MBIST_STAT  1001                         MBIST_STAT     106
+BYPASS      1111, and 0000, 0010 to 0111 BYPASS         1
+            and 1010 to 1110
+=========== ============================ ============== ======
+
+Data registers
+~~~~~~~~~~~~~~
+
+=========== ====== ============================== ============================
+register    length update stage and its reset     captured at Capture-DR
+=========== ====== ============================== ============================
+BYPASS      1      none                           0
+IDCODE      32     none                           ``0x1047B001``
+MBIST_CTRL  12     ``0x000`` at Test-Logic-Reset  its own update stage
+MBIST_STAT  106    none                           the macro-BIST status below
+=========== ====== ============================== ============================
+
+IDCODE:
+
+====== ============= ========== ==========================================
+bits   field         value      meaning
+====== ============= ========== ==========================================
+31:28  VERSION       ``0x1``    version
+27:12  PART_NUMBER   ``0x047B`` part number
+11:1   MANUFACTURER  ``0x000``  no JEDEC manufacturer code is assigned
+0      --            1          required by IEEE 1149.1
+====== ============= ========== ==========================================
+
+MBIST_CTRL:
+
+====== ======= ==============================================================
+bits   field   meaning
+====== ======= ==============================================================
+9:0    SELECT  macro ``m`` is tested: 0 boot list, 1 run-time list, 2 to 5
+               seed stores 0 to 3, 6 to 9 fail logs 0 to 3
+10     SET     March C- (0) or March SS (1)
+11     START   a request is started at Update-DR
+====== ======= ==============================================================
+
+At Update-DR with START set, and no earlier request still in its handshake,
+the TAP starts a macro-BIST request with the selected macros and set. The
+request crosses to the core domain as a four-phase handshake. The core answers
+it with one of three outcomes:
 
 * accepted: the owner register was IDLE and passes to MBIST,
 * refused: the owner register was not IDLE,
@@ -579,10 +626,10 @@ four-phase handshake. The core answers it with one of three outcomes:
 The core ignores TAP requests while its synchronized copy of ``trst_n`` is
 asserted.
 
-MBIST_STAT (captured at Capture-DR):
+MBIST_STAT:
 
 ======== =========== ========================================================
-bits     name        meaning
+bits     field       meaning
 ======== =========== ========================================================
 0        PENDING     a request is in its handshake
 1        ACCEPTED    outcome of the last request
@@ -599,10 +646,38 @@ bits     name        meaning
 Bits 105:6 read as zero while VALID is low. VALID falls when a request is
 accepted and rises when every selected collar has finished; a refused or
 aborted request leaves VALID and the results of the last run as they were, and
-core reset clears VALID. Each selected macro is tested with the chosen set over
-all its words with the solid background, and read data is compared in full
-width. A run over ``n`` words takes ``10n`` (March C-) or ``22n`` (March SS)
-cycles of ``clk_core`` and at most 64 more.
+core reset clears VALID. Test-Logic-Reset withdraws the request and clears
+PENDING and the three outcome bits, but RUNNING, VALID and the results are held
+in the core domain and are kept through a test reset alone. Each selected macro
+is tested with the chosen set over all its words with the solid background, and
+read data is compared in full width. A run over ``n`` words takes ``10n``
+(March C-) or ``22n`` (March SS) cycles of ``clk_core`` and at most 64 more.
+
+Macro-BIST procedure
+~~~~~~~~~~~~~~~~~~~~
+
+A run is started by one shift of MBIST_CTRL, and MBIST_STAT is shifted until the
+run has ended. The PDL gives these steps as procedures of the block:
+
+============= ================== ==================================================
+procedure     arguments          operations
+============= ================== ==================================================
+check_idcode  none               IDCODE must read ``0x1047B001``
+start_mbist   macros, set        MBIST_CTRL with SELECT, SET and START set to 1
+wait_mbist    polls              MBIST_STAT until PENDING and RUNNING are 0 and
+                                 VALID is 1, at most the given number of times
+read_mbist    macros             MBIST_STAT, where VALID and ACCEPTED must be 1,
+                                 REFUSED and ABORTED 0 and DONE the selected
+                                 macros; FAIL and ADDRESS are read for the datalog
+run_mbist     macros, set        start_mbist, wait_mbist with 16 polls, and
+                                 read_mbist
+============= ================== ==================================================
+
+The set is given by name, ``C_MINUS`` or ``SS``. A poll of MBIST_STAT takes 111
+TCK cycles, or 2.2 us at the fastest TCK (20 ns). The longest run, March SS over
+256 words, takes at most 5,696 core cycles (5.4 us), so it ends within three
+polls, and the 16 polls of run_mbist also cover a core clock several times
+slower.
 
 Clock gating
 ------------
