@@ -487,6 +487,74 @@ mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 
 .PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails mbist-sim mbist-sim-fails
 
+# BOUND ASSERTIONS
+# Assertions bound inside the RTL (tb/gb_bound_checks.sv) hold the invariants on which the
+# arguments for sign-off's surviving mutants rest. Sign-off's bench may not reach inside the
+# design, so they run here, in every run of the bench.
+MUTANT_ASSERTS_DIR = $(BUILD)/mutant_asserts
+BENCH_FILES        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_RUNS         = $(shell python3 -c 'import json; print(" ".join(",".join(arg.lstrip("+") for arg in run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_PERIOD_NS    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+BOUND_BENCH        = $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/gb_bound_checks.sv
+
+mutant-asserts: $(CELL_MODELS)
+	@test -n "$(BENCH_RUNS)" || { echo "mutant-asserts: FAIL, no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(MUTANT_ASSERTS_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(MUTANT_ASSERTS_DIR)/$$run.log; status=0; args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  timeout 600 $(call sim_run,grackle_bist_tb,$(BOUND_BENCH) $$args +period_ns=$(BENCH_PERIOD_NS)) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && tail -5 $$log | grep -q "^BENCH PASS"; then echo "mutant-asserts: $$run PASS"; \
+	  else echo "mutant-asserts: $$run FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "mutant-asserts: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# Each assertion must fire on a copy of one RTL file that breaks its argument, in the run
+# named, and fail that run, while the bench's own checks give the count of failures named.
+# The seed-window and TAP copies are the mutants themselves. The March engine copy reports
+# done one cycle early, in the cycle in which its last record leaves the FIFO.
+SEED_WINDOW_FILE    = gb_reg_bank
+SEED_WINDOW_SED     = s/word  <= {1'b0, request_addr\[9:3\]};/word  <= {1'b1, request_addr[9:3]};/
+SEED_WINDOW_RUN     = regs
+SEED_WINDOW_MESSAGE = seed store 3: access to word 255, past its 128 words
+SEED_WINDOW_PORTS   = 0 failure(s) in test regs
+
+TAP_SET_FILE        = gb_tap
+TAP_SET_SED         = /^      mbist_select <= dr_shift\[9:0\];/{n;s/^      mbist_set    <= dr_shift\[10\];/    end\n    if (!test_logic_reset) begin\n      mbist_set    <= dr_shift[10];/}
+TAP_SET_RUN         = mbist
+TAP_SET_MESSAGE     = TAP request: set and select changed from 004 to 404 while the request was high
+TAP_SET_PORTS       = 1 failure(s) in test mbist
+
+LOG_DRAIN_FILE      = gb_march_engine
+LOG_DRAIN_SED       = s/^  assign finish = busy && pipeline_empty && fifo_empty;/  assign finish = busy \&\& pipeline_empty \&\& (fifo_empty || (record_pop \&\& write_pointer == read_pointer + 3'd1));/
+LOG_DRAIN_RUN       = fail_logs
+LOG_DRAIN_MESSAGE   = fail log busy when the done event of its last engine (0010000000) reaches the sequencer
+LOG_DRAIN_PORTS     = 0 failure(s) in test fail_logs
+
+# Arguments: the prefix of the variables above, and the folder of the copy.
+define mutant_assert_fails
+	@mkdir -p $(MUTANT_ASSERTS_DIR)/$(2)
+	@sed "$($(1)_SED)" rtl/$($(1)_FILE).sv > $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv
+	@! cmp -s rtl/$($(1)_FILE).sv $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv \
+	  || { echo "mutant-asserts-fails: FAIL, rtl/$($(1)_FILE).sv could not be broken for $(2)"; exit 1; }
+	@log=$(MUTANT_ASSERTS_DIR)/$(2)/run.log; status=0; \
+	  timeout 600 $(call sim_run,grackle_bist_tb,$(subst rtl/$($(1)_FILE).sv,$(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv,$(BOUND_BENCH)) \
+	    +test=$($(1)_RUN) +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "mutant-asserts-fails: FAIL, $(2): the run on the broken copy passed"; exit 1; fi; \
+	  if [ $$status -eq 124 ]; then echo "mutant-asserts-fails: FAIL, $(2): no verdict within 600 s"; exit 1; fi; \
+	  grep -qF "$($(1)_MESSAGE)" $$log && grep -qxF "$($(1)_PORTS)" $$log \
+	    || { tail -30 $$log; echo "mutant-asserts-fails: FAIL, $(2): the run failed for another reason"; exit 1; }; \
+	  echo "mutant-asserts-fails: $(2): the assertion fired, $($(1)_PORTS) (exit $$status)"
+endef
+
+mutant-asserts-fails: $(CELL_MODELS)
+	$(call mutant_assert_fails,SEED_WINDOW,seed_window)
+	$(call mutant_assert_fails,TAP_SET,tap_set)
+	$(call mutant_assert_fails,LOG_DRAIN,log_drain)
+	@echo "mutant-asserts-fails: PASS, each assertion fired on its broken copy and failed the run"
+
+.PHONY: mutant-asserts mutant-asserts-fails
+
 # EQUIVALENCE
 # The placed netlist is proved against the RTL. A later netlist named by NETLIST, such as the
 # routed one, is then proved against the placed netlist, scan chains included.

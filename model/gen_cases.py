@@ -288,16 +288,18 @@ def fail_log_cases(out, rng):
                      gb.end_entry()])
     write_case(idle, out, head=0, expect_fault=False)
 
-    # The three engines of fail log 0 fail every read under March C-, three
-    # records every two cycles against one a cycle taken by the log.
-    arbiter = Case("fail_round_robin")
-    log_engines = [e for e in range(gb.NUM_ENGINES) if gb.log_of_engine(e) == 0]
-    arbiter.entries(0, [gb.march_entry(n + 1, e, 0, 63, n & 1) for n, e in enumerate(log_engines)]
-                    + [gb.end_entry()])
-    arbiter.collar_faults = {e: gb.CollarFault(wrong=True) for e in log_engines}
-    arbiter.saturated = set(log_engines)
-    write_case(arbiter, out, head=0, march_set=gb.MARCH_C_MINUS, fail_section=True,
-               expect_fault=False)
+    # The three engines of a fail log fail every read under March C-, three
+    # records every two cycles against one a cycle taken by the log. Logs 0 and
+    # 2 are the two with three engines.
+    for log, name in ((0, "fail_round_robin"), (2, "fail_round_robin_log2")):
+        arbiter = Case(name)
+        log_engines = [e for e in range(gb.NUM_ENGINES) if gb.log_of_engine(e) == log]
+        arbiter.entries(0, [gb.march_entry(n + 1, e, 0, 63, n & 1)
+                            for n, e in enumerate(log_engines)] + [gb.end_entry()])
+        arbiter.collar_faults = {e: gb.CollarFault(wrong=True) for e in log_engines}
+        arbiter.saturated = set(log_engines)
+        write_case(arbiter, out, head=0, march_set=gb.MARCH_C_MINUS, fail_section=True,
+                   expect_fault=False)
 
 
     # Every engine sees a failure in each of its 72 bits, and then in each pair
