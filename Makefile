@@ -233,7 +233,50 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/view_abstr
 	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
 	@ls $(VIEWS_DIR) | grep -v "\.log$$"
 
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def
+
+# SCAN CHAIN DEFINITION
+# Traced from the netlist of a database and held against the chain table of placement. The
+# routed database gives the hand-off view, the placed one the definition that CI simulates.
+SCAN_DEF_ODB      ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+SCAN_DEF_CHAINS   ?= $(PLACE_DIR)/scan_chains.json
+SCAN_DEF          ?= $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def
+PLACE_SCAN_DEF     = $(PLACE_DIR)/$(DESIGN_NAME)_scan.def
+
+# Arguments: database, chain table.
+define write_scan_def
+	@mkdir -p $(@D)
+	SCAN_DEF_ODB=$(1) SCAN_DEF_CHAINS=$(2) SCAN_DEF=$@ $(PNR_RUN) flow/write_scan_def.tcl > $(basename $@).log 2>&1 \
+	  || { rm -f $@; tail -20 $(basename $@).log; exit 1; }
+	@grep "^scan def: [0-9]* chains" $(basename $@).log
+endef
+
+$(SCAN_DEF): $(SCAN_DEF_ODB) $(SCAN_DEF_CHAINS) flow/write_scan_def.tcl
+	$(call write_scan_def,$(SCAN_DEF_ODB),$(SCAN_DEF_CHAINS))
+
+$(PLACE_SCAN_DEF): $(PLACE_DIR)/3_place.odb $(PLACE_DIR)/scan_chains.json flow/write_scan_def.tcl
+	$(call write_scan_def,$(PLACE_DIR)/3_place.odb,$(PLACE_DIR)/scan_chains.json)
+
+scan-def: $(SCAN_DEF)
+
+# The trace must fail on a chain table in which the first two flops of chain_3 have changed
+# places, on that chain alone.
+SCAN_DEF_BAD_DIR   = $(BUILD)/scan_def_bad
+
+scan-def-fails: $(SCAN_DEF_ODB) $(SCAN_DEF_CHAINS)
+	@mkdir -p $(SCAN_DEF_BAD_DIR)
+	@python3 -B scripts/netsim_faults.py swap --chains $(SCAN_DEF_CHAINS) --chain chain_3 \
+	  --out $(SCAN_DEF_BAD_DIR)/scan_chains.json
+	@! SCAN_DEF_ODB=$(SCAN_DEF_ODB) SCAN_DEF_CHAINS=$(SCAN_DEF_BAD_DIR)/scan_chains.json \
+	    SCAN_DEF=$(SCAN_DEF_BAD_DIR)/$(DESIGN_NAME)_scan.def $(PNR_RUN) flow/write_scan_def.tcl > $(SCAN_DEF_BAD_DIR)/swap.log 2>&1 \
+	  || { tail -5 $(SCAN_DEF_BAD_DIR)/swap.log; echo "scan-def-fails: FAIL, a table in another order passed"; exit 1; }
+	@test "$$(grep -c '^scan def: chain ' $(SCAN_DEF_BAD_DIR)/swap.log)" = 1 \
+	  && grep -q "^scan def: chain 3, position 0: the table has" $(SCAN_DEF_BAD_DIR)/swap.log \
+	  && grep -q "scan def: the trace disagrees with" $(SCAN_DEF_BAD_DIR)/swap.log \
+	  || { tail -5 $(SCAN_DEF_BAD_DIR)/swap.log; echo "scan-def-fails: FAIL, the trace failed for another reason"; exit 1; }
+	@echo "scan-def-fails: PASS, the trace failed on the reordered chain_3 alone"
+
+.PHONY: scan-def scan-def-fails
 
 # PORT REGISTER SKEW
 # Arrival at the port registers against their clock's mean, on the routed and extracted block.
@@ -369,32 +412,37 @@ define netsim_run
 endef
 
 # Scan shift
+# The chains come from the scan DEF of the netlist's own layout (the placed or the hand-off
+# one), and the shift levels and inversion from the test protocol.
 SCAN_SIM_DIR       = $(NETSIM_DIR)/scan
 SCAN_BAD_DIR       = $(NETSIM_DIR)/scan_bad
+SCAN_PROTOCOL      = doc/test_protocol.rst
+NETSIM_SCAN_DEF   ?= $(if $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)),$(PLACE_SCAN_DEF),$(SCAN_DEF))
+NETSIM_SCAN_MADE   = $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)) $(filter $(PLACE_SCAN_DEF) $(SCAN_DEF),$(NETSIM_SCAN_DEF))
 
-scan-sim: $(NETSIM_MADE) $(CELL_MODELS)
-	$(call netsim_need,scan-sim,$(NETSIM_NETLIST) $(NETSIM_CHAINS))
+scan-sim: $(NETSIM_SCAN_MADE) $(CELL_MODELS)
+	$(call netsim_need,scan-sim,$(NETSIM_NETLIST) $(NETSIM_SCAN_DEF) $(SCAN_PROTOCOL))
 	@mkdir -p $(SCAN_SIM_DIR)
-	@python3 -B scripts/scan_bench.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) \
-	  --out $(SCAN_SIM_DIR)/scan_shift_tb.sv || { echo "scan-sim: FAIL, no testbench"; exit 1; }
+	@python3 -B scripts/scan_bench.py --netlist $(NETSIM_NETLIST) --scan-def $(NETSIM_SCAN_DEF) \
+	  --protocol $(SCAN_PROTOCOL) --out $(SCAN_SIM_DIR)/scan_shift_tb.sv || { echo "scan-sim: FAIL, no testbench"; exit 1; }
 	$(call netsim_run,scan-sim,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) \
 	  $(SCAN_SIM_DIR)/scan_shift_tb.sv,$(SCAN_SIM_DIR)/scan_sim.log)
 
-# The check must fail on a chain file that lists chain_7 one cell too long, and on a netlist
+# The check must fail on a scan DEF that lists chain_7 one flop too long, and on a netlist
 # in which chain_12 is cut, each time on that chain alone.
-scan-sim-fails: $(NETSIM_MADE)
-	$(call netsim_need,scan-sim-fails,$(NETSIM_NETLIST) $(NETSIM_CHAINS))
+scan-sim-fails: $(NETSIM_SCAN_MADE)
+	$(call netsim_need,scan-sim-fails,$(NETSIM_NETLIST) $(NETSIM_SCAN_DEF))
 	@mkdir -p $(SCAN_BAD_DIR)
-	@python3 -B scripts/netsim_faults.py lengthen --chains $(NETSIM_CHAINS) --chain chain_7 \
-	  --out $(SCAN_BAD_DIR)/long_chains.json
-	@python3 -B scripts/netsim_faults.py cut --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) --chain chain_12 \
+	@python3 -B scripts/netsim_faults.py lengthen --scan-def $(NETSIM_SCAN_DEF) --chain chain_7 \
+	  --out $(SCAN_BAD_DIR)/long_chains.def
+	@python3 -B scripts/netsim_faults.py cut --netlist $(NETSIM_NETLIST) --scan-def $(NETSIM_SCAN_DEF) --chain chain_12 \
 	  --out $(SCAN_BAD_DIR)/cut.v
-	@! $(MAKE) --no-print-directory scan-sim NETSIM_CHAINS=$(SCAN_BAD_DIR)/long_chains.json \
+	@! $(MAKE) --no-print-directory scan-sim NETSIM_SCAN_DEF=$(SCAN_BAD_DIR)/long_chains.def \
 	    SCAN_SIM_DIR=$(SCAN_BAD_DIR)/long > $(SCAN_BAD_DIR)/long.log 2>&1 \
 	  || { cat $(SCAN_BAD_DIR)/long.log; echo "scan-sim-fails: FAIL, a chain listed too long passed"; exit 1; }
 	@grep -q "^chain_7 .*FAIL length" $(SCAN_BAD_DIR)/long.log && grep -q "^scan-sim: FAIL, 1 of" $(SCAN_BAD_DIR)/long.log \
 	  || { cat $(SCAN_BAD_DIR)/long.log; echo "scan-sim-fails: FAIL, the long chain failed for another reason"; exit 1; }
-	@! $(MAKE) --no-print-directory scan-sim NETSIM_NETLIST=$(SCAN_BAD_DIR)/cut.v \
+	@! $(MAKE) --no-print-directory scan-sim NETSIM_NETLIST=$(SCAN_BAD_DIR)/cut.v NETSIM_SCAN_DEF=$(NETSIM_SCAN_DEF) \
 	    SCAN_SIM_DIR=$(SCAN_BAD_DIR)/cut > $(SCAN_BAD_DIR)/cut.log 2>&1 \
 	  || { cat $(SCAN_BAD_DIR)/cut.log; echo "scan-sim-fails: FAIL, a cut chain passed"; exit 1; }
 	@grep -q "^chain_12 .*FAIL does not shift" $(SCAN_BAD_DIR)/cut.log && grep -q "^scan-sim: FAIL, 1 of" $(SCAN_BAD_DIR)/cut.log \

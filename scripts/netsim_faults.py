@@ -5,35 +5,43 @@ import json
 import re
 import sys
 
+from scan_bench import read_scan_def
+
 
 def fail(message):
     print(f"netsim faults: {message}", file=sys.stderr)
     sys.exit(1)
 
 
-def read_chain(chains, name):
-    for chain in chains["chains"]:
+def read_chain(path, name):
+    for chain in read_scan_def(path):
         if chain["name"] == name:
             return chain
-    fail(f"no chain {name}")
+    fail(f"no chain {name} in {path}")
 
 
 def lengthen(arguments):
-    with open(arguments.chains) as handle:
-        chains = json.load(handle)
-    chain = read_chain(chains, arguments.chain)
-    chain["length"] += 1
+    """Repeat the last flop of a chain in a copy of the scan DEF."""
+    chain = read_chain(arguments.scan_def, arguments.chain)
+    length = sum(element["bits"] for element in chain["elements"])
+    with open(arguments.scan_def) as handle:
+        lines = handle.read().splitlines(keepends=True)
+    head = next((number for number, line in enumerate(lines) if line.split() == ["-", arguments.chain]), None)
+    stop = next((number for number in range(head or 0, len(lines)) if lines[number].split()[:2] == ["+", "STOP"]), None)
+    last = next((number for number in range(stop or 0, head or 0, -1)
+                 if "( IN " in lines[number] and "( BITS 0 )" not in lines[number]), None)
+    if head is None or stop is None or last is None:
+        fail(f"no flop at the end of {arguments.chain} in {arguments.scan_def}")
+    lines.insert(last + 1, lines[last])
     with open(arguments.out, "w") as out:
-        json.dump(chains, out, indent=1)
-    print(f"{arguments.chain}: listed length {chain['length'] - 1} changed to {chain['length']}")
+        out.writelines(lines)
+    print(f"{arguments.chain}: listed length {length} changed to {length + 1}")
 
 
 def cut(arguments):
-    """Tie the scan input of the middle cell of a chain low."""
-    with open(arguments.chains) as handle:
-        chains = json.load(handle)
-    cells = [cell for cell in read_chain(chains, arguments.chain)["cells"] if cell["kind"] != "lockup"]
-    instance = cells[len(cells) // 2]["instance"]
+    """Tie the scan input of the middle flop of a chain low."""
+    flops = [element for element in read_chain(arguments.scan_def, arguments.chain)["elements"] if element["bits"]]
+    instance = flops[len(flops) // 2]["instance"]
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     escaped = "\\" + instance + " " if re.search(r"[^\w]", instance) else instance
@@ -51,22 +59,43 @@ def cut(arguments):
     print(f"{arguments.chain}: scan input of {instance} tied low")
 
 
+def swap(arguments):
+    """Exchange the first two flops of a chain in a copy of the chain table."""
+    with open(arguments.chains) as handle:
+        table = json.load(handle)
+    chain = next((chain for chain in table["chains"] if chain["name"] == arguments.chain), None)
+    flops = [index for index, cell in enumerate(chain["cells"] if chain else []) if cell["kind"] != "lockup"]
+    if len(flops) < 2:
+        fail(f"no two flops in {arguments.chain} of {arguments.chains}")
+    cells = chain["cells"]
+    cells[flops[0]], cells[flops[1]] = cells[flops[1]], cells[flops[0]]
+    with open(arguments.out, "w") as out:
+        json.dump(table, out, indent=1)
+    print(f"{arguments.chain}: {cells[flops[1]]['instance']} and {cells[flops[0]]['instance']} exchanged")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write broken copies of a netlist or chain file.")
+    parser = argparse.ArgumentParser(description="Write broken copies of a netlist, scan DEF or chain table.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("lengthen", help="list one chain one cell longer than it is")
-    command.add_argument("--chains", required=True)
+    command = commands.add_parser("lengthen", help="list one chain one flop longer than it is")
+    command.add_argument("--scan-def", required=True)
     command.add_argument("--chain", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=lengthen)
 
     command = commands.add_parser("cut", help="break one chain in the netlist")
     command.add_argument("--netlist", required=True)
-    command.add_argument("--chains", required=True)
+    command.add_argument("--scan-def", required=True)
     command.add_argument("--chain", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=cut)
+
+    command = commands.add_parser("swap", help="exchange the first two flops of one chain in the chain table")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--chain", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=swap)
 
     arguments = parser.parse_args()
     arguments.run(arguments)

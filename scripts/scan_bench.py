@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
-import json
 import re
 import sys
 
 SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
-INSTANCE_NAME = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(")
 
 
 def fail(message):
@@ -22,38 +22,166 @@ def top_ports(netlist, top):
     body = header.group(1)
     ports = [(direction, int(msb) - int(lsb) + 1 if msb else 1, name)
              for direction, msb, lsb, name in PORT_DECLARATION.findall(body)]
-    instances = {name.lstrip("\\") for name in INSTANCE_NAME.findall(body)}
+    instances = {name.lstrip("\\"): set(PIN.findall(pins)) for name, pins in INSTANCE.findall(body)}
     return ports, instances
 
 
-def read_chains(path, width):
-    """Chains by port index, with their length, inversion and cells."""
+def read_scan_def(path):
+    """Chains of the SCANCHAINS section: name, end ports and elements with their pins and bits."""
     try:
         with open(path) as handle:
-            definition = json.load(handle)
-    except (OSError, ValueError) as error:
+            text = handle.read()
+    except OSError as error:
         fail(f"cannot read {path}: {error}")
+    section = re.search(r"^\s*SCANCHAINS\s+(\d+)\s*;(.*?)^\s*END\s+SCANCHAINS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no SCANCHAINS section")
+    tokens = section.group(2).split()
+    chains = []
+    position = 0
+
+    def peek():
+        if position >= len(tokens):
+            fail(f"{path}: the SCANCHAINS section ends inside a chain")
+        return tokens[position]
+
+    def take():
+        nonlocal position
+        token = peek()
+        position += 1
+        return token
+
+    while position < len(tokens):
+        if take() != "-":
+            fail(f"{path}: a chain must begin with '-' (token {position})")
+        chain = {"name": take(), "start": None, "stop": None, "elements": []}
+        while True:
+            token = take()
+            if token == ";":
+                break
+            if token != "+":
+                fail(f"{chain['name']}: unexpected {token}")
+            keyword = take()
+            if keyword in ("START", "STOP"):
+                if take() != "PIN":
+                    fail(f"{chain['name']}: {keyword} is not a port")
+                chain[keyword.lower()] = take()
+            elif keyword == "PARTITION":
+                take()
+                if peek() == "MAXBITS":
+                    position += 2
+            elif keyword == "ORDERED":
+                while peek() not in ("+", ";"):
+                    element = {"instance": re.sub(r"\\(.)", r"\1", take()), "in": None, "out": None, "bits": 1}
+                    while peek() == "(":
+                        take()
+                        field, value = take(), take()
+                        if take() != ")" or field not in ("IN", "OUT", "BITS"):
+                            fail(f"{chain['name']}: bad pin group of {element['instance']}")
+                        element[field.lower()] = int(value) if field == "BITS" else value
+                    chain["elements"].append(element)
+            else:
+                fail(f"{chain['name']}: the bench reads no {keyword}")
+        chains.append(chain)
+    if len(chains) != int(section.group(1)):
+        fail(f"{path} declares {section.group(1)} chains and lists {len(chains)}")
+    return chains
+
+
+def rst_tables(text):
+    """Simple tables of a reStructuredText file as (header, rows) of cell strings."""
+    lines = text.splitlines() + [""]
+    border = re.compile(r"^=+( +=+)*\s*$")
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not border.match(lines[index]):
+            index += 1
+            continue
+        spans = [match.start() for match in re.finditer(r"=+", lines[index])]
+        groups = [[]]
+        index += 1
+        while index < len(lines):
+            line = lines[index]
+            index += 1
+            if border.match(line):
+                if not lines[index].strip():
+                    break
+                groups.append([])
+            elif line.strip():
+                cells = [line[start:stop].strip() for start, stop in zip(spans, spans[1:] + [len(line)])]
+                if groups[-1] and not cells[0]:
+                    groups[-1][-1] = [f"{old} {new}".strip() for old, new in zip(groups[-1][-1], cells)]
+                else:
+                    groups[-1].append(cells)
+        header = groups[0][0] if len(groups) > 1 else []
+        tables.append(([cell.lower() for cell in header], groups[-1]))
+    return tables
+
+
+def read_protocol(path):
+    """Pin levels in setup and shift, the shift clocks, and which scan outputs invert."""
+    try:
+        with open(path) as handle:
+            tables = rst_tables(handle.read())
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    levels = next((rows for header, rows in tables if header[:3] == ["port", "setup", "shift"]), None)
+    outputs = next(((header, rows) for header, rows in tables if "scan output" in header and "inverts" in header), None)
+    if levels is None or outputs is None:
+        fail(f"{path} has no table of pin levels or of scan outputs")
+    protocol = {"setup": {}, "shift": {}, "clocks": [], "inverting": {}}
+    for row in levels:
+        for port in re.findall(r"``(\w+)``", row[0]):
+            for phase, value in (("setup", row[1]), ("shift", row[2])):
+                if value in ("0", "1"):
+                    protocol[phase][port] = int(value)
+            if row[2] == "pulse":
+                protocol["clocks"].append(port)
+    header, rows = outputs
+    for row in rows:
+        pin = row[header.index("scan output")].strip("`")
+        inverts = row[header.index("inverts")]
+        if inverts not in ("yes", "no"):
+            fail(f"{path}: the inversion of {pin} is neither yes nor no")
+        protocol["inverting"][pin] = inverts == "yes"
+    for port in ("scan_en", "test_mode"):
+        if port not in protocol["shift"]:
+            fail(f"{path} gives no shift level of {port}")
+    if not protocol["clocks"]:
+        fail(f"{path} pulses no clock in shift")
+    return protocol
+
+
+def read_chains(scan_def, protocol, width):
+    """Chains by port index, with their length, inversion and cells."""
     chains = {}
-    for chain in definition.get("chains", []):
-        ports = [SCAN_PORT.match(chain.get(key, "")) for key in ("scan_in", "scan_out")]
-        if not all(ports) or ports[0].group(2) != ports[1].group(2):
-            fail(f"{chain.get('name')}: ports {chain.get('scan_in')} and {chain.get('scan_out')} do not pair")
+    for chain in read_scan_def(scan_def):
+        ports = [SCAN_PORT.match(chain[key] or "") for key in ("start", "stop")]
+        if not all(ports) or ports[0].group(1) != "in" or ports[1].group(1) != "out" \
+                or ports[0].group(2) != ports[1].group(2):
+            fail(f"{chain['name']}: ports {chain['start']} and {chain['stop']} do not pair")
         index = int(ports[0].group(2))
         if index >= width or index in chains:
-            fail(f"{chain.get('name')}: port index {index} is out of range or taken twice")
-        cells = chain.get("cells", [])
-        if not isinstance(chain.get("length"), int) or not cells:
-            fail(f"{chain.get('name')}: no length or no cells")
-        inverting = sum(1 for cell in cells if cell.get("inverting")) % 2
-        chains[index] = {"name": chain["name"], "length": chain["length"], "inverting": inverting,
-                         "cells": [cell["instance"] for cell in cells]}
-    return definition, chains
+            fail(f"{chain['name']}: port index {index} is out of range or taken twice")
+        elements = chain["elements"]
+        if not elements:
+            fail(f"{chain['name']}: no elements")
+        unknown = {element["out"] for element in elements} - set(protocol["inverting"])
+        if unknown:
+            fail(f"{chain['name']}: the protocol gives no inversion of output {sorted(unknown, key=str)[0]}")
+        inverting = sum(protocol["inverting"][element["out"]] for element in elements) % 2
+        chains[index] = {"name": chain["name"], "length": sum(element["bits"] for element in elements),
+                         "inverting": inverting, "elements": elements}
+    return chains
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the scan shift testbench for a netlist and its chains.")
+    parser = argparse.ArgumentParser(description="Write the scan shift testbench for a netlist, its scan DEF "
+                                                 "and the test protocol.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--scan-def", required=True)
+    parser.add_argument("--protocol", required=True, help="the test protocol note, whose tables are read")
     parser.add_argument("--top", default="grackle_bist")
     parser.add_argument("--period", type=float, default=5.0, help="shift clock period in ns")
     parser.add_argument("--out", required=True)
@@ -65,18 +193,25 @@ def main():
     except OSError as error:
         fail(f"cannot read the netlist: {error}")
     ports, instances = top_ports(netlist, arguments.top)
+    directions = {name: direction for direction, _, name in ports}
     widths = {name: width for _, width, name in ports}
-    for name in ("scan_in", "scan_out", "scan_en", "test_mode", "clk_core", "clk_fabric", "tck"):
+    protocol = read_protocol(arguments.protocol)
+    for name in ["scan_in", "scan_out"] + protocol["clocks"] + list(protocol["setup"]) + list(protocol["shift"]):
         if name not in widths:
             fail(f"the netlist has no port {name}")
+    for name in protocol["clocks"]:
+        if directions[name] != "input" or widths[name] != 1:
+            fail(f"{name} is not a clock input")
     width = widths["scan_in"]
-    definition, chains = read_chains(arguments.chains, width)
+    chains = read_chains(arguments.scan_def, protocol, width)
 
+    # Cells of the definition, and their scan pins, must be in the netlist.
     for index, chain in sorted(chains.items()):
-        missing = [cell for cell in chain["cells"] if cell not in instances]
+        missing = [element["instance"] for element in chain["elements"]
+                   if not {element["in"], element["out"]} <= instances.get(element["instance"], set())]
         chain["missing"] = len(missing)
         if missing:
-            print(f"scan bench: {chain['name']} lists {len(missing)} cells that the netlist lacks,"
+            print(f"scan bench: {chain['name']} lists {len(missing)} cells or pins that the netlist lacks,"
                   f" first {missing[0]}")
 
     longest = max((chain["length"] for chain in chains.values()), default=0)
@@ -89,18 +224,20 @@ def main():
                       for index in range(width))
 
     declarations = []
-    drives = []
+    setup = []
+    shift = []
     for direction, port_width, name in ports:
         vector = f"[{port_width - 1}:0] " if port_width > 1 else ""
         declarations.append(f"  {'wire ' if direction == 'output' else 'logic'} {vector}{name};")
-        if direction == "input" and name not in ("scan_in", "clk_core", "clk_fabric", "tck"):
-            value = {definition.get("scan_enable", "scan_en"): definition.get("shift_value", 1),
-                     definition.get("test_mode", "test_mode"): 1,
-                     "rst_core_n": 1, "rst_fabric_n": 1, "trst_n": 1}.get(name, 0)
-            drives.append(f"    {name} = '{value};")
+        if direction == "input" and name != "scan_in" and name not in protocol["clocks"]:
+            level = protocol["shift"].get(name, 0)
+            setup.append(f"    {name} = '{protocol['setup'].get(name, level)};")
+            if protocol["setup"].get(name, level) != level:
+                shift.append(f"    {name} = '{level};")
+    clocks = "\n".join(f"  assign {name} = shift_clock;" for name in protocol["clocks"])
 
     quarter = arguments.period / 4
-    text = f"""// Generated by scripts/scan_bench.py from {arguments.chains}.
+    text = f"""// Generated by scripts/scan_bench.py from {arguments.scan_def} and {arguments.protocol}.
 `timescale 1ns / 1ps
 module scan_shift_tb;
 
@@ -110,7 +247,7 @@ module scan_shift_tb;
   localparam int LENGTH [PORTS] = '{{{lengths}}};
   localparam bit INVERTING [PORTS] = '{{{inverting}}};
   localparam bit LISTED [PORTS] = '{{{listed}}};
-  localparam int MISSING [PORTS] = '{{{missing}}};     // listed cells that the netlist lacks
+  localparam int MISSING [PORTS] = '{{{missing}}};     // listed cells or pins that the netlist lacks
   localparam string NAME [PORTS] = '{{{names}}};
 
   // PORTS
@@ -118,9 +255,7 @@ module scan_shift_tb;
 
   logic shift_clock = 1'b0;
 
-  assign clk_core = shift_clock;
-  assign clk_fabric = shift_clock;
-  assign tck = shift_clock;
+{clocks}
 
   {arguments.top} dut (.*);
 
@@ -140,12 +275,15 @@ module scan_shift_tb;
     end
   end
 
-  // SHIFT
-  // Inputs change and outputs are strobed at the start of each cycle, a quarter period
-  // before the rising edge and a quarter after the falling edge of every clock.
+  // SETUP AND SHIFT
+  // Setup holds its levels for one period with the clocks stopped. In shift, inputs change and
+  // outputs are strobed at the start of each cycle, a quarter period before the rising edge and
+  // a quarter after the falling edge of every clock.
   initial begin
-{chr(10).join(drives)}
+{chr(10).join(setup)}
     scan_in = '0;
+    #{arguments.period:g};
+{chr(10).join(shift)}
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int port = 0; port < PORTS; port++) begin
         seen[port][cycle] = scan_out[port];
@@ -189,19 +327,21 @@ module scan_shift_tb;
              column("inverted", 10), "result");
     for (int port = 0; port < PORTS; port++) begin
       int delay = match_delay(port, INVERTING[port]);
-      int other = delay < 0 ? match_delay(port, !INVERTING[port]) : -1;
+      int other = delay == LENGTH[port] ? -1 : match_delay(port, !INVERTING[port]);
       string result;
       if (!LISTED[port]) begin
-        result = "FAIL not in the chain file";
+        result = "FAIL not in the scan definition";
       end else if (MISSING[port] != 0) begin
-        result = $sformatf("FAIL %0d listed cells are not in the netlist", MISSING[port]);
+        result = $sformatf("FAIL %0d listed cells or pins are not in the netlist", MISSING[port]);
       end else if (delay == LENGTH[port]) begin
         result = "pass";
-      end else if (delay >= 0) begin
-        result = $sformatf("FAIL length %0d, expected %0d", delay, LENGTH[port]);
-      end else if (other >= 0) begin
+      end else if (other == LENGTH[port]) begin
         result = $sformatf("FAIL inversion, the output is %0sinverted", INVERTING[port] ? "not " : "");
         delay = other;
+      end else if (delay >= 0 || other >= 0) begin
+        // A flop listed too many or too few changes the inversion along with the length.
+        delay = delay >= 0 ? delay : other;
+        result = $sformatf("FAIL length %0d, expected %0d", delay, LENGTH[port]);
       end else begin
         result = "FAIL does not shift";
       end
