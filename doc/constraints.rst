@@ -62,7 +62,9 @@ interface                   clock  external inside the block
 memory-test collars, north  core   470      943 - 470 - 28 = 445
 logic-test channels, south  core   425      943 - 425 - 28 = 490
 boot and fault, east        core   330      943 - 330 - 28 = 585
-scan ports, east            core   330      943 - 330 - 28 = 585
+scan ports of the core      core   330      943 - 330 - 28 = 585
+domain, east
+``scan_in[0]``, east        tck    8000     10000 - 8000 - 600 = 1400
 AHB-Lite, west              fabric 1000     2500 - 1000 - 75 = 1425
 ``tms`` and ``tdi``, west   tck    8000     20000 - 8000 - 600 = 11400
 ``tdo``, west               tck    8000     10000 - 8000 - 600 = 1400
@@ -73,11 +75,18 @@ outside on the rising edge, so its delay is given against the rising edge and
 only half a period is left. The 5% derate takes about 22 ps more of the north
 budget, which leaves about 423 ps for a register next to its pin.
 
-The scan ports have no functional budget of their own. In the functional
-clocks we give them the east edge's 330 ps, which is tighter than their shift
-budget. ``scan_en`` and ``test_mode`` hold still through every shift and
-capture and change only between them, so they get an external delay of 0 and
-are timed like register outputs. This keeps the scan-enable tree and the
+Each scan port is timed on the clock of the flop at its end of the chain: a
+scan input on the clock of the chain's first flop and a scan output on that of
+its last. The placement stage puts the TAP's flops at the head of chain 0, so
+``scan_in[0]`` belongs to ``tck`` and every other scan port to ``core_clk``
+(``constraints/scan_ports.sdc`` holds the lists, and ``make check-scan-clocks``
+fails where a path from or to a scan port changes clock in any mode). The scan
+ports carry no data outside shift. There we give the core-domain ones the east
+edge's 330 ps and ``scan_in[0]`` the 8000 ps of ``tms`` and ``tdi``. Its first
+flop is the falling-edge ``tdo`` register, so half a period is left, as for
+``tdo`` itself. ``scan_en`` and ``test_mode`` hold still through every shift
+and capture and change only between them, so they get an external delay of 0
+and are timed like register outputs. This keeps the scan-enable tree and the
 reset-bypass selects timed in the flow, where both are free, without making
 them critical.
 
@@ -93,9 +102,9 @@ against the shift clocks:
   not scale with the period.
 - The TAP ports take 2000 ps, 40% of the period as their 8 ns is of 20 ns.
   ``tdo`` then has 2500 - 2000 - 150 = 350 ps from the falling edge.
-- Scan ports count from ``core_clk``. A chain that begins or ends in the fabric
-  or TAP domain is timed against the core clock, which has the same edge in
-  this mode.
+- Scan ports count from the clock of the flop at their end of the chain, as in
+  the other modes. ``scan_in[0]`` feeds the falling-edge ``tdo`` register, so
+  it has 2500 - 2000 - 150 = 350 ps inside the block.
 
 Modes
 -----
@@ -123,9 +132,18 @@ glitch, and through that term the timer and the crossing search see
 therefore an ``AO22x1`` and an inverter instantiated in the reset synchronizer.
 
 Note that ``scan_en`` at 0 does not remove the scan input arcs of the ASAP7
-scan flops, and ``scan_en`` at 1 does not remove their data arcs, because both
-have unconditional setup and hold arcs. Scan paths therefore stay timed in the
-functional modes, and functional paths in ``shift``.
+scan flops, and ``scan_en`` at 1 does not remove their data arcs. Each of
+``SI``, ``D`` and ``SE`` of ``SDFHx1`` has three setup and three hold arcs
+against ``CLK`` in the Liberty files. Two carry a ``when`` condition (``SI``
+has ``D & SE`` and ``!D & SE``), which case analysis on ``scan_en`` makes false
+and so disables. The third has no condition, and the timer keeps it whatever
+``scan_en`` holds. Scan paths therefore stay timed in the functional modes, and
+functional paths in ``shift``. This is why each scan port needs the right clock
+in every mode. Timed from ``core_clk``, ``scan_in[0]`` was the worst setup path
+of ``func``, ``capture`` and ``mbist`` (into the fabric's ``ahb_hresp``
+register, which headed chain 0 then), and timing repair buffered a path that
+carries no data. We take no exception on these arcs, since a false path from
+the scan ports would also drop their hold checks in shift.
 
 Exceptions
 ----------
@@ -152,8 +170,11 @@ core_clk     tck          macro-BIST acknowledge, held results
 The bound keeps held data settled one core period after launch, while its
 qualifier needs at least two edges of the receiving clock to pass the
 synchronizer. The same bound covers the scan paths through lockup latches in
-the functional modes. There is no bound between ``fabric_clk`` and ``tck``, so
-no chain may pass directly between those two domains.
+the functional modes. There is no bound between ``fabric_clk`` and ``tck``,
+because no functional path joins them. The one path between them is in chain 0,
+from the TAP's lockup latch into the fabric's first scan flop. Outside shift it
+carries no data, and the timer times it against the nearest edges of the two
+clocks, as for any pair of clocks without an exception.
 
 Asynchronous resets. ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no
 input delay. Each has a maximum delay of 943 ps and a hold false path in every
