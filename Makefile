@@ -220,7 +220,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/view_abstr
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) $(PNR_RUN) flow/view_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-	for corner in $(CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_RUN) CORNERS=$$corner VIEW_SDC=$(VIEW_TIMING_SDC) $(PNR_RUN) flow/view_timing.tcl \
 	    > $(VIEWS_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
 	  cp $(FINAL_DIR)/$(DESIGN_NAME).spef $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef; \
@@ -277,6 +277,76 @@ scan-def-fails: $(SCAN_DEF_ODB) $(SCAN_DEF_CHAINS)
 	@echo "scan-def-fails: PASS, the trace failed on the reordered chain_3 alone"
 
 .PHONY: scan-def scan-def-fails
+
+# VIEW CHECK
+# Each Liberty view's port timing against the routed block at its corner: the worst setup and
+# hold slack at every port, with each port at its clock's edge, must agree within the tolerance.
+VIEW_CHECK_DIR     = $(BUILD)/view_check
+VIEW_CHECK_TOLERANCE = 2
+VIEW_CHECK_RUN     = $(VIEW_RUN) VIEW_WRAPPER=$(VIEW_CHECK_DIR)/wrapper.v
+
+# Arguments: side (block or view), corner of the session, corner of the view, output stem.
+define view_check_side
+$(VIEW_CHECK_RUN) VIEW_CHECK_SIDE=$(1) CORNERS=$(2) VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(3).lib \
+  VIEW_CHECK_OUT=$(4).txt $(PNR_RUN) flow/view_check.tcl > $(4).log 2>&1
+endef
+
+view-check: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/view_check.tcl flow/view_check.sdc scripts/view_check.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@python3 -B scripts/view_check.py wrapper --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --design $(DESIGN_NAME) \
+	  --out $(VIEW_CHECK_DIR)/wrapper.v
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  $(call view_check_side,block,$$corner,$$corner,$(VIEW_CHECK_DIR)/block_$$corner) \
+	    || { tail -5 $(VIEW_CHECK_DIR)/block_$$corner.log; echo "view check: FAIL at $$corner, the block was not timed"; failed=1; continue; }; \
+	  $(call view_check_side,view,$$corner,$$corner,$(VIEW_CHECK_DIR)/view_$$corner) \
+	    || { tail -5 $(VIEW_CHECK_DIR)/view_$$corner.log; echo "view check: FAIL at $$corner, the view was not timed"; failed=1; continue; }; \
+	  python3 -B scripts/view_check.py compare --block $(VIEW_CHECK_DIR)/block_$$corner.txt \
+	    --view $(VIEW_CHECK_DIR)/view_$$corner.txt --corner $$corner --tolerance $(VIEW_CHECK_TOLERANCE) || failed=1; \
+	done; exit $$failed
+
+# The check must fail on the fast view read at the slow corner, which is what a view written
+# with both corners loaded would give.
+view-check-fails: view-check
+	@$(call view_check_side,view,slow,fast,$(VIEW_CHECK_DIR)/bad_view_slow) \
+	  || { tail -5 $(VIEW_CHECK_DIR)/bad_view_slow.log; echo "view-check-fails: FAIL, the fast view was not timed"; exit 1; }
+	@! python3 -B scripts/view_check.py compare --block $(VIEW_CHECK_DIR)/block_slow.txt \
+	    --view $(VIEW_CHECK_DIR)/bad_view_slow.txt --corner slow --tolerance $(VIEW_CHECK_TOLERANCE) \
+	    > $(VIEW_CHECK_DIR)/bad_view_slow.rpt \
+	  || { cat $(VIEW_CHECK_DIR)/bad_view_slow.rpt; echo "view-check-fails: FAIL, the fast view passed at the slow corner"; exit 1; }
+	@grep -q "^view check: FAIL, [0-9]* ports differ at slow" $(VIEW_CHECK_DIR)/bad_view_slow.rpt \
+	  || { cat $(VIEW_CHECK_DIR)/bad_view_slow.rpt; echo "view-check-fails: FAIL, the check failed for another reason"; exit 1; }
+	@echo "view-check-fails: PASS, $$(grep -o '[0-9]* ports differ' $(VIEW_CHECK_DIR)/bad_view_slow.rpt) in the fast view read at the slow corner"
+
+# HAND-OFF PACKAGE
+# One folder with every view a chip team takes, and a manifest. It is built, never committed.
+HANDOFF_DIR        = $(BUILD)/handoff
+HANDOFF_MODES      = $(basename $(notdir $(VIEW_MODE_SDCS)))
+
+handoff: gds view-check
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def $(HANDOFF_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef $(HANDOFF_DIR)/; done
+	for mode in $(HANDOFF_MODES); do cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc $(HANDOFF_DIR)/; done
+	cp tap/$(DESIGN_NAME).bsdl tap/$(DESIGN_NAME).icl tap/$(DESIGN_NAME).pdl $(HANDOFF_DIR)/
+	cp doc/test_protocol.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_test_protocol.rst
+	@python3 -B scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "make handoff" \
+	  --item "$(DESIGN_NAME).gds=layout, cells and wiring; the SRAM macros by name only" \
+	  --item "$(DESIGN_NAME).lef=abstract: pins, blockages, supply straps on M8 and M9" \
+	  --item "$(DESIGN_NAME).v=final netlist" \
+	  --item "$(DESIGN_NAME)_scan.def=scan chains (DEF SCANCHAINS), traced from the routed netlist" \
+	  --item "$(DESIGN_NAME)_test_protocol.rst=scan test protocol" \
+	  $(foreach corner,$(VIEW_CORNERS),--item "$(DESIGN_NAME)_$(corner).lib=timing view at the $(corner) corner" \
+	    --item "$(DESIGN_NAME)_$(corner).spef=parasitics for the $(corner) corner (one set of RC rules in the kit)") \
+	  $(foreach mode,$(HANDOFF_MODES),--item "$(DESIGN_NAME)_$(mode).sdc=constraints of the $(mode) mode, written flat") \
+	  --item "$(DESIGN_NAME).bsdl=TAP: instruction register, opcodes, IDCODE (IEEE 1149.1 terms)" \
+	  --item "$(DESIGN_NAME).icl=TAP data registers (IEEE 1687 ICL)" \
+	  --item "$(DESIGN_NAME).pdl=macro-BIST procedure (IEEE 1687 PDL)"
+	@cat $(HANDOFF_DIR)/MANIFEST.rst
+
+.PHONY: view-check view-check-fails handoff
 
 # PORT REGISTER SKEW
 # Arrival at the port registers against their clock's mean, on the routed and extracted block.
@@ -718,7 +788,7 @@ ROUTED_CHECKS      = scan-sim mbist-sim reset-sim-netlist
 ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=$(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
 OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
 
-signoff: gds views
+signoff: handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
@@ -728,9 +798,10 @@ signoff: gds views
 	echo "signoff: the sign-off command and every own check passed"
 
 # The checks that CI runs on every landing, in order of cost.
-ci: tools-versions model-test unit bench place check-floorplan check-floorplan-fails check-scan-clocks \
-    check-scan-clocks-fails equiv equiv-fails \
-    scan-sim scan-sim-fails reset-sim reset-sim-fails early
+ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
+    check-floorplan-fails check-scan-clocks check-scan-clocks-fails equiv equiv-fails scan-sim scan-sim-fails \
+    mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
+	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@echo "ci: every check passed"
 
 FORCE:

@@ -18,6 +18,9 @@ SLOW_LIB_KINDS            = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_2201
 export SLOW_LIBS          = $(foreach vt,LVT SLVT,$(foreach kind,$(SLOW_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
 FAST_LIB_KINDS            = $(subst _SS_,_FF_,$(SLOW_LIB_KINDS))
 export FAST_LIBS          = $(foreach vt,LVT SLVT,$(foreach kind,$(FAST_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
+# Typical (TT) for the power figure's hand-off view only.
+TYPICAL_LIB_KINDS         = $(subst _SS_,_TT_,$(SLOW_LIB_KINDS))
+export TYPICAL_LIBS       = $(foreach vt,LVT SLVT,$(foreach kind,$(TYPICAL_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(kind))))
 export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -149,3 +152,5 @@ export BUMP_FOOTPRINT     = 20
 # HAND-OFF VIEWS
 export VIEW_MODE_SDCS     = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
 export VIEW_TIMING_SDC    = constraints/func.sdc
+# Typical too, since the power figure is taken there.
+export VIEW_CORNERS       = slow fast typical
