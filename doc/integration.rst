@@ -1,16 +1,51 @@
 Integration notes
 =================
 
-Grackle-BIST is placed once on the chip, as one flat block in a strip between
-the memory subsystem to the north and the lockstep CPU cluster to the south,
-with neighbours on both long edges and power bumps directly over it. Its
+Grackle-BIST is placed once on the chip, as one flat block of 312.498 x
+63.18 um in the strip between the memory subsystem to the north and the
+lockstep CPU cluster to the south, with power bumps directly over it. Its
 ports and registers are given in the Grackle-BIST interface specification, and
 its floorplan, clocking and budgets in the Grackle-BIST specification. These
-notes list what the chip top must provide and what it gets back.
+notes give what the chip top must provide and what it gets back. Figures come
+from the routed block of the release (README, section Status), with the run
+that made each.
 
-The width of the north ports follows ``NUM_ENGINES``, which is 8 now and will be
-set between 6 and 10 from the first synthesis. The chip top must take the count
-from the delivered netlist.
+The block is built with ``NUM_ENGINES`` = 10, so the north edge carries ten
+collar interfaces.
+
+Hand-off
+--------
+
+``make handoff`` writes every view into ``build/handoff/`` with a manifest
+(``MANIFEST.rst``) that gives each file's content, size and digest and the
+commit that made it. Nothing of it is committed.
+
+======================================= ==================================================
+file                                    contents
+======================================= ==================================================
+``grackle_bist.gds``                    layout with the standard cells merged; the SRAMs
+                                        are instances of the kit's macros by name
+``grackle_bist.lef``                    outline, pins, obstructions on M1 to M7, supply
+                                        straps on M8 and M9
+``grackle_bist.v``                      final netlist with scan flops, lockup latches and
+                                        the tree
+``grackle_bist_{slow,fast,typical}.lib`` port timing and clock insertion at SS, FF and TT
+``grackle_bist_{slow,fast,typical}.spef`` parasitics of the routed block (the kit has one
+                                        set of RC rules, so the three are one extraction)
+``grackle_bist_{func,shift,capture,mbist}.sdc`` the constraints of each mode, written flat
+``grackle_bist_scan.def``               scan chains as a DEF SCANCHAINS section
+``grackle_bist_test_protocol.rst``      scan test protocol and the non-scan flops
+``grackle_bist.bsdl``                   TAP instruction register, opcodes and IDCODE
+``grackle_bist.icl``, ``.pdl``          TAP data registers and the macro-BIST procedure
+                                        (IEEE 1687)
+======================================= ==================================================
+
+Each Liberty view is written in a session that holds its corner alone, without
+the input driver, so that the top adds its own. ``make view-check`` times every
+port of the view and of the routed block with each port at its clock's edge.
+The worst setup and hold slack at each of the 2,876 timed ports agree within
+0.7 ps at every corner (tolerance 2 ps). The views carry no derate, and the top
+applies its own 5%, as the block's sign-off does.
 
 Clocks and resets
 -----------------
@@ -20,17 +55,32 @@ pin              edge              drive
 ================ ================= =============================================
 ``clk_core``     east, mid-height  core clock, 943 ps
 ``clk_fabric``   west              fabric clock, 2.5 ns
-``tck``          west              test clock, 50 MHz at most, stopped in mission
+``tck``          west              test clock, 20 ns, stopped in mission
 ``rst_core_n``   east              active low, synchronized inside
 ``rst_fabric_n`` west              active low, synchronized inside
 ``trst_n``       west              active low, see below
 ================ ================= =============================================
 
 The three clocks are asynchronous to each other and need no phase relation. In
-scan shift all three pins must be driven from one tester edge at 5 ns. The
-external delays below count from the mean clock arrival at the block's port
-registers, so the chip's clock tree must balance the block's insertion delay,
-which the Liberty view will give, against the neighbours' registers.
+scan shift all three pins must be driven from one tester edge at 5 ns.
+
+The port budgets below count from the mean clock arrival at the block's port
+registers. The chip's tree must therefore balance the block's insertion delay
+against the neighbours' registers. The insertion delay is in the Liberty views,
+and the port registers lie close to it:
+
+========== ================== ================== ========================
+clock      insertion at SS    insertion at FF    port registers from mean
+========== ================== ================== ========================
+core_clk   346 ps (333-365)   207 ps (199-219)   -12 to +15 ps
+fabric_clk 66 ps              38 ps              within 1 ps
+tck        74 ps              42 ps              within 1 ps
+========== ================== ================== ========================
+
+These are the flow's figures (``make port-skew``). Sign-off's clock check holds
+every register on a port path within 30 ps of its clock's mean at every corner.
+The SRAMs' clock pins lead the core registers by 90 to 115 ps at SS and 52 to
+64 ps at FF, which the macros' hold needs.
 
 Each reset is synchronized inside the block, so the chip may assert and release
 it at any time. A reset of one domain alone leaves the other two running, as
@@ -46,23 +96,33 @@ that the controller stays in Test-Logic-Reset when ``trst_n`` is released.
 Ports and budgets
 -----------------
 
-=================== ====== ======== ====== ========== ==============
-group               edge   layers   pins   clock      outside delay
-=================== ====== ======== ====== ========== ==============
-``mt_``             north  M5, M7   1,296  core       470 ps
-``lt_``             south  M5, M7   1,028  core       425 ps
-``ahb_``            west   M4, M6   90     fabric     1.0 ns
-TAP                 west   M4, M6   5      tck        8 ns
-``sys_``            east   M4, M6   72     core       330 ps
-scan and test       east   M4, M6   66     shift      2 ns in shift
-clocks and resets   both   M4, M6   6
-=================== ====== ======== ====== ========== ==============
+Every functional port is registered next to its pin inside the block. The
+outside delay is the neighbour's share of the period (its clock to output,
+logic and wire on an input, and its wire, logic and setup on an output). It
+holds in the functional, capture and macro-BIST modes. Each input is timed with
+a ``BUFx2_ASAP7_75t_L`` driving it and each output with 5 fF of load. Every
+switching port has a buffer of its own at the pin, so a heavier load must be
+buffered outside the block.
 
-The outside delay is the neighbour's share of the period, for its own clock to
-output, logic and wire on an input, and its wire, logic and setup on an output.
-It holds in the functional, capture and macro-BIST modes. Each engine's and
-controller's pins lie over its own span in bit order, so the collar of engine
-``e`` and the chains of controller ``k`` should sit across the edge from them.
+=================== ====== ======== ====== ========== ============== ==============
+group               edge   layers   pins   clock      outside delay  in shift
+=================== ====== ======== ====== ========== ============== ==============
+``mt_``             north  M5, M7   1,620  core       470 ps         470 ps
+``lt_``             south  M5, M7   1,028  core       425 ps         425 ps
+``ahb_``            west   M4, M6   90     fabric     1.0 ns         1.0 ns
+TAP                 west   M4, M6   5      tck        8 ns           2 ns
+``sys_``            east   M4, M6   72     core       330 ps         330 ps
+``scan_in[0]``      east   M4, M6   1      tck        8 ns           2 ns
+other scan ports    east   M4, M6   63     core       330 ps         2 ns
+=================== ====== ======== ====== ========== ============== ==============
+
+A scan port is timed on the clock of the flop at its end of the chain.
+``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` register at the head of
+chain 0, so it belongs to ``tck``. Outside shift the scan ports carry no data.
+
+Each engine's and controller's pins lie over its own span in bit order, so the
+collar of engine ``e`` and the chains of controller ``k`` should sit across the
+edge from them.
 
 * Memory subsystem. Each collar must return read data on ``mt_rdata`` exactly
   two core cycles after the read, and it must ignore ``mt_wdata`` on reads,
@@ -73,22 +133,57 @@ controller's pins lie over its own span in bit order, so the collar of engine
   hardest budget on the chip side. ``lt_so`` must come from the last flop of
   each chain with no register in between, because the expected signatures
   assume at most three cycles from pin to signature.
-* Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output
-  with 5 fF of load. A heavier load must be buffered outside the block.
+
+Test modes
+----------
+
+============ ========= ======= =====================================================
+mode         test_mode scan_en what the neighbours see
+============ ========= ======= =====================================================
+func, mbist  0         0       functional ports only
+shift        1         1       every output may toggle on every shift cycle
+capture      1         0       every output may toggle on each capture pulse
+============ ========= ======= =====================================================
+
+Every output comes from a scan flop, so while ``test_mode`` is high the
+functional outputs follow the chains. In particular ``lt_se`` can shift the CPU
+cluster's chains and ``mt_ce`` and ``mt_we`` can start collar operations. The
+neighbours must ignore these ports, or the chip must block them, while the
+block is in scan test. ``sys_busy``, ``sys_done`` and ``sys_fault`` carry no
+meaning in scan test either.
+
+The chains, the pin levels and the clocks pulsed in shift and capture are in
+the scan test protocol that the hand-off includes. In short, the block has 32
+chains of 355 or 356 flops between ``scan_in[c]`` and ``scan_out[c]`` on the east
+edge, two lockup latches on chain 0, and 15 flops without scan (the reset
+synchronizers and the TAP controller, instruction and request flops). Shift
+runs at 5 ns with 2 ns outside the block on the scan ports. Capture uses the
+functional clocks with ``test_mode`` high and ``scan_en`` low. The clock gates
+take ``scan_en`` on their test enable.
 
 Power
 -----
 
-The block takes VDD and VSS from bumps on a 50 um grid for each rail, with the
-VSS grid offset from VDD by half a pitch. The VDD rows lie 8 and 58 um from the
-south edge and the VSS row 33 um from it. The block's M8 and M9 straps land on
-them. Signals use M1 to M7 and the grid uses M8 and M9, so no chip route can
-cross the block.
+The block takes VDD and VSS from bumps directly over it. Each rail's bumps lie
+on a 50 um grid, the VSS grid half a pitch from the VDD one, with VDD rows at
+8 and 58 um from the south edge and the VSS row at 33 um. The block's straps
+on M8 and M9 (2.0 um wide, one of each rail every 6 um) land on them. Signals
+use M1 to M7 and the grid uses M8 and M9, so no chip route can cross the block.
 
-Peak power is estimated at about 35 mW, of which the macros take 17 mW. The
-block's static drop limit of 2.4% at peak covers the path from bump to cell.
-If the chip puts a grid of its own between the bumps and the block, the two
-drops add and the limit must be divided between them.
+The workload (all ten engines and four controllers at once) takes 81.8 mW at
+TT, of which the SRAM macros' own figure is 17 mW. Sign-off's static drop at
+that load, fed from the bumps' footprints, is 1.73% on VDD and 1.36% on VSS,
+against a limit of 2.4% from bump to cell. If the chip puts a grid of its own
+between the bumps and the block, the two drops add and the limit must be
+divided between them.
+
+Keep-outs
+---------
+
+The block's LEF closes M1 to M7 over the whole die, so the chip routes over it
+on M8 and M9 only, where the block's own straps and the bumps are. The ten
+SRAMs stand inside the outline with halos of 2.16 um and 1.08 um, so nothing of
+the chip may be placed inside the outline.
 
 Boot at cold boot
 -----------------
@@ -128,7 +223,9 @@ The TAP is a test port of the block, with a 4-bit IR and IDCODE
 ``0x1047B001``. It has no boundary-scan register, so it must not be placed in
 the board's boundary-scan path. The chip's test logic must give the tester
 ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, on dedicated pins or
-through its TAP selection.
+through its TAP selection. The hand-off's BSDL, ICL and PDL describe it for
+chip-level test tools, and the TAP-run macro-BIST netlist simulation plays the
+PDL procedure from them.
 
 A run is started by shifting MBIST_CTRL with the macro select, the set and the
 start bit, and read back by shifting MBIST_STAT until VALID is set. A start is
@@ -136,39 +233,10 @@ refused unless the block is idle, so the system must let any boot load or
 sequence end first. While macro BIST runs, ``sys_boot_ready`` is low and window
 accesses and run-time starts are refused.
 
-Scan
-----
+Estimates
+---------
 
-The block has 32 chains from ``scan_in[c]`` to ``scan_out[c]`` on the east
-edge, with ``scan_en`` and ``test_mode`` beside them. Shift runs at 5 ns, with
-2 ns of each period outside the block on the scan ports. Capture uses the
-functional clocks with ``test_mode`` high and ``scan_en`` low. The clock gates
-take ``scan_en`` on their test enable.
-
-While ``test_mode`` is high the functional outputs follow the chains. In
-particular ``lt_se`` can shift the CPU cluster's chains and ``mt_ce`` can start
-collar operations, so the neighbours must ignore these ports, or the chip must
-block them, while the block is in scan test.
-
-Hand-off views
---------------
-
-======================= ================================================ ===================
-view                    contents                                         status
-======================= ================================================ ===================
-GDS                     layout with the macros merged                    not yet built
-LEF                     outline, pins, blockages                         not yet built
-Liberty                 port timing and clock insertion delay at the     not yet built
-                        slow and fast corners
-netlist                 final netlist with scan cells and lockup         not yet built
-                        latches
-SPEF                    parasitics of the routed block                   not yet built
-SDC                     one file for each mode (``func``, ``shift``,     written, no slack
-                        ``capture``, ``mbist``) in ``constraints/``      measured yet
-scan chain definition   chains in order, lockup latches, non-scan flops  not yet built
-TAP description         instructions, codes, data registers and fields   not yet built
-======================= ================================================ ===================
-
-The RTL is being written, the first synthesis of the full design has not run
-yet, and the layout is in progress. Timing figures through the macros, including those in the Liberty
-view, will be estimates while the macros have a typical view only.
+The three SRAM macros have a typical timing view only. Their cell delays carry
+a 10% derate in every mode, and every figure that rests on them is an
+estimate: the macro paths in the Liberty views, the SRAM clock lead, the
+workload power and the drop that follows from it.

@@ -9,10 +9,11 @@ shown to be known after reset, and macro BIST is run through the TAP. All three
 run in the simulator in four states, starting with every register unknown, and
 each prints its verdict as its last line.
 
-The checks take the placed netlist and its scan chain definition by default.
-The routed netlist is checked the same way by naming it::
+The checks take the placed netlist and the scan DEF written from the placed
+database by default, as CI runs them. The routed netlist is checked with the
+hand-off scan DEF by naming it, as ``make signoff`` does::
 
-   make scan-sim NETSIM_NETLIST=build/final/grackle_bist.v NETSIM_CHAINS=build/final/scan_chains.json
+   make scan-sim NETSIM_NETLIST=build/final/grackle_bist.v
 
 A check that cannot run fails. A missing netlist or chain file, a compile
 error, a simulation that ends without a verdict and a run past the time limit
@@ -45,14 +46,16 @@ Checks
 ======================= =================================================== =====================================
 target                  what is checked                                     bad inputs of the ``-fails`` target
 ======================= =================================================== =====================================
-``scan-sim``            every chain of the definition shifts with exactly   ``chain_7`` listed one cell too long,
-                        its listed length and inversion                     ``chain_12`` cut in the netlist
+``scan-sim``            every chain of the scan DEF shifts with exactly     ``chain_7`` listed one cell too long,
+                        its listed length and inversion, with the levels    ``chain_12`` cut in the netlist
+                        of the test protocol
 ``reset-sim``           no control output is unknown after reset, on the    ``sys_busy`` left undriven in a copy
                         RTL                                                 of the RTL
 ``reset-sim-netlist``   the same on the netlist
-``mbist-sim``           IDCODE, register lengths, and March C- on all ten   a wrong expected IDCODE, and fail
-                        macros without and with stuck bits                  logs expected to fail without a stuck
-                                                                            bit
+``mbist-sim``           IDCODE, register lengths, and March C- on all ten   a wrong expected IDCODE, fail logs
+                        macros without and with stuck bits, driven from     expected to fail without a stuck bit,
+                        the TAP description                                 and a wrong MBIST_CTRL opcode in a
+                                                                            copy of the description
 ======================= =================================================== =====================================
 
 Each ``-fails`` target passes only if the check fails on its bad input, for that
@@ -61,9 +64,11 @@ reason and on nothing else.
 Scan shift
 ~~~~~~~~~~
 
-``scripts/scan_bench.py`` writes the testbench from the netlist's ports and the
-chain definition. It holds ``test_mode`` and ``scan_en`` high and the three
-resets inactive, and drives all three clocks from one 5 ns edge. Each
+``scripts/scan_bench.py`` writes the testbench from the netlist's ports, the
+scan DEF (chains, order and lockup latches) and the scan test protocol (pin
+levels, the clocks pulsed, inversion at each output pin). It applies the
+protocol's setup, holds ``test_mode`` and ``scan_en`` high and the three resets
+inactive, and drives all three clocks from one 5 ns edge. Each
 ``scan_in`` port gets its own pseudo-random sequence, 160 cycles longer than the
 longest chain. A chain passes if its ``scan_out`` repeats the sequence exactly
 its listed length later, inverted if the chain holds an odd number of inverting
@@ -73,7 +78,11 @@ leaves out and a listed cell that the netlist lacks are each told apart.
 
 The simulation has no timing. It shows that the chains are connected as the
 definition says, but hold across the lockup latches is left to the ``shift``
-mode of sign-off.
+mode of sign-off. Note that the testbench changes the scan inputs a quarter
+period before the rising edge, while the protocol's tester changes them up to
+2 ns after it. Chain 0 begins with the falling-edge ``tdo`` register, so under
+the tester's timing it takes one shift cycle fewer than its 356 flops. That
+timing is not simulated.
 
 Reset
 ~~~~~
@@ -98,7 +107,11 @@ Macro BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench (``tb/gb_tap_mbist_tb.sv``) uses ``tck``, ``tms``, ``tdi``,
-``tdo``, the clocks and the resets alone. After ``trst_n`` it reads IDCODE,
+``tdo``, the clocks and the resets alone. It plays TCK vectors that
+``scripts/tap_vectors.py`` expands from the TAP description (``tap/``: the
+instruction register and opcodes in BSDL terms, the data registers in ICL and
+the macro-BIST procedure in PDL), so that a run shows the description to be
+right. After ``trst_n`` it reads IDCODE,
 checks that the IR captures ``0101`` on every instruction load and measures the
 length of each data register with a marker shifted through it. It then starts
 March C- on all ten macros through MBIST_CTRL and polls MBIST_STAT until
