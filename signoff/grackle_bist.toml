@@ -58,8 +58,9 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# Outside shift the scan ports carry no data, and the SDC gives them the east
-# edge's budget.
+# Outside shift the scan ports carry no data. The SDC times each on the clock of
+# the flop at its end of the chain, the core-domain ones with the east edge's
+# budget and scan_in[0] (tck) with the 8 ns of tms and tdi, above this bar.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
