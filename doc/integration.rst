@@ -171,9 +171,9 @@ on M8 and M9 (2.0 um wide, one of each rail every 6 um) land on them. Signals
 use M1 to M7 and the grid uses M8 and M9, so no chip route can cross the block.
 
 The workload (all ten engines and four controllers at once) takes 81.8 mW at
-TT, of which the SRAM macros' own figure is 17 mW. Sign-off's static drop at
-that load, fed from the bumps' footprints, is 1.73% on VDD and 1.36% on VSS,
-against a limit of 2.4% from bump to cell. If the chip puts a grid of its own
+TT, 46.8 mW of it in the SRAM macros. Sign-off's static drop at that load, fed
+from the bumps' footprints, is 1.64% on VDD and 1.28% on VSS, against a limit
+of 2.4% from bump to cell. If the chip puts a grid of its own
 between the bumps and the block, the two drops add and the limit must be
 divided between them.
 

@@ -101,54 +101,63 @@ each M9 strap under a bump's 20 um footprint (``build/final/power_sources.toml``
 Results
 -------
 
-Figures from the routed and extracted block at ten engines. Timing figures rest
-on the SRAMs' typical-only views and are estimates for paths through them.
+Figures from the routed and extracted block at ten engines, from the layout of
+release 1.0 (README, section Status). Timing figures rest on the SRAMs'
+typical-only views and are estimates for paths through them.
 
-=================================  ============================  ==================
-item                               measured                      target
-=================================  ============================  ==================
-setup, worst (sign-off, SS)        +161 ps                       0 or more
-hold, worst (sign-off, all modes)  +6 ps                         0 or more
-port registers from the mean       21 ps at most (sign-off, SS)  within 30 ps
-core clock insertion               283 ps SS, 166 ps FF
-clock slew at registers (TT)       22 ps                         60 ps at most
-SRAM clock lead (flow extraction)  86 to 109 ps SS, 50 to 63 FF  about 60 ps at FF
-global route overflow              1 track at the die edge       none
-router violations                  0                             none
-hold buffers                       6,585 cells, 479 um2, 6.2%    under 8%
-SLVT cells                         1.9%                          28% at most
-=================================  ============================  ==================
+=================================  ==================================  ==================
+item                               measured                            target
+=================================  ==================================  ==================
+setup, worst (sign-off, SS)        +160 ps (shift, ``tdo``), +161 ps   0 or more
+                                   in func, capture and mbist
+hold, worst (sign-off, FF)         +7.1 ps                             0 or more
+port registers from the mean       15 ps at most (sign-off)            within 30 ps
+core clock insertion (sign-off)    345 ps mean at SS
+clock slew at registers (TT)       21.5 ps                             60 ps at most
+SRAM clock lead (flow extraction)  90 to 115 ps SS, 52 to 64 ps FF     about 60 ps at FF
+global route overflow              5 tracks, none after routing        none
+router violations                  0                                   none
+hold buffers                       5,970 cells, 433 um2, 5.7%          under 8%
+SLVT cells                         418 of 49,092 (0.9%)                28% at most
+=================================  ==================================  ==================
 
-Sign-off's slack, electrical and clocks checks pass in all four modes at SS, TT
-and FF. Its routing, drop, DRC and LVS checks have not been run on this layout.
-The flow's own extraction reads the core clock about a third later than
-sign-off does (381 ps against 283 ps mean at SS) but places the port registers
-alike (-16 to +14 ps of the mean).
+``make mode-paths`` gives each mode's worst setup and hold path from the
+flow's extraction, apart from the scan ports, and the shift-mode hold at every
+lockup boundary. The record of the scan-port and lockup fixes is
+``runs/closure_scan.rst``.
 
 Hand-off views
 --------------
 
-``make views`` writes these into ``build/views/``.
+``make views`` writes these into ``build/views/``, and ``make handoff`` collects
+them with the GDS, the TAP description and the scan test protocol into
+``build/handoff/`` with a manifest.
 
-======================================  =====================================================
-file                                    contents
-======================================  =====================================================
-``grackle_bist.lef``                    abstract, every routing layer closed over the die
-``grackle_bist_slow.lib``, ``_fast``    timing model of each corner, from the ``func`` mode
-``grackle_bist_slow.spef``, ``_fast``   parasitics of the routed block
-``grackle_bist_MODE.sdc``               constraints of each mode, written flat from the block
-``grackle_bist.v``                      final netlist, fill and taps included
-``grackle_bist_scan_chains.json``       the 32 scan chains, from scan input to scan output
-======================================  =====================================================
+============================================  =====================================================
+file                                          contents
+============================================  =====================================================
+``grackle_bist.lef``                          abstract, every routing layer closed over the die
+``grackle_bist_slow.lib``, ``_fast``,         timing model of each corner, from the ``func`` mode
+``_typical``
+``grackle_bist_slow.spef``, ``_fast``,        parasitics of the routed block
+``_typical``
+``grackle_bist_MODE.sdc``                     constraints of each mode, written flat from the block
+``grackle_bist.v``                            final netlist, fill and taps included
+``grackle_bist_scan.def``                     the 32 scan chains as a DEF SCANCHAINS section, traced
+                                              from the routed netlist
+``grackle_bist_scan_chains.json``             the placement's chain table, which the trace must match
+============================================  =====================================================
 
 Each timing model is written in a session that holds its corner alone, since
 with both loaded the fast model would take the slow clock-to-output, and from
 constraints without the input driving cell, which the model would otherwise
-count into every arc. ASAP7 has one set of extraction rules, so both SPEF files
-hold the same extraction. The GDS and its picture come from ``make gds``
+count into every arc. The typical view is there because the power figure is
+taken at TT. ``make view-check`` times every port of each view and of the
+routed block at the view's corner, and the two agree within 0.7 ps. ASAP7 has
+one set of extraction rules, so the three SPEF files hold the same extraction.
+The GDS and its picture come from ``make gds``
 (``build/final/grackle_bist.gds``, ``build/final/layout.png``); the SRAM cells in
 it are empty, as the kit has no layout for them.
 
-The picture ``doc/layout.png`` is ``build/final/layout.png`` of the layout that
-passed the third whole sign-off run, drawn by ``flow/layout_image.tcl`` in
-``make gds``.
+The picture ``doc/layout.png`` is ``build/final/layout.png`` of the release
+layout, drawn by ``flow/layout_image.tcl`` in ``make gds``.

@@ -16,3 +16,8 @@ signoff_whole_second,2026-12-20,sign-off,80,0,8,1,0,7701,"SIGNOFF FAIL: ir (VDD 
 ir_grid,2026-12-20,sign-off ir,,,,0,0,7663,"feed points along each bump's footprint, M8 and M9 straps 2.0 um every 6 um: VDD 1.73%, VSS 1.36%"
 signoff_whole_third,2026-12-20,sign-off,121,0,7,1,0,7663,"SIGNOFF PASS, recorded; own checks pass on the routed netlist"
 signoff_clean,2026-12-20,sign-off,121,0,7,1,0,7663,"make signoff on a clean checkout of 8b3f742: SIGNOFF PASS, 29 checks, record within its bar; every own check passed"
+rebuilt_before,2026-12-20,final,135,0,8,,0,7663,"layout of the earlier sign-off rebuilt for comparison: worst setup scan_in[0] to u_ahb.ahb_hresp on core_clk (flow extraction)"
+place_scan_clocks,2026-12-20,placement,129,0,,,,,"TAP's flops head chain 0 from scan_in[0]; scan ports on the clock of their chain's end"
+final_scan_clocks,2026-12-20,final,159,0,8,5,0,7656,"worst setup an engine's mt_addr path in func, capture and mbist; 39 shift-mode hold buffers, 48 before"
+signoff_timing_first,2026-12-20,sign-off timing,160,0,7,5,0,7656,"slack, electrical, clocks, sdc, constrained, exceptions pass; worst setup tdo in shift, mt_rdata[482] in the other modes"
+signoff_whole_fourth,2026-12-20,sign-off,160,0,7,5,0,7656,"SIGNOFF PASS, 28 checks, recorded; IR VDD 1.64%, VSS 1.28%; 81.8 mW; die area goal met"
