@@ -322,7 +322,7 @@ view-check-fails: view-check
 HANDOFF_DIR        = $(BUILD)/handoff
 HANDOFF_MODES      = $(basename $(notdir $(VIEW_MODE_SDCS)))
 
-handoff: gds view-check
+handoff: gds views view-check
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
