@@ -22,3 +22,4 @@ final_scan_clocks,2026-12-20,final,159,0,8,5,0,7656,"worst setup an engine's mt_
 signoff_timing_first,2026-12-20,sign-off timing,160,0,7,5,0,7656,"slack, electrical, clocks, sdc, constrained, exceptions pass; worst setup tdo in shift, mt_rdata[482] in the other modes"
 signoff_whole_fourth,2026-12-20,sign-off,160,0,7,5,0,7656,"SIGNOFF PASS, 28 checks, recorded; IR VDD 1.64%, VSS 1.28%; 81.8 mW; die area goal met"
 signoff_release,2026-12-20,sign-off release,160,0,7,5,0,7656,"SIGNOFF PASS with the release bars, 29 checks, record within its bar; DRC draws of seeds 2 to 4 clean too"
+signoff_release_clean,2026-12-20,sign-off,160,0,7,5,0,7656,"make signoff on a clean checkout of deeec38: SIGNOFF PASS, 29 checks, record within its bar; every own check passed; 2,075 s"

@@ -24,16 +24,18 @@ checks.
 
 ## Status
 
-**Release 1.0.** The release is the layout of this repository at the commit
-named in `runs/release_1_0.rst`, which also records `make signoff` on a clean
-checkout of that commit. The figures below come from the recorded whole run
-`signoff_whole_fourth` (`runs/signoff.csv`) on the release layout, which
-rebuilds exactly from the committed files at a fixed thread count.
+**Release 1.0 is commit `deeec38`.** `make signoff` on a clean checkout of it
+(`signoff_release_clean`, 34.6 minutes) rebuilt the block from the RTL and gave
+**SIGNOFF PASS** with 29 checks, `record` among them, and every own check
+passed (`runs/release_1_0.rst`). Later commits add only records.
 
-The whole run gave **SIGNOFF PASS**, and the project's own checks all pass on
-the routed netlist. The run with the release bars (`signoff_release`) is
-recorded in `runs/release_1_0.rst`; what it fails stands in `signoff/pending`
-and under Open items below.
+The figures below come from the recorded whole run `signoff_whole_fourth`
+(`runs/signoff.csv`) on the release layout, which the clean rebuild reproduced
+within the `record` bar (its views are byte for byte the same). That run gave
+SIGNOFF PASS, and so did the run with sign-off's release bars
+(`signoff_release`), in which nothing failed, so there is no `signoff/pending`.
+Sign-off's DRC reads a draw of 45 of the die's 224 windows; three more draws
+were clean too.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
@@ -137,6 +139,6 @@ equivalence tools that `tools/README.rst` names with their versions and steps.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and view scripts, and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits (no pending list, since nothing in sign-off is open) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, review table, integration notes, constraints, layout, scan test protocol, netlist simulation |
