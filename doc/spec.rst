@@ -440,13 +440,17 @@ Scan
 The block has 32 chains from ``scan_in`` to ``scan_out`` on the east edge. Scan
 flops are put in after the floorplan, and the chains are stitched in placement
 order after the first global placement and balanced by flop count. A lockup
-latch is placed wherever a chain passes from one clock to another, because the
-three trees have different insertion delays even when the tester drives them
-from one edge. The fabric and TCK flops come first and fill chains of their own
-as far as the balance allows, to keep the latches few. A chain does not pass
-directly between the fabric and TCK domains, which have no timing bound between
-them. Falling-edge flops (``tdo``) lead their part of a chain, because a
-rising-edge flop ahead of one would pass its bit on twice. ``scan_en`` is
+latch is placed wherever a chain passes from one clock to another between flops
+of the same edge, because the three trees have different insertion delays even
+when the tester drives them from one edge. The TCK and fabric flops come first
+and fill chains of their own as far as the balance allows, to keep the latches
+few. The TCK domain, which holds the falling-edge ``tdo`` register, leads, and
+its falling-edge flops lead their part of the chain. A rising-edge flop ahead
+of one would pass its bit on twice, and a lockup latch ahead of one would open
+on the edge on which it captures. Chain 0 therefore runs from ``scan_in[0]``
+into ``tdo``, then through the TAP's other flops, a TCK lockup latch, the
+fabric's flops and a fabric lockup latch into core flops. Each scan port is
+timed on the clock of the flop at its end of the chain. ``scan_en`` is
 buffered by a separate tree.
 
 The only non-scan flops are the TAP controller, its IR and its request flop
