@@ -27,7 +27,8 @@ checks.
 **Release 1.0 is commit `deeec38`.** `make signoff` on a clean checkout of it
 (`signoff_release_clean`, 34.6 minutes) rebuilt the block from the RTL and gave
 **SIGNOFF PASS** with 29 checks, `record` among them, and every own check
-passed (`runs/release_1_0.rst`). Later commits add only records.
+passed (`runs/release_1_0.rst`). Later commits change only records and
+documents, none of the build inputs.
 
 The figures below come from the recorded whole run `signoff_whole_fourth`
 (`runs/signoff.csv`) on the release layout, which the clean rebuild reproduced
