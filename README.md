@@ -51,14 +51,14 @@ were clean too.
 | layers | M1 to M7 signal, M8 and M9 power | as stated | sign-off `routing`, `make check-floorplan` |
 | SLVT share | <= 28% of cells | 0.9% | `make check-targets` |
 | scan chains | longest within 1% of shortest | 32 chains of 355 to 356 flops, 2 lockup latches | `make check-floorplan`, `make scan-sim` |
-| lockup latches | none into a flop of the other edge | none; shift hold at FF into `tdo` +2,555 ps | `make mode-paths` |
+| lockup latches | our rule: none into a flop of the other edge | none; shift hold at FF into `tdo` +2,555 ps | `make mode-paths` |
 | hold buffers | < 8% of cell area | 5.7% | `make check-targets` |
 | static IR drop at peak load | <= 2.4% per rail | VDD 1.64%, VSS 1.28% | sign-off `ir` |
 | power of the workload (estimate) | none | 81.8 mW at TT, 46.8 mW of it in the SRAM macros | sign-off `power` |
 | coverage | 90% lines and branches | 99.3%, 98.9% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS, routing | clean | clean (no router violation) | sign-off `drc`, `lvs`, `routing` |
-| Liberty views against the block | | within 0.7 ps at every port, SS, FF and TT | `make view-check` |
+| Liberty views against the block | our tolerance: 2 ps | within 0.7 ps at every port, SS, FF and TT | `make view-check` |
 
 The size was planned at about 50,000 cells. Ten engines, the top of the
 range that the specification allows, give 36,936 cells, and nothing was
