@@ -1,10 +1,6 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $::env(ROUTE_ODB)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/read_constraints.tcl
 source $::env(FLOW_DIR)/timing_setup.tcl
-source $::env(FLOW_DIR)/clock_arrivals.tcl
-set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
 # FILL
@@ -19,9 +15,17 @@ write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 
 # EXTRACTED TIMING
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics.
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics. The
+# constraints are read after them, because they pick the register nearest the mean clock
+# arrival for every port budget as they are read. Read on the database without wires, they
+# picked one 12 ps early at 769 ps. The parasitics are read again for the port loads.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_constraints.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl

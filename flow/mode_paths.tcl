@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_db $::env(FINAL_ODB)
+# The constraints pick the reference register of each port budget as they are read, so the
+# parasitics come first. They are read again for the port loads.
+read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(FLOW_DIR)/timing_setup.tcl

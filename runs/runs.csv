@@ -39,3 +39,5 @@ final_1g3_release11,2026-12-20,final,22,0,7,0,0,7735,"tdo +114.5 ps in shift; wo
 signoff_record_1g3,2026-12-20,sign-off,11,0,7,0,0,7736,"SIGNOFF PASS, 29 checks, recorded; frozen: no change of ports, pins, pin order or outline against the 1.06 GHz layout; IR VDD 2.10%, VSS 1.56%; 100.2 mW"
 signoff_record_1g06,2026-12-20,sign-off,117,0,8,0,0,7671,"SIGNOFF PASS, 28 checks, recorded; IR VDD 1.89%, VSS 1.32%; 81.9 mW"
 signoff_release11_clean,2026-12-20,sign-off,11,0,7,0,0,7736,"make signoff SIGNOFF_ARGS=--release on a clean checkout of 15980e2: SIGNOFF PASS with the release bars for both grades (28 and 29 checks, record within its bar), every own check passed; 4116 s on 15 cores; figures of the 1.3 GHz grade"
+final_1g06_correlation,2026-12-20,final,109,0,8,0,0,7670,"final stage of final_1g06_release11 again with the constraints read after extraction: database equal byte for byte; input paths now below sign-off (mt_rdata[129] +153.1 against +155.6 ps); see runs/flow_signoff_correlation.rst"
+final_1g3_correlation,2026-12-20,final,9,0,7,0,0,7735,"final stage of final_1g3_release11 again with the constraints read after extraction: database equal byte for byte; worst mt_rdata[469] +8.7 ps where release 1.1 read +22.3 and sign-off +10.7; port budgets had counted from a register 11.8 ps before the mean"
