@@ -5,6 +5,7 @@ EQUIV_LIBERTY       = $(SLOW_LIBS) $(MACRO_LIBS)
 EQUIV_HINTS         = $(SYNTH_DIR)/stages
 EQUIV_RTL_JOB       = tools/equiv_rtl.yaml
 EQUIV_LAYOUT_JOB    = tools/equiv_layout.yaml
+EQUIV_ECO_JOB       = tools/equiv_eco.yaml
 
 # Reference
 # The RTL as one flat module, read with the kit's Liberty so that the instantiated cells and
