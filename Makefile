@@ -3,7 +3,7 @@
 # with flow/settings_GRADE.mk read over the common settings.
 GRADE             ?=
 GRADE_NAME        ?= 1.06 GHz grade
-BUILD             ?= build$(if $(GRADE),/$(GRADE))
+BUILD             ?= build$(if $(REVISION),/$(REVISION),$(if $(GRADE),/$(GRADE)))
 FLOW_HOME         ?= /opt/orfs/flow
 THREADS           ?= 8
 NUM_ENGINES       ?=
@@ -19,9 +19,32 @@ include flow/settings.mk
 ifneq ($(GRADE),)
 include flow/settings_$(GRADE).mk
 endif
+ifneq ($(REVISION),)
+include flow/settings_$(REVISION).mk
+endif
 
 export FLOW_HOME THREADS
 export FLOW_DIR    = flow
+
+# REVISION
+# Revision 2 (REVISION=rev2) is an ECO of the 1.06 GHz grade's routed database. It builds in
+# build/rev2 from copies of the RTL, bench, model, cases and TAP description with the patches in
+# eco/ applied (make rev2-src), and its design description reads those copies.
+REVISION          ?=
+REV2_DIR           = build/rev2
+REV2_SRC           = $(REV2_DIR)/src
+REV2_PATCHES       = $(wildcard eco/*.patch)
+# Sign-off takes twelve bench runs, and the logic run of the patched bench reads the signatures
+# too, so revision 2 adds none (+test=signature runs them alone).
+REV2_RUNS          =
+ifeq ($(REVISION),rev2)
+GRADE_NAME         = 1.06 GHz grade, revision 2
+DESIGN_JSON        = $(BUILD)/design.json
+TB_DIR             = $(REV2_SRC)/tb
+TAP_DIR            = $(REV2_SRC)/tap
+endif
+TB_DIR            ?= tb
+TAP_DIR           ?= tap
 
 # RTL
 DESIGN_JSON       ?= design.json
@@ -175,8 +198,38 @@ route: $(ROUTE_DIR)/5_route.odb
 
 # FILL AND FINAL VIEWS
 FINAL_DIR          = $(BUILD)/final
-FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/final.tcl
 FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES)
+CHAIN_TABLE        = $(PLACE_DIR)/scan_chains.json
+
+ifeq ($(REVISION),rev2)
+# ECO OF REVISION 2
+# A scripted stage on the 1.06 GHz grade's routed database: the edits, legalization with every
+# release cell locked, scan stitching of the new flags, repair of new nets, incremental global
+# and detailed routing, fill and the final views. The chain table follows the stitching.
+RELEASE_DIR        = build/final
+CHAIN_TABLE        = $(FINAL_DIR)/scan_chains.json
+FINAL_INPUTS       = $(RELEASE_DIR)/$(DESIGN_NAME).def $(RELEASE_DIR)/$(DESIGN_NAME).spef build/place/scan_chains.json \
+                     $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/eco_rev2.tcl scripts/eco_chains.py
+FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_GRT_LAYER_ADJUSTMENTS)
+
+$(RELEASE_DIR)/$(DESIGN_NAME).odb: FORCE
+	@$(MAKE) --no-print-directory final REVISION= GRADE=
+
+$(FINAL_DIR)/inputs.sha: $(RELEASE_DIR)/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
+	FLOW_SDC=$(FLOW_SDC) RELEASE_ODB=$(RELEASE_DIR)/$(DESIGN_NAME).odb RELEASE_SPEF=$(RELEASE_DIR)/$(DESIGN_NAME).spef \
+	  RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
+	  $(PNR_RUN) flow/eco_rev2.tcl > $(FINAL_DIR)/eco.log 2>&1 || { rm -f $@; tail -30 $(FINAL_DIR)/eco.log; exit 1; }
+	python3 -B scripts/eco_chains.py --chains build/place/scan_chains.json --insertions $(FINAL_DIR)/scan_insertions.txt \
+	  --out $(CHAIN_TABLE) || { rm -f $@; exit 1; }
+	@grep -E "^eco:|^global route overflow|^clock:|^worst slack|^tns|^Design area|DRT-0199" $(FINAL_DIR)/eco.log || true
+
+$(CHAIN_TABLE): $(FINAL_DIR)/$(DESIGN_NAME).odb
+	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
+else
+FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/final.tcl
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
@@ -185,6 +238,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
 	FLOW_SDC=$(FLOW_SDC) ROUTE_ODB=$(ROUTE_DIR)/5_route.odb RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
 	  $(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { rm -f $@; tail -30 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -E "^clock:|^worst slack|^tns|^Design area|^slvt" $(FINAL_DIR)/final.log || true
+endif
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
@@ -241,7 +295,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/view_abstr
 	    || { tail -20 $(VIEWS_DIR)/sdc_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(PLACE_DIR)/scan_chains.json $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
+	cp $(CHAIN_TABLE) $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
 	@ls $(VIEWS_DIR) | grep -v "\.log$$"
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def
@@ -250,7 +304,7 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def
 # Traced from the netlist of a database and held against the chain table of placement. The
 # routed database gives the hand-off view, the placed one the definition that CI simulates.
 SCAN_DEF_ODB      ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
-SCAN_DEF_CHAINS   ?= $(PLACE_DIR)/scan_chains.json
+SCAN_DEF_CHAINS   ?= $(CHAIN_TABLE)
 SCAN_DEF          ?= $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def
 PLACE_SCAN_DEF     = $(PLACE_DIR)/$(DESIGN_NAME)_scan.def
 
@@ -333,7 +387,7 @@ view-check-fails: view-check
 HANDOFF_DIR        = $(BUILD)/handoff
 HANDOFF_MODES      = $(basename $(notdir $(VIEW_MODE_SDCS)))
 
-handoff: gds views view-check
+handoff: gds views view-check $(SCAN_PROTOCOL)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
@@ -341,9 +395,9 @@ handoff: gds views view-check
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef $(HANDOFF_DIR)/; done
 	for mode in $(HANDOFF_MODES); do cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc $(HANDOFF_DIR)/; done
-	cp tap/$(DESIGN_NAME).bsdl tap/$(DESIGN_NAME).icl tap/$(DESIGN_NAME).pdl $(HANDOFF_DIR)/
-	cp doc/test_protocol.rst $(HANDOFF_DIR)/$(DESIGN_NAME)_test_protocol.rst
-	@python3 -B scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "make handoff$(if $(GRADE), GRADE=$(GRADE))" \
+	cp $(TAP_DIR)/$(DESIGN_NAME).bsdl $(TAP_DIR)/$(DESIGN_NAME).icl $(TAP_DIR)/$(DESIGN_NAME).pdl $(HANDOFF_DIR)/
+	cp $(SCAN_PROTOCOL) $(HANDOFF_DIR)/$(DESIGN_NAME)_test_protocol.rst
+	@python3 -B scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "make handoff$(if $(GRADE), GRADE=$(GRADE))$(if $(REVISION), REVISION=$(REVISION))" \
 	  --grade "$(GRADE_NAME) (core $(CORE_PERIOD_PS) ps)" \
 	  --item "$(DESIGN_NAME).gds=layout, cells and wiring; the SRAM macros by name only" \
 	  --item "$(DESIGN_NAME).lef=abstract: pins, blockages, supply straps on M8 and M9" \
@@ -421,7 +475,7 @@ check-targets-fails:
 # Every path from or to a scan port keeps one clock in each mode, on the placed database.
 MODE_SDCS          = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
 SCAN_CLOCKS_DIR    = $(BUILD)/scan_clocks
-SCAN_CLOCKS_ODB   ?= $(PLACE_DIR)/3_place.odb
+SCAN_CLOCKS_ODB   ?= $(CHECK_LAYOUT).odb
 SCAN_CLOCKS_SDCS  ?= $(MODE_SDCS)
 
 check-scan-clocks: $(SCAN_CLOCKS_ODB)
@@ -445,9 +499,13 @@ check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
 	@echo "check-scan-clocks-fails: PASS, the check failed on scan_in[0] alone"
 
 # CHECKS AND PICTURES
-check-floorplan: $(PLACE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --plan $(FLOORPLAN_DIR)/plan.json --floorplan-def $(FLOORPLAN_DIR)/2_floorplan.def \
-	  --def $(PLACE_DIR)/3_place.def --chains $(PLACE_DIR)/scan_chains.json --config flow/settings.mk \
+# A revision keeps the release's floorplan, and its routed layout and chain table are checked.
+CHECK_PLAN_DIR     = $(if $(REVISION),build/floorplan,$(FLOORPLAN_DIR))
+CHECK_LAYOUT       = $(if $(REVISION),$(FINAL_DIR)/$(DESIGN_NAME),$(PLACE_DIR)/3_place)
+
+check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
+	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_DIR)/plan.json --floorplan-def $(CHECK_PLAN_DIR)/2_floorplan.def \
+	  --def $(CHECK_LAYOUT).def --chains $(CHAIN_TABLE) --config flow/settings.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
@@ -511,16 +569,20 @@ define netsim_run
 	  else echo "$(1): FAIL, the simulation ended without a verdict (exit $$status)"; exit 1; fi
 endef
 
+# A revision's test protocol states its own chain lengths and shift counts.
+$(BUILD)/test_protocol.rst: doc/test_protocol.rst $(CHAIN_TABLE) scripts/protocol_counts.py
+	python3 -B scripts/protocol_counts.py --protocol doc/test_protocol.rst --chains $(CHAIN_TABLE) --out $@
+
 # Scan shift
 # The chains and their shift counts come from the scan DEF of the netlist's own layout (the placed
 # or the hand-off one), and the shift levels, waveform, inversion and counts from the test protocol.
 SCAN_SIM_DIR       = $(NETSIM_DIR)/scan
 SCAN_BAD_DIR       = $(NETSIM_DIR)/scan_bad
-SCAN_PROTOCOL      = doc/test_protocol.rst
+SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
 NETSIM_SCAN_DEF   ?= $(if $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)),$(PLACE_SCAN_DEF),$(SCAN_DEF))
 NETSIM_SCAN_MADE   = $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)) $(filter $(PLACE_SCAN_DEF) $(SCAN_DEF),$(NETSIM_SCAN_DEF))
 
-scan-sim: $(NETSIM_SCAN_MADE) $(CELL_MODELS)
+scan-sim: $(NETSIM_SCAN_MADE) $(CELL_MODELS) $(filter $(BUILD)/%,$(SCAN_PROTOCOL))
 	$(call netsim_need,scan-sim,$(NETSIM_NETLIST) $(NETSIM_SCAN_DEF) $(SCAN_PROTOCOL))
 	@mkdir -p $(SCAN_SIM_DIR)
 	@python3 -B scripts/scan_bench.py --netlist $(NETSIM_NETLIST) --scan-def $(NETSIM_SCAN_DEF) \
@@ -532,7 +594,7 @@ scan-sim: $(NETSIM_SCAN_MADE) $(CELL_MODELS)
 # too long, on one that states chain_0 one shift cycle too many, on a protocol that states chain_0
 # one shift cycle too many, on a protocol whose scan inputs change after the falling edge (where
 # chain_0's falling-edge head flop adds a cycle), and on a netlist in which chain_12 is cut.
-scan-sim-fails: $(NETSIM_SCAN_MADE)
+scan-sim-fails: $(NETSIM_SCAN_MADE) $(filter $(BUILD)/%,$(SCAN_PROTOCOL))
 	$(call netsim_need,scan-sim-fails,$(NETSIM_NETLIST) $(NETSIM_SCAN_DEF) $(SCAN_PROTOCOL))
 	@mkdir -p $(SCAN_BAD_DIR)
 	@python3 -B scripts/netsim_faults.py lengthen --scan-def $(NETSIM_SCAN_DEF) --chain chain_7 \
@@ -579,12 +641,12 @@ RESET_SIM_DIR      = $(NETSIM_DIR)/reset
 RESET_BAD_DIR      = $(NETSIM_DIR)/reset_bad
 
 reset-sim: $(CELL_MODELS)
-	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/gb_reset_x_tb.sv, \
+	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/gb_reset_x_tb.sv, \
 	  $(RESET_SIM_DIR)/reset_sim_rtl.log)
 
 reset-sim-netlist: $(NETSIM_MADE) $(CELL_MODELS)
 	$(call netsim_need,reset-sim,$(NETSIM_NETLIST))
-	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) tb/gb_reset_x_tb.sv, \
+	$(call netsim_run,reset-sim,gb_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) $(TB_DIR)/gb_reset_x_tb.sv, \
 	  $(RESET_SIM_DIR)/reset_sim_netlist.log)
 
 # The check must fail on a copy of the RTL that leaves sys_busy undriven, on that output alone.
@@ -605,7 +667,8 @@ reset-sim-fails: $(CELL_MODELS)
 MBIST_SIM_DIR      = $(NETSIM_DIR)/mbist
 MBIST_BAD_DIR      = $(NETSIM_DIR)/mbist_bad
 MBIST_SIM_ARGS     =
-MBIST_TAP_DIR      = tap
+MBIST_TAP_DIR      = $(TAP_DIR)
+MBIST_IDCODE       = $(if $(REVISION),2047b001,1047b001)
 TAP_DESCRIPTION    = $(foreach kind,bsdl icl pdl,$(MBIST_TAP_DIR)/$(DESIGN_NAME).$(kind))
 
 # The testbench plays TCK vectors that are expanded from the TAP description's PDL procedures.
@@ -618,7 +681,7 @@ mbist-sim: $(NETSIM_MADE) $(CELL_MODELS)
 	  --lengths register_lengths --out $(MBIST_SIM_DIR)/tap_vectors.txt \
 	  || { echo "mbist-sim: FAIL, no TAP vectors from the description in $(MBIST_TAP_DIR)"; exit 1; }
 	$(call netsim_run,mbist-sim,gb_tap_mbist_tb,$(CELL_MODELS) $(MACRO_MODELS) $(NETSIM_NETLIST) \
-	  tb/gb_tap_mbist_tb.sv +tap_vectors=$(abspath $(MBIST_SIM_DIR)/tap_vectors.txt) $(MBIST_SIM_ARGS), \
+	  $(TB_DIR)/gb_tap_mbist_tb.sv +tap_vectors=$(abspath $(MBIST_SIM_DIR)/tap_vectors.txt) $(MBIST_SIM_ARGS), \
 	  $(MBIST_SIM_DIR)/mbist_sim.log)
 
 # The check must fail on a wrong expected IDCODE, on fail logs that pass although a stuck bit
@@ -630,7 +693,7 @@ mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 	@! $(MAKE) --no-print-directory mbist-sim MBIST_SIM_ARGS=+idcode=1047B003 MBIST_SIM_DIR=$(MBIST_BAD_DIR)/idcode \
 	    > $(MBIST_BAD_DIR)/idcode.log 2>&1 \
 	  || { cat $(MBIST_BAD_DIR)/idcode.log; echo "mbist-sim-fails: FAIL, a wrong IDCODE passed"; exit 1; }
-	@grep -q "FAIL IDCODE read 1047b001, expected 1047b003" $(MBIST_BAD_DIR)/idcode.log \
+	@grep -q "FAIL IDCODE read $(MBIST_IDCODE), expected 1047b003" $(MBIST_BAD_DIR)/idcode.log \
 	  && grep -q "^mbist-sim: FAIL, 1 errors" $(MBIST_BAD_DIR)/idcode.log \
 	  || { cat $(MBIST_BAD_DIR)/idcode.log; echo "mbist-sim-fails: FAIL, the IDCODE case failed for another reason"; exit 1; }
 	@! $(MAKE) --no-print-directory mbist-sim MBIST_SIM_ARGS=+withhold_fault=2 MBIST_SIM_DIR=$(MBIST_BAD_DIR)/withheld \
@@ -668,7 +731,7 @@ MUTANT_ASSERTS_DIR = $(BUILD)/mutant_asserts
 BENCH_FILES        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_RUNS         = $(shell python3 -c 'import json; print(" ".join(",".join(arg.lstrip("+") for arg in run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_PERIOD_NS    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
-BOUND_BENCH        = $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/gb_bound_checks.sv
+BOUND_BENCH        = $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(TB_DIR)/gb_bound_checks.sv
 
 mutant-asserts: $(CELL_MODELS)
 	@test -n "$(BENCH_RUNS)" || { echo "mutant-asserts: FAIL, no bench runs in $(DESIGN_JSON)"; exit 1; }
@@ -707,11 +770,11 @@ LOG_DRAIN_PORTS     = 0 failure(s) in test fail_logs
 # Arguments: the prefix of the variables above, and the folder of the copy.
 define mutant_assert_fails
 	@mkdir -p $(MUTANT_ASSERTS_DIR)/$(2)
-	@sed "$($(1)_SED)" rtl/$($(1)_FILE).sv > $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv
-	@! cmp -s rtl/$($(1)_FILE).sv $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv \
-	  || { echo "mutant-asserts-fails: FAIL, rtl/$($(1)_FILE).sv could not be broken for $(2)"; exit 1; }
+	@sed "$($(1)_SED)" $(filter %/$($(1)_FILE).sv,$(RTL_FILES)) > $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv
+	@! cmp -s $(filter %/$($(1)_FILE).sv,$(RTL_FILES)) $(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv \
+	  || { echo "mutant-asserts-fails: FAIL, $($(1)_FILE).sv could not be broken for $(2)"; exit 1; }
 	@log=$(MUTANT_ASSERTS_DIR)/$(2)/run.log; status=0; \
-	  timeout 600 $(call sim_run,grackle_bist_tb,$(subst rtl/$($(1)_FILE).sv,$(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv,$(BOUND_BENCH)) \
+	  timeout 600 $(call sim_run,grackle_bist_tb,$(subst $(filter %/$($(1)_FILE).sv,$(RTL_FILES)),$(MUTANT_ASSERTS_DIR)/$(2)/$($(1)_FILE).sv,$(BOUND_BENCH)) \
 	    +test=$($(1)_RUN) +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "mutant-asserts-fails: FAIL, $(2): the run on the broken copy passed"; exit 1; fi; \
 	  if [ $$status -eq 124 ]; then echo "mutant-asserts-fails: FAIL, $(2): no verdict within 600 s"; exit 1; fi; \
@@ -732,11 +795,13 @@ mutant-asserts-fails: $(CELL_MODELS)
 # The placed netlist is proved against the RTL. A later netlist named by NETLIST, such as the
 # routed one, is then proved against the placed netlist, scan chains included.
 # Each proof runs in its own folder under build/equiv, named after the netlist that it proves.
-EQUIV_BASE         ?= $(PLACE_DIR)/3_place.v
+# A revision has no placed netlist: its synthesis is proved against its RTL, and its routed netlist
+# against that synthesis (equiv-eco).
+EQUIV_BASE         ?= $(if $(REVISION),$(SYNTH_NETLIST),$(PLACE_DIR)/3_place.v)
 NETLIST            ?= $(EQUIV_BASE)
 EQUIV_DIR           = $(BUILD)/equiv
 EQUIV_REFERENCE_DIR = $(EQUIV_DIR)/rtl
-EQUIV_RTL_DIR       = $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_BASE)))
+EQUIV_RTL_DIR       = $(EQUIV_DIR)/$(if $(REVISION),$(notdir $(patsubst %/,%,$(dir $(EQUIV_BASE))))_)$(basename $(notdir $(EQUIV_BASE)))
 EQUIV_LAYOUT_DIR    = $(EQUIV_DIR)/$(basename $(notdir $(NETLIST)))$(if $(filter $(notdir $(EQUIV_BASE)),$(notdir $(NETLIST))),_layout)
 EQUIV_MADE          = $(filter $(PLACE_DIR)/%,$(EQUIV_BASE) $(NETLIST))
 
@@ -783,6 +848,36 @@ equiv-layout: equiv-rtl
 	@cp $(NETLIST) $(EQUIV_LAYOUT_DIR)/in/netlist.v
 	$(call equiv_proof,$(EQUIV_LAYOUT_DIR),$(EQUIV_LAYOUT_JOB),$(NETLIST) against $(EQUIV_BASE))
 
+# An ECO's routed netlist against the synthesis of its own RTL, with shift held off.
+EQUIV_ECO_DIR       = $(EQUIV_DIR)/eco
+
+equiv-eco: $(SYNTH_NETLIST)
+	@test -s "$(NETLIST)" || { echo "equiv: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@rm -rf $(EQUIV_ECO_DIR)
+	@mkdir -p $(EQUIV_ECO_DIR)/in
+	@python3 -B scripts/netlist_edit.py $(SYNTH_NETLIST) $(EQUIV_ECO_DIR)/in/synth.v --remove-port $(EQUIV_REMOVED_PORTS) \
+	  && python3 -B scripts/netlist_edit.py $(NETLIST) $(EQUIV_ECO_DIR)/in/netlist.v --remove-port $(EQUIV_REMOVED_PORTS) \
+	  || { echo "equiv: FAIL, the netlists could not be prepared"; exit 1; }
+	$(call equiv_proof,$(EQUIV_ECO_DIR),$(EQUIV_ECO_JOB),$(NETLIST) against $(SYNTH_NETLIST))
+
+# The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag is
+# replaced by its inverted twin, and fail by finding the difference.
+EQUIV_ECO_FAULT_REGISTER = g_tile?1?.u_seed.signature_read_q*
+EQUIV_ECO_FAULT_DIR      = $(EQUIV_DIR)/eco_fault
+
+equiv-eco-fails:
+	@test -s "$(NETLIST)" || { echo "equiv-eco-fails: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(EQUIV_ECO_FAULT_DIR)
+	@python3 -B scripts/netlist_edit.py $(NETLIST) $(EQUIV_ECO_FAULT_DIR)/netlist.v --invert-gate '$(EQUIV_ECO_FAULT_REGISTER)' \
+	  || { echo "equiv-eco-fails: FAIL, no fault could be planted"; exit 1; }
+	@! $(MAKE) --no-print-directory equiv-eco NETLIST=$(EQUIV_ECO_FAULT_DIR)/netlist.v EQUIV_ECO_DIR=$(EQUIV_ECO_FAULT_DIR)/proof \
+	    > $(EQUIV_ECO_FAULT_DIR)/equiv.log 2>&1 \
+	  || { cat $(EQUIV_ECO_FAULT_DIR)/equiv.log; echo "equiv-eco-fails: FAIL, the faulty netlist passed"; exit 1; }
+	@grep "^equiv: " $(EQUIV_ECO_FAULT_DIR)/equiv.log
+	@test "$$(cat $(EQUIV_ECO_FAULT_DIR)/proof/exit_code)" = 1 \
+	  || { echo "equiv-eco-fails: FAIL, the proof failed without finding the difference"; exit 1; }
+	@echo "equiv-eco-fails: PASS, the proof found the planted fault"
+
 equiv: equiv-rtl $(if $(filter-out $(EQUIV_BASE),$(NETLIST)),equiv-layout)
 
 # The proof must fail on a copy of the netlist in which the gate before the sys_done flop is
@@ -806,38 +901,104 @@ equiv-fails: $(EQUIV_MADE)
 	  || { echo "equiv-fails: FAIL, the proof failed without finding the difference"; exit 1; }
 	@echo "equiv-fails: PASS, the proof found the planted fault"
 
-.PHONY: equiv equiv-rtl equiv-layout equiv-fails
+.PHONY: equiv equiv-rtl equiv-layout equiv-eco equiv-eco-fails equiv-fails
 
 # UNIT TESTBENCHES
-UNIT_BENCHES       = $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_BENCHES       = $(basename $(notdir $(wildcard $(TB_DIR)/unit/*_tb.sv)))
 UNIT_DIR           = $(BUILD)/unit
 
 unit: $(CELL_MODELS)
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; for bench in $(UNIT_BENCHES); do \
-	  status=0; timeout 600 $(call sim_run,$$bench,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/unit/$$bench.sv) \
+	  status=0; timeout 600 $(call sim_run,$$bench,$(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/unit/$$bench.sv) \
 	    > $(UNIT_DIR)/$$bench.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && tail -5 $(UNIT_DIR)/$$bench.log | grep -q "BENCH PASS"; then echo "unit: $$bench PASS"; \
 	  else echo "unit: $$bench FAIL (exit $$status, $(UNIT_DIR)/$$bench.log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
+# FLOW AGAINST SIGN-OFF
+# The worst setup endpoints of a sign-off run, timed again on the final database with the flow's
+# own setup: func with the flow's constraints and both corners, as in the final report, and each
+# other mode with its own constraints at the slow corner, as in mode-paths. It reads the database
+# and the run and rebuilds neither. SDC_BEFORE_SPEF=1 times them in the order of release 1.1.
+CORRELATION_DIR      = $(BUILD)/correlation
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/record
+CORRELATION_MODES   ?= func shift
+CORRELATION_COUNT   ?= 10
+correlation_sdc      = $(if $(filter func,$(1)),$(FLOW_SDC),constraints/$(1).sdc)
+correlation_corners  = $(if $(filter func,$(1)),$(CORNERS),slow)
+
+# Arguments: mode.
+define correlation_run
+	@test -f $(CORRELATION_SIGNOFF)/timing/$(1)/SS/sta.tsv \
+	  || { echo "correlation: no sign-off timing of $(1) in $(CORRELATION_SIGNOFF)"; exit 1; }
+	FLOW_SDC=$(call correlation_sdc,$(1)) CORNERS="$(call correlation_corners,$(1))" \
+	  FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  CORRELATION_MODE=$(1) CORRELATION_SIGNOFF_TSV=$(CORRELATION_SIGNOFF)/timing/$(1)/SS/sta.tsv \
+	  CORRELATION_COUNT=$(CORRELATION_COUNT) CORRELATION_OUT=$(CORRELATION_DIR)/$(1) \
+	  $(if $(SDC_BEFORE_SPEF),SDC_BEFORE_SPEF=$(SDC_BEFORE_SPEF)) \
+	  $(PNR_RUN) flow/correlation.tcl > $(CORRELATION_DIR)/$(1).log 2>&1 || { tail -5 $(CORRELATION_DIR)/$(1).log; exit 1; }
+	@grep "^correlation:" $(CORRELATION_DIR)/$(1).log
+
+endef
+
+correlation:
+	@test -f $(FINAL_DIR)/$(DESIGN_NAME).odb || { echo "correlation: no $(FINAL_DIR)/$(DESIGN_NAME).odb"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	$(foreach mode,$(CORRELATION_MODES),$(call correlation_run,$(mode)))
+
+.PHONY: correlation
+
+# PATCHED COPY OF REVISION 2
+# The release's RTL, bench, model, cases and TAP description stay as they are. Revision 2 reads
+# copies with the patches of eco/ applied, and a design description that names them.
+REV2_COPIED        = rtl tb model tap tests
+
+rev2-src: FORCE
+	@rm -rf $(REV2_SRC)
+	@mkdir -p $(REV2_SRC)
+	@cp -r $(REV2_COPIED) $(REV2_SRC)/
+	@for patch in $(REV2_PATCHES); do \
+	  patch -s -p1 -d $(REV2_SRC) -i $(abspath $$patch) || { echo "rev2-src: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -B $(REV2_SRC)/model/gen_cases.py --out $(REV2_SRC)/tests/cases > $(REV2_DIR)/gen_cases.log \
+	  || { cat $(REV2_DIR)/gen_cases.log; echo "rev2-src: the patched model wrote no cases"; exit 1; }
+	@python3 -B scripts/grade_design.py --design design.json --period-ps $(CORE_PERIOD_PS) --src $(REV2_SRC) \
+	  $(foreach run,$(REV2_RUNS),--add-run "$(run)") --out $(REV2_DIR)/design.json.new
+	@if cmp -s $(REV2_DIR)/design.json.new $(REV2_DIR)/design.json; then rm -f $(REV2_DIR)/design.json.new; \
+	  else mv -f $(REV2_DIR)/design.json.new $(REV2_DIR)/design.json; fi
+	@echo "rev2-src: $(words $(REV2_PATCHES)) patches applied in $(REV2_SRC)"
+
+.PHONY: rev2-src
+
+# With REVISION=rev2 the copy is made first, and make reads the design description it names.
+ifeq ($(REVISION),rev2)
+$(REV2_DIR)/src.mk: $(REV2_PATCHES) design.json scripts/grade_design.py $(shell find $(REV2_COPIED) -type f)
+	@$(MAKE) --no-print-directory rev2-src REVISION=
+	@echo "# the patched copy was made from the files that this depends on" > $@
+
+include $(REV2_DIR)/src.mk
+endif
+
 # SIGN-OFF STEPS OF CI
 # A grade other than 1.06 GHz has a design description of its own, made from design.json with
 # its core period.
-SIGNOFF_CONFIG     = signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE)).toml
-SIGNOFF_DESIGN     = $(if $(GRADE),$(BUILD)/design.json)
+SIGNOFF_CONFIG     = signoff/$(DESIGN_NAME)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION)).toml
+SIGNOFF_DESIGN     = $(if $(GRADE)$(REVISION),$(BUILD)/design.json)
 SIGNOFF_JOBS      ?= 10
 # --release applies the release bars in make signoff.
 SIGNOFF_ARGS      ?=
 
+ifeq ($(REVISION),)
 $(BUILD)/design.json: $(DESIGN_JSON) scripts/grade_design.py FORCE
 	@mkdir -p $(@D)
 	@python3 -B scripts/grade_design.py --design $(DESIGN_JSON) --period-ps $(CORE_PERIOD_PS) --out $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endif
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider $(if $(REVISION),$(REV2_SRC)/)tests/test_model.py
 
 bench: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
@@ -858,20 +1019,25 @@ signoff-grade: handoff $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv"; \
+	$(if $(REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
+	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco";, \
+	  $(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv";) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
-# Both grades, the 1.06 GHz one first, since the fast grade's pins are compared with its layout.
+# Both grades and revision 2, the 1.06 GHz grade first, since the fast grade's pins are compared
+# with its layout and revision 2 is an ECO of it.
 GRADES             = 1g3
+REVISIONS          = rev2
 
 signoff:
 	@failed=""; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-grade GRADE= || failed="$$failed 1.06GHz"; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed="$$failed $$grade"; done; \
-	echo "signoff: $$(( $$(date +%s) - start )) s on $$(nproc) cores, layout $(THREADS) threads, sign-off -j $(SIGNOFF_JOBS)"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed in grade(s):$$failed"; exit 1; fi; \
-	echo "signoff: both grades passed the sign-off command and every own check"
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory signoff-grade REVISION=$$revision || failed="$$failed $$revision"; done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s on $$(nproc) cores, layout $(THREADS) threads, sign-off -j $(SIGNOFF_JOBS), simulator $(SIM_THREADS) threads"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
+	echo "signoff: both grades and revision 2 passed the sign-off command and every own check"
 
 # The checks that CI runs on every landing, in order of cost.
 ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \

@@ -131,7 +131,8 @@ def read_def(path):
 
     for statement in statements(body["NETS"]):
         name = plain(statement.split()[1])
-        connections = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Connections come before the first '+', and the wiring of a routed DEF after it.
+        connections = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ", 1)[0])]
         routed = re.findall(r"(?:ROUTED|NEW) (\w+)", statement)
         design["nets"][name] = {"connections": connections, "layers": set(routed)}
     return design

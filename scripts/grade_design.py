@@ -2,12 +2,15 @@
 
 import argparse
 import json
+import os
 import sys
 
 parser = argparse.ArgumentParser(description="design description of a speed grade")
 parser.add_argument("--design", required=True)
 parser.add_argument("--period-ps", required=True, type=float)
 parser.add_argument("--out", required=True)
+parser.add_argument("--src", help="folder of a patched copy: files that it holds are taken from it")
+parser.add_argument("--add-run", action="append", default=[], help="plusargs of a further bench run")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -20,6 +23,20 @@ if len(core) != 1:
 # Only the core clock changes between the grades.
 core[0]["period_ns"] = round(args.period_ps / 1000.0, 4)
 core[0]["target_ns"] = core[0]["period_ns"]
+
+# A revision's design reads its patched copies of the RTL, bench, cases and model.
+def patched(path):
+    if args.src and os.path.exists(os.path.join(args.src, path)):
+        return os.path.join(args.src, path)
+    return path
+
+if args.src:
+    design["files"] = [patched(path) for path in design["files"]]
+    design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+    design["bench"]["data"] = [patched(path) for path in design["bench"].get("data", [])]
+    if "model" in design:
+        design["model"] = patched(design["model"])
+design["bench"]["plusargs"] += [run for run in args.add_run if run not in design["bench"]["plusargs"]]
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)
