@@ -45,6 +45,9 @@ TAP_DIR            = $(REV2_SRC)/tap
 endif
 TB_DIR            ?= tb
 TAP_DIR           ?= tap
+SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
+CHECK_PLAN_DIR     = $(if $(REVISION),build/floorplan,$(BUILD)/floorplan)
+CHECK_LAYOUT       = $(if $(REVISION),$(BUILD)/final/grackle_bist,$(BUILD)/place/3_place)
 
 # RTL
 DESIGN_JSON       ?= design.json
@@ -206,14 +209,15 @@ ifeq ($(REVISION),rev2)
 # A scripted stage on the 1.06 GHz grade's routed database: the edits, legalization with every
 # release cell locked, scan stitching of the new flags, repair of new nets, incremental global
 # and detailed routing, fill and the final views. The chain table follows the stitching.
-RELEASE_DIR        = build/final
+RELEASE_BUILD      = build
+RELEASE_DIR        = $(RELEASE_BUILD)/final
 CHAIN_TABLE        = $(FINAL_DIR)/scan_chains.json
 FINAL_INPUTS       = $(RELEASE_DIR)/$(DESIGN_NAME).def $(RELEASE_DIR)/$(DESIGN_NAME).spef build/place/scan_chains.json \
                      $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/eco_rev2.tcl scripts/eco_chains.py
-FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_GRT_LAYER_ADJUSTMENTS)
+FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) FILL_CELLS RCX_RULES ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS)
 
 $(RELEASE_DIR)/$(DESIGN_NAME).odb: FORCE
-	@$(MAKE) --no-print-directory final REVISION= GRADE=
+	@$(MAKE) --no-print-directory final REVISION= GRADE= BUILD=$(RELEASE_BUILD) DESIGN_JSON=design.json
 
 $(FINAL_DIR)/inputs.sha: $(RELEASE_DIR)/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
@@ -500,8 +504,6 @@ check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
 
 # CHECKS AND PICTURES
 # A revision keeps the release's floorplan, and its routed layout and chain table are checked.
-CHECK_PLAN_DIR     = $(if $(REVISION),build/floorplan,$(FLOORPLAN_DIR))
-CHECK_LAYOUT       = $(if $(REVISION),$(FINAL_DIR)/$(DESIGN_NAME),$(PLACE_DIR)/3_place)
 
 check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_DIR)/plan.json --floorplan-def $(CHECK_PLAN_DIR)/2_floorplan.def \
@@ -578,7 +580,6 @@ $(BUILD)/test_protocol.rst: doc/test_protocol.rst $(CHAIN_TABLE) scripts/protoco
 # or the hand-off one), and the shift levels, waveform, inversion and counts from the test protocol.
 SCAN_SIM_DIR       = $(NETSIM_DIR)/scan
 SCAN_BAD_DIR       = $(NETSIM_DIR)/scan_bad
-SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
 NETSIM_SCAN_DEF   ?= $(if $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)),$(PLACE_SCAN_DEF),$(SCAN_DEF))
 NETSIM_SCAN_MADE   = $(filter $(PLACE_DIR)/%,$(NETSIM_NETLIST)) $(filter $(PLACE_SCAN_DEF) $(SCAN_DEF),$(NETSIM_SCAN_DEF))
 
@@ -1020,7 +1021,8 @@ signoff-grade: handoff $(SIGNOFF_DESIGN)
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(if $(REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
-	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco";, \
+	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco"; \
+	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
 	  $(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv";) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
@@ -1045,6 +1047,7 @@ ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails pla
     mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
 	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@$(MAKE) --no-print-directory place check-floorplan early GRADE=1g3
+	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts REVISION=rev2
 	@echo "ci: every check passed"
 
 FORCE:

@@ -43,11 +43,9 @@ proc net_pins {net} {
 # Fill gives way to the new cells and returns after routing.
 remove_fillers
 set release_insts [$block getInsts]
-array set is_release {}
-foreach inst $release_insts {
-  set is_release([$inst getName]) 1
-}
-foreach {layers adjustment} $::env(ECO_GRT_LAYER_ADJUSTMENTS) {
+
+# Global routing keeps the release's reserve on each layer, and its changes are tracked from here.
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
@@ -477,7 +475,8 @@ set changed 0
 set worst_setup 1e9
 set worst_hold 1e9
 foreach iterm [$block getITerms] {
-  if {[[$iterm getMTerm] getName] ne "D" || [$iterm getNet] eq "NULL"} {
+  if {[[$iterm getMTerm] getName] ne "D" || [$iterm getNet] eq "NULL"
+      || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
   set net [[$iterm getNet] getName]
@@ -485,7 +484,7 @@ foreach iterm [$block getITerms] {
     continue
   }
   foreach pin [get_pins -of_objects [get_nets $net]] {
-    if {[get_property $pin direction] eq "input"} {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "D"} {
       incr changed
       set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
       set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
