@@ -263,7 +263,14 @@ $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/power_s
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch $(BUMP_PITCH) \
 	  --footprint $(BUMP_FOOTPRINT) --rows $(BUMP_ROWS) --out $@
 
-gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml
+# A revision's second picture shows the macros and the ECO's cells alone.
+$(FINAL_DIR)/layout_eco.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl scripts/eco_cells_def.py
+	python3 -B scripts/eco_cells_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --keep "eco_rev2_*" "*signature_read_q*" \
+	  --macros $(MACRO_NAMES) --out $(FINAL_DIR)/eco_cells.def
+	DEF=$(FINAL_DIR)/eco_cells.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image_eco.log 2>&1 || { tail -20 $(FINAL_DIR)/image_eco.log; exit 1; }
+
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(REVISION),$(FINAL_DIR)/layout_eco.png)
 
 # ECO
 # A round of repairs on the routed block, with any edit scripts named in ECO_SCRIPTS, routed
