@@ -8,11 +8,15 @@ R1 to R14 come from that review. Rows R15 to R19 come from a second review of
 the architecture together with the interface, and their fixes are now stated in
 the Grackle-BIST interface specification. Rows R20 and R21 come from the review
 of the plan for the 1.3 GHz grade, and their fixes are in that grade's locked
-limits. The Grackle-BIST specification carries
+limits. Rows R22 to R25 come from the review of revision 2, and their fixes
+are in the interface specification and in revision 2's sign-off
+configuration. The Grackle-BIST specification carries
 the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
-``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. "Passes"
+``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. In the
+testbench as revision 2 patches it, ``logic`` also runs the signature cases,
+which ``+test=signature`` runs alone. "Passes"
 in the last column means the run or check named there was made on the design
 at the commit that the README names and passed.
 
@@ -231,9 +235,67 @@ at the commit that the README names and passed.
        (bar 111,000). The released grade's limits stay as they are.
      - sign-off ``size`` of the fast grade's configuration, run
        ``signoff_record_1g3`` (passes)
+   * - R22
+     - The ECO adds one signature-read flop a tile on an existing leaf clock
+       net. The frozen check, which keeps the clock tree, finds four sinks that
+       the start layout does not have and fails, so ``grackle_bist_rev2`` could
+       never give SIGNOFF PASS.
+     - serious
+     - The four flops are listed under ``except`` by their final names, with
+       the reason that they are new sinks on existing leaf nets. The clock
+       tree stays kept, so any other change to it fails.
+     - sign-off ``frozen`` of ``grackle_bist_rev2``, with
+       ``g_tile[k].u_seed.signature_read_q`` under ``except`` (passes)
+   * - R23
+     - The plan expected 0 from a read during a test. A run-time sequence
+       with a logic entry for controller 0 clears DONE, but the owner register
+       is SEQ, so a read of ``0x00A0`` is refused with ERROR, and SEQ is
+       released only after DONE is set. The 0 can never be seen.
+     - minor
+     - A read during a boot load, a sequence or macro BIST ends in ERROR. A
+       read returns 0 only while DONE is clear and the owner register is
+       IDLE, that is after core reset before the first test or after a core
+       reset that cut a test.
+     - revision 2's ``logic``: read during a sequence (ERROR) and after a
+       core reset in mid-test (0) (passes)
+   * - R24
+     - After test A the low half is read. A key, ``CTRL.START`` and test B on
+       controller 0 follow before the high half is read, which returns B's
+       high half, or 0 after a core reset in between.
+     - minor
+     - The interface specification states that the halves are two
+       independent reads and that software issues no start between them.
+     - interface specification, section "Signature registers".
+       Revision 2's ``logic``: core reset between the two halves (passes)
+   * - R25
+     - The detailed router rewires neighbouring nets as well as the ECO's
+       own, and tile 1's new nets cross the tightest cut of the strip under
+       fail log 1. A bound on nets rerouted taken from the roughly 300
+       touched nets is exceeded, and sign-off ``goals`` fails.
+     - minor
+     - The bound is set from a trial run of the ECO stage, and untouched
+       wires are held where the router allows.
+     - sign-off ``goals`` and ``frozen`` figures of ``grackle_bist_rev2``,
+       with the bound from the trial run, recorded in the ECO's run record
+       ``runs/eco_rev2.rst`` (passes)
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps
 north, 490 ps south), the path budget of about 870 ps, the IR limit of 2.4% at
 peak, 40,960 cycles for a March C- pass over 4,096 words, two cycles from
 ``lt_so`` to the MISR and the early macro tap against setup.
+
+The review of revision 2 found these sound:
+
+- A read after a passing, failing or invalid test returns the final MISR,
+  because the last fold comes two cycles before DONE, and a read after core
+  reset returns 0.
+- The owner register settles reads that race a dispatch or a TAP start.
+- Store codes 10 to 13 and offsets ``0xA0`` to ``0xBC`` collide with nothing,
+  and IDCODE ``0x2047B001`` differs from revision 1's in VERSION alone.
+- Resets of a single domain add no case.
+- The new paths take about 150 to 200 ps of the 943 ps, and their hold is
+  sound.
+- One new flop in each of four chains keeps the 1% balance, and the cells
+  grow by about 1%.
+- Ports, pins, pin order, outline and placement can pass the frozen check.

@@ -13,6 +13,8 @@ that made each.
 The block is built with ``NUM_ENGINES`` = 10, so the north edge carries ten
 collar interfaces. It comes in two speed grades, 1.06 GHz (core period 943 ps)
 and 1.3 GHz (769 ps), which differ only where section Speed grades says.
+Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
+revision 2 covers.
 
 Hand-off
 --------
@@ -158,12 +160,12 @@ meaning in scan test either.
 
 The chains, the pin levels and the clocks pulsed in shift and capture are in
 the scan test protocol that the hand-off includes. In short, the block has 32
-chains of 355 or 356 flops between ``scan_in[c]`` and ``scan_out[c]`` on the east
-edge, two lockup latches on chain 0, and 15 flops without scan (the reset
-synchronizers and the TAP controller, instruction and request flops). Shift
-runs at 5 ns with 2 ns outside the block on the scan ports. Capture uses the
-functional clocks with ``test_mode`` high and ``scan_en`` low. The clock gates
-take ``scan_en`` on their test enable.
+chains of 355 or 356 flops (revision 1) between ``scan_in[c]`` and
+``scan_out[c]`` on the east edge, two lockup latches on chain 0, and 15 flops
+without scan (the reset synchronizers and the TAP controller, instruction and
+request flops). Shift runs at 5 ns with 2 ns outside the block on the scan
+ports. Capture uses the functional clocks with ``test_mode`` high and
+``scan_en`` low. The clock gates take ``scan_en`` on their test enable.
 
 Power
 -----
@@ -212,6 +214,46 @@ The 1.3 GHz grade drops into the 1.06 GHz grade's place. For the chip top:
 - Each grade has a hand-off package of its own (``build/handoff/`` and
   ``build/1g3/handoff/``), with views written from the grade's constraints.
 
+Taking revision 2
+-----------------
+
+Revision 2 of the 1.06 GHz grade adds the signature registers and IDCODE
+``0x2047B001``, as the interface specification gives in sections "Signature
+registers" and "Revisions". It is an ECO of release 1.1's routed layout, and
+its sign-off checks against that layout that ports, pins, pin order, outline,
+placement and the clock tree are kept, apart from four new flops on existing
+leaf clock nets. The 1.3 GHz grade stays at revision 1.
+
+A chip that took release 1.1's 1.06 GHz views keeps its floorplan and its
+routes to the block. These stay as they were:
+
+- ports, pin shapes and layers, pin order and outline,
+- macro places, power straps and bump plan,
+- the port budgets and the clocks.
+
+These change, and must be taken from the new package:
+
+- Netlist, GDS, SPEF and Liberty views. The ECO adds
+  571 cells and reroutes 1,276 nets, the new ones and their neighbours.
+  The core clock's insertion delay is
+  351.0 ps at SS and 210.1 ps at FF in the flow's extraction, against 349.9
+  and 209.5 ps in release 1.1.
+- Scan chain definition and test protocol. Four chains are one flop longer,
+  each taking one tile's signature-read flag
+  (``chain_8``, ``chain_14``, ``chain_18`` and ``chain_25`` hold 357 flops,
+  the others 355 or 356), so the chip's scan patterns for
+  the block must be made again.
+- TAP description. The BSDL, ICL and PDL carry IDCODE ``0x2047B001``, and a
+  test program that checks the block's IDCODE must expect it on this grade.
+- Software. It may read ``LT_SIGNATURE`` to get the signature of a failing
+  logic test for diagnosis. In revision 1 those offsets end in ERROR, so
+  software that serves both grades must know which revision it runs on.
+
+``make handoff REVISION=rev2`` writes the package of revision 2 into
+``build/rev2/handoff/``, with its own manifest, and ``make handoff`` still
+writes release 1.1's layout into ``build/handoff/``. The digests in the two
+manifests show which files differ.
+
 Keep-outs
 ---------
 
@@ -254,13 +296,13 @@ test. It never passes.
 Macro BIST through the TAP
 --------------------------
 
-The TAP is a test port of the block, with a 4-bit IR and IDCODE
-``0x1047B001``. It has no boundary-scan register, so it must not be placed in
-the board's boundary-scan path. The chip's test logic must give the tester
-``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, on dedicated pins or
-through its TAP selection. The hand-off's BSDL, ICL and PDL describe it for
-chip-level test tools, and the TAP-run macro-BIST netlist simulation plays the
-PDL procedure from them.
+The TAP is a test port of the block, with a 4-bit IR and IDCODE ``0x1047B001``
+(``0x2047B001`` in revision 2). It has no boundary-scan register, so it must
+not be placed in the board's boundary-scan path. The chip's test logic must
+give the tester ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, on dedicated
+pins or through its TAP selection. The hand-off's BSDL, ICL and PDL describe it
+for chip-level test tools, and the TAP-run macro-BIST netlist simulation plays
+the PDL procedure from them.
 
 A run is started by shifting MBIST_CTRL with the macro select, the set and the
 start bit, and read back by shifting MBIST_STAT until VALID is set. A start is

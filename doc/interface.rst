@@ -11,6 +11,11 @@ Port widths below are given for the chosen count of 10. Engine ``e`` logs into
 fail log ``floor(4 * e / NUM_ENGINES)``, and its index within that log is
 ``e`` minus the lowest engine of the log.
 
+The block exists in two revisions. Revision 2 adds the signature registers
+(``LT_SIGNATURE``) and a new IDCODE version, and everything else in this
+document holds for both. Section Revisions gives which grade and release
+carries which revision.
+
 Ports
 -----
 
@@ -470,6 +475,7 @@ offset        name             access key    contents
 0x0020+4k     LT_STATUS k      R             controller ``k`` = 0..3, see below
 0x0040+4e     DROP e           R             bits 15:0 drop counter of engine ``e``
 0x0080+4k     LOG_COUNT k      R             bits 8:0 records in fail log ``k``
+0x00A0+8k     LT_SIGNATURE k   R             revision 2 only, see below
 0x0800-0x0FFF boot list        RW     key    window, 256 words of 64 bits
 0x1000-0x17FF run-time list    RW     key    window, 256 words of 64 bits
 0x1800+0x400k seed store k     RW     key    window, 128 words of 64 bits, k = 0..3
@@ -522,6 +528,54 @@ half to the macro together. Each read of either half reads the macro. Word
 A window access (read or write, fail logs included) is granted only while the
 owner register is IDLE. At any other time (boot load, a sequence, macro BIST)
 it ends in ERROR without effect.
+
+Signature registers
+~~~~~~~~~~~~~~~~~~~
+
+In revision 2 the MISR of logic-test controller ``k`` can be read as
+``LT_SIGNATURE k``, in two 32-bit halves:
+
+=== ============== ============== ===============
+k   bits 31:0      bits 63:32     access
+=== ============== ============== ===============
+0   ``0x00A0``     ``0x00A4``     R
+1   ``0x00A8``     ``0x00AC``     R
+2   ``0x00B0``     ``0x00B4``     R
+3   ``0x00B8``     ``0x00BC``     R
+=== ============== ============== ===============
+
+In revision 1 these offsets are not in the map and every access to them ends
+in ERROR.
+
+A read of either half is treated like a window read. It is granted only while
+the owner register is IDLE, and in the same cycle as other requests it ranks as
+a window access (section "Macro ownership"). Reads need no key.
+
+====== ================== ====== ======== ====================================
+access owner register     DONE   response read data
+====== ================== ====== ======== ====================================
+read   IDLE               set    OKAY     the half of controller ``k``'s MISR
+read   IDLE               clear  OKAY     0
+read   BOOT, SEQ or MBIST any    ERROR    none, no effect
+write  any                any    ERROR    none, no effect
+====== ================== ====== ======== ====================================
+
+DONE is clear after core reset until the controller's first test has ended,
+and so also after a core reset that cut a test. Once DONE is set the MISR holds
+the signature of the controller's last test: the final signature of a passing
+or failing test, and the MISR seed of the parameter block after an invalid
+test, because the controller loads the seed before it stops. Macro BIST does
+not change it.
+
+As for every register, a read while the core domain is in reset ends in ERROR,
+and so does a read whose transfer meets the first cycles after the core reset
+is released, while the bridge still sees the core in reset (section "Core reset
+(``rst_core_n``)"). The next read gets 0.
+
+The two halves are two independent reads. A run-time start between them can
+replace the signature with that of a new test, and after a core reset between
+them the second half reads 0. Software must therefore issue no start between
+the two reads of one signature.
 
 Key and watchdog
 ~~~~~~~~~~~~~~~~
@@ -586,7 +640,8 @@ Data registers
 register    length update stage and its reset     captured at Capture-DR
 =========== ====== ============================== ============================
 BYPASS      1      none                           0
-IDCODE      32     none                           ``0x1047B001``
+IDCODE      32     none                           ``0x1047B001`` (revision 1),
+                                                  ``0x2047B001`` (revision 2)
 MBIST_CTRL  12     ``0x000`` at Test-Logic-Reset  its own update stage
 MBIST_STAT  106    none                           the macro-BIST status below
 =========== ====== ============================== ============================
@@ -596,7 +651,8 @@ IDCODE:
 ====== ============= ========== ==========================================
 bits   field         value      meaning
 ====== ============= ========== ==========================================
-31:28  VERSION       ``0x1``    version
+31:28  VERSION       ``0x1``,   the revision of the block
+                     ``0x2``
 27:12  PART_NUMBER   ``0x047B`` part number
 11:1   MANUFACTURER  ``0x000``  no JEDEC manufacturer code is assigned
 0      --            1          required by IEEE 1149.1
@@ -662,7 +718,8 @@ run has ended. The PDL gives these steps as procedures of the block:
 ============= ================== ==================================================
 procedure     arguments          operations
 ============= ================== ==================================================
-check_idcode  none               IDCODE must read ``0x1047B001``
+check_idcode  none               IDCODE must read the revision's value
+                                 (``0x1047B001`` or ``0x2047B001``)
 start_mbist   macros, set        MBIST_CTRL with SELECT, SET and START set to 1
 wait_mbist    polls              MBIST_STAT until PENDING and RUNNING are 0 and
                                  VALID is 1, at most the given number of times
@@ -750,11 +807,34 @@ reset pins act directly. Outside scan shift ``scan_out[c]`` shows the last
 cell of chain ``c`` and has no functional meaning; it can be unknown after
 reset.
 
-========= ============ ========== =========================================
+========= ============= =========== =========================================
 mode      ``test_mode`` ``scan_en`` clocks
-========= ============ ========== =========================================
-func      0            0          functional
-shift     1            1          all three at 5 ns from one tester edge
-capture   1            0          functional
-mbist     0            0          functional, macro BIST running
-========= ============ ========== =========================================
+========= ============= =========== =========================================
+func      0             0           functional
+shift     1             1           all three at 5 ns from one tester edge
+capture   1             0           functional
+mbist     0             0           functional, macro BIST running
+========= ============= =========== =========================================
+
+Revisions
+---------
+
+The revisions differ only in the signature registers and the IDCODE. Ports,
+pins, outline, port budgets and every other register are the same.
+
+======== ============== ================
+revision IDCODE         ``LT_SIGNATURE``
+======== ============== ================
+1        ``0x1047B001`` not present
+2        ``0x2047B001`` present
+======== ============== ================
+
+Revision 2 of the 1.06 GHz grade is made by an ECO of that grade's routed
+layout of release 1.1, and the 1.3 GHz grade stays at revision 1:
+
+======== ================ ================
+release  1.06 GHz grade   1.3 GHz grade
+======== ================ ================
+1.1      revision 1       revision 1
+1.2      revision 2 (ECO) revision 1
+======== ================ ================

@@ -178,3 +178,29 @@ it are empty, as the kit has no layout for them.
 
 The picture ``doc/layout.png`` is ``build/final/layout.png`` of the release
 layout, drawn by ``flow/layout_image.tcl`` in ``make gds``.
+
+The 1.3 GHz grade's layout of release 1.1 (``build/1g3/final/layout.png``) is
+shown below. Its macros, pins and outline are those of the 1.06 GHz grade, and
+only the standard cells (grey) differ, since the grade has its own synthesis,
+placement and repair at 769 ps.
+
+.. image:: layout_1g3.png
+   :alt: Layout of the 1.3 GHz grade, ten SRAM macros in green and standard cells in grey
+   :width: 100%
+
+Revision 2
+----------
+
+Revision 2 of the 1.06 GHz grade is an ECO on the routed database of release
+1.1 (``flow/eco_rev2.tcl``, run by ``make final REVISION=rev2``), and its layout
+is release 1.1's with 571 cells added. No release cell moved. The picture
+shows the macros and the added cells alone. It is ``build/rev2/final/layout_eco.png``,
+drawn by ``make gds REVISION=rev2`` from the routed DEF reduced to those cells
+(``scripts/eco_cells_def.py``). Most of the added cells lie in the south half of
+each tile, beside the MISR flops of the logic-test controller and the response
+register of the seed store, and a few at the west end (register bank and TAP).
+The ECO's runs are recorded in ``runs/eco_rev2.rst``.
+
+.. image:: layout_rev2_eco.png
+   :alt: Revision 2, the ten SRAM macros in green and the 571 cells that the ECO added in grey
+   :width: 100%

@@ -15,7 +15,8 @@ IEEE 1149.1 TAP.
 The block is one flat level in ASAP7 of about 50,000 cells and ten macros, in a
 5:1 strip. The core clock is 943 ps (1.06 GHz) at SS, 0.63 V and 100 C, and
 a fast speed grade of the same block, with the same pins and outline, runs it
-at 769 ps (1.3 GHz). Ports,
+at 769 ps (1.3 GHz). Revision 2 of the 1.06 GHz grade adds registers from
+which software reads the logic-test signatures (section Revision 2). Ports,
 registers, record formats and reset behaviour are given in the Grackle-BIST
 interface specification, and this document does not repeat them. Figures that
 rest on the SRAM macros are estimates, because the macros have a typical view
@@ -722,3 +723,125 @@ RTL freeze
 The RTL was frozen at commit ``b08a066``, after the first whole sign-off run on
 the routed block asked for no RTL change. The outline above is fixed with it.
 A later RTL change needs a reason from a report, a review or a failing test.
+
+Revision 2
+----------
+
+Revision 2 lets software read the signature of each logic-test controller. In
+revision 1 a failing logic test reports pass or fail, which comparison failed
+and the first failing checkpoint, but not the signature, and only scan can read
+the MISR. Diagnosis needs the signature itself, to look it up against simulated
+faults or to tell an unload corrupted by unknown values from a real mismatch.
+
+Release 1.2 carries revision 2 in the 1.06 GHz grade, made as an ECO on that
+grade's routed layout of release 1.1. The 1.3 GHz grade stays at revision 1.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - requirement
+   * - registers
+     - ``LT_SIGNATURE k`` (k = 0..3), read-only, holds the MISR of controller
+       ``k``, with bits 31:0 at ``0x00A0 + 8k`` and bits 63:32 at
+       ``0x00A4 + 8k``, in the free space after ``LOG_COUNT``.
+   * - grant
+     - A read is granted like a window read, only while the owner register is
+       IDLE. A read during a boot load, a sequence or macro BIST ends in
+       ERROR, and so does every write.
+   * - read data
+     - The MISR while the controller's ``LT_STATUS.DONE`` is set, and 0 while
+       it is clear.
+   * - halves
+     - The two halves are independent reads, and software issues no start
+       between them.
+   * - IDCODE
+     - VERSION 2 (``0x2047B001``) in the RTL and in the TAP description.
+   * - layout
+     - Ports, pins, pin order, outline, the placement of every cell of release
+       1.1 and its clock tree stay as they are. Only the four new flops join
+       existing leaf clock nets.
+   * - limits
+     - The locked limits of the 1.06 GHz grade, unchanged, and the chain
+       balance of section Scan.
+
+The interface specification gives every outcome in section "Signature
+registers".
+
+Read path
+~~~~~~~~~
+
+The MISR sits in controller ``k`` in the south half of tile ``k``, and the
+register bank at the west end. A read goes out on the access bus, which already
+carries window accesses to every tile, with store code ``10 + k``, and its
+answer comes back through the registered, ORed response path of the tile
+repeaters. No new wire crosses the strip.
+
+In tile ``k`` the seed store answers the code. One new flag
+(``signature_read_q``) is set when the access hits and ``LT_STATUS.DONE`` is
+set, and while it is high the MISR is ORed into the store's response register.
+The answer thus comes two cycles after the access, as from every store, and
+reads 0 while DONE is clear. The register bank sends only reads to the code and
+ends a write in ERROR itself, without asking the owner register.
+
+The new paths run from the MISR to the response register inside one tile in one
+cycle, far shorter than the 943 ps period. The MISR flops gain one load each,
+which their own paths must absorb. Sign-off's worst setup of revision 2 is the release's own path, +117.3 ps
+(``signoff_record_rev2``). The registers that the ECO changed read +306.1 ps of
+setup and +8.3 ps of hold in the flow (``eco_rev2_final``), and sign-off's worst
+hold, +7.9 ps at FF, is a new path from a MISR bit to the response register.
+
+ECO
+~~~
+
+The frozen RTL and scripts stay as they are, so make still rebuilds the routed
+layout of release 1.1. The revision 2 changes are patches in ``eco/``, which
+make applies to a copy in the build folder. The ECO stage then works on the
+routed database without new synthesis or placement:
+
+* netlist edits found by query, by the RTL names of the registers and nets,
+* new cells legalized into free sites near their fanin, with no existing cell
+  moved,
+* the four flags stitched into chains near them,
+* incremental global and detailed routing of the touched nets, repair and fill,
+* the same views as the release.
+
+Sign-off level ``grackle_bist_rev2`` includes the locked limits of the 1.06 GHz
+grade. Its frozen check starts from the release's routed DEF and keeps ports,
+pins, pin order, outline, clock tree and placement, with the four flags listed
+as exceptions because they are new sinks on existing leaf clock nets (Design
+review, R22). Equivalence proves the ECO netlist against the synthesis of the
+patched RTL. The ECO's own goals are the cells added, no cell moved, and a bound
+on the nets rerouted. That bound is set from a trial run of the ECO stage,
+because the detailed router also rewires neighbouring nets, and tile 1's new
+nets cross the tightest cut of the strip under fail log 1 (Design review, R25).
+
+Sizes
+~~~~~
+
+We estimated about 64 AND-OR cells, one flop and a few decode gates a tile,
+plus the register bank's decode and the IDCODE capture bits, 300 to 400 cells
+in all. The ECO added 571 (``runs/eco_rev2.rst``). The scan flops have the
+inverted output alone, so the flag and each MISR bit arrive as complements, and
+each of the 256 response bits takes a NOR and an OR. Ten buffers of the slew
+repair on the flags' nets come on top. That is 1.1% of the 50,397 placed
+cells, and the cell utilization of the core rises from 62.2% to 62.5%.
+
+The chains of release 1.1 hold 355 or 356 flops. Each flag enters the chain of
+the nearest flop on its leaf clock net, so ``chain_8``, ``chain_14``,
+``chain_18`` and ``chain_25`` hold 357 flops, 0.56% above the shortest.
+
+Verification
+~~~~~~~~~~~~
+
+* The patched testbench's ``signature`` run reads each ``LT_SIGNATURE`` after
+  a passing and a failing test against the model, reads 0 after core reset and
+  after a core reset in mid-test, gets ERROR on a write and during a boot load,
+  a sequence and macro BIST, and has a core reset between the two halves.
+* The TAP simulation reads IDCODE ``0x2047B001``.
+* The scan shift simulation runs every chain of the ECO netlist, and the
+  TAP-run macro-BIST simulation passes on it.

@@ -41,3 +41,10 @@ signoff_record_1g06,2026-12-20,sign-off,117,0,8,0,0,7671,"SIGNOFF PASS, 28 check
 signoff_release11_clean,2026-12-20,sign-off,11,0,7,0,0,7736,"make signoff SIGNOFF_ARGS=--release on a clean checkout of 15980e2: SIGNOFF PASS with the release bars for both grades (28 and 29 checks, record within its bar), every own check passed; 4116 s on 15 cores; figures of the 1.3 GHz grade"
 final_1g06_correlation,2026-12-20,final,109,0,8,0,0,7670,"final stage of final_1g06_release11 again with the constraints read after extraction: database equal byte for byte; input paths now below sign-off (mt_rdata[129] +153.1 against +155.6 ps); see runs/flow_signoff_correlation.rst"
 final_1g3_correlation,2026-12-20,final,9,0,7,0,0,7735,"final stage of final_1g3_release11 again with the constraints read after extraction: database equal byte for byte; worst mt_rdata[469] +8.7 ps where release 1.1 read +22.3 and sign-off +10.7; port budgets had counted from a register 11.8 ps before the mean"
+eco_trial_3,2026-12-20,eco,,,,18,,,"first ECO to global route: hold repair at 10 ps margin buffered 1265 release paths that meet hold; runs/eco_rev2.rst"
+eco_trial_5,2026-12-20,eco,,,,57,,,"no hold repair before routing: 571 cells, overflow 57 tracks in tile 1 under fail log 1 (gates at the mean of their nets)"
+eco_trial_7,2026-12-20,eco,109,0,8,0,0,,"gates anchored at MISR and response flops: 0 overflow, routed clean; lowered reserve"
+eco_trial_8,2026-12-20,eco,109,0,8,0,0,,"nets named apart from cells; frozen: 571 added, 0 moved, removed or resized, 1276 nets rerouted (bound of the goal)"
+eco_rev2_final,2026-12-20,eco,109,0,8,0,0,7723,"release 1.1's reserve: 571 cells, 0 overflow, 0 router violations; changed registers setup +306.1 ps, hold +8.3 ps; chains 355 to 357"
+signoff_record_rev2,2026-12-20,sign-off,117,0,8,0,0,7723,"SIGNOFF PASS grackle_bist_rev2, 29 checks, recorded; frozen and goals: 571 added, 0 moved, removed or resized, 1303 nets rerouted; hold FF +7.9 ps on a new path; IR VDD 1.89%, VSS 1.32%; 82.0 mW"
+ci_rev2_clean,2026-12-20,ci,,,,,,,".ci/run on a clean clone of 63d329b (revision 2 checks in CI) with an empty HOME: passed in 871 s at low priority, beside the recorded sign-off run"

@@ -31,3 +31,19 @@ grackle_bist_1g3,setup_slack_ns,0.010724
 grackle_bist_1g3,synth_cells,37517
 grackle_bist_1g3,timed_endpoints,99744
 grackle_bist_1g3,wire_length_um,374831
+grackle_bist_rev2,bench_march_cycles,40960
+grackle_bist_rev2,bench_workload_end_ns,38863
+grackle_bist_rev2,bench_workload_start_ns,230
+grackle_bist_rev2,cell_area_um2,7722.78
+grackle_bist_rev2,core_area_um2,19339.1
+grackle_bist_rev2,die_area_um2,19743.6
+grackle_bist_rev2,excepted_endpoints,13830
+grackle_bist_rev2,exceptions,33
+grackle_bist_rev2,hold_slack_ns,0.007903
+grackle_bist_rev2,max_delays_ns,0.943
+grackle_bist_rev2,period_ns,0.943
+grackle_bist_rev2,power_mw,81.9828
+grackle_bist_rev2,setup_slack_ns,0.117339
+grackle_bist_rev2,synth_cells,37181
+grackle_bist_rev2,timed_endpoints,99780
+grackle_bist_rev2,wire_length_um,383971
