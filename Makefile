@@ -958,6 +958,39 @@ correlation:
 
 .PHONY: correlation
 
+# The chain table of an ECO must fail on three flops entering chain_8 (359 flops against 355,
+# 1.1%) and on a flop already on a chain, and the protocol's counts on a protocol without its
+# table of shift cycles.
+ECO_BAD_DIR        = $(BUILD)/eco_bad
+
+eco-scripts-fails: $(PLACE_DIR)/scan_chains.json
+	@mkdir -p $(ECO_BAD_DIR)
+	@python3 -c 'import json, sys; chain = json.load(open(sys.argv[1]))["chains"][8]["cells"]; \
+	  print("\n".join(f"eco_new_{n} {chain[n]['"'"'instance'"'"']}" for n in range(3)))' $(PLACE_DIR)/scan_chains.json \
+	  > $(ECO_BAD_DIR)/long.txt
+	@python3 -c 'import json, sys; chain = json.load(open(sys.argv[1]))["chains"][3]["cells"]; \
+	  print(f"{chain[0]['"'"'instance'"'"']} {chain[1]['"'"'instance'"'"']}")' $(PLACE_DIR)/scan_chains.json > $(ECO_BAD_DIR)/twice.txt
+	@! python3 -B scripts/eco_chains.py --chains $(PLACE_DIR)/scan_chains.json --insertions $(ECO_BAD_DIR)/long.txt \
+	    --out $(ECO_BAD_DIR)/long.json > $(ECO_BAD_DIR)/long.log 2>&1 \
+	  || { cat $(ECO_BAD_DIR)/long.log; echo "eco-scripts-fails: FAIL, a chain 1.1% too long passed"; exit 1; }
+	@grep -q "^eco chains: FAIL chain lengths spread by 1.11%" $(ECO_BAD_DIR)/long.log \
+	  || { cat $(ECO_BAD_DIR)/long.log; echo "eco-scripts-fails: FAIL, the long chain failed for another reason"; exit 1; }
+	@! python3 -B scripts/eco_chains.py --chains $(PLACE_DIR)/scan_chains.json --insertions $(ECO_BAD_DIR)/twice.txt \
+	    --out $(ECO_BAD_DIR)/twice.json > $(ECO_BAD_DIR)/twice.log 2>&1 \
+	  || { cat $(ECO_BAD_DIR)/twice.log; echo "eco-scripts-fails: FAIL, a flop entered twice passed"; exit 1; }
+	@grep -q "^eco chains: FAIL .* is already on chain_3" $(ECO_BAD_DIR)/twice.log \
+	  || { cat $(ECO_BAD_DIR)/twice.log; echo "eco-scripts-fails: FAIL, the flop entered twice failed for another reason"; exit 1; }
+	@sed '/^chains  *flops shift cycles$$/d' doc/test_protocol.rst > $(ECO_BAD_DIR)/protocol.rst
+	@! python3 -B scripts/protocol_counts.py --protocol $(ECO_BAD_DIR)/protocol.rst --chains $(PLACE_DIR)/scan_chains.json \
+	    --out $(ECO_BAD_DIR)/protocol_out.rst > $(ECO_BAD_DIR)/protocol.log 2>&1 \
+	  || { cat $(ECO_BAD_DIR)/protocol.log; echo "eco-scripts-fails: FAIL, a protocol without its table passed"; exit 1; }
+	@grep -q "has 0 tables of shift cycles" $(ECO_BAD_DIR)/protocol.log \
+	  || { cat $(ECO_BAD_DIR)/protocol.log; echo "eco-scripts-fails: FAIL, the protocol failed for another reason"; exit 1; }
+	@echo "eco-scripts-fails: PASS, the chain table failed on chain_8 1.1% too long and on a flop entered twice," \
+	  "the protocol's counts on a protocol without its table"
+
+.PHONY: eco-scripts-fails
+
 # PATCHED COPY OF REVISION 2
 # The release's RTL, bench, model, cases and TAP description stay as they are. Revision 2 reads
 # copies with the patches of eco/ applied, and a design description that names them.
@@ -1054,6 +1087,7 @@ ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails pla
     mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
 	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@$(MAKE) --no-print-directory place check-floorplan early GRADE=1g3
+	@$(MAKE) --no-print-directory eco-scripts-fails
 	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts REVISION=rev2
 	@echo "ci: every check passed"
 
