@@ -49,3 +49,5 @@ eco_rev2_final,2026-12-20,eco,109,0,8,0,0,7723,"release 1.1's reserve: 571 cells
 signoff_record_rev2,2026-12-20,sign-off,117,0,8,0,0,7723,"SIGNOFF PASS grackle_bist_rev2, 29 checks, recorded; frozen and goals: 571 added, 0 moved, removed or resized, 1303 nets rerouted; hold FF +7.9 ps on a new path; IR VDD 1.89%, VSS 1.32%; 82.0 mW"
 ci_rev2_clean,2026-12-20,ci,,,,,,,".ci/run on a clean clone of 63d329b (revision 2 checks in CI) with an empty HOME: passed in 871 s at low priority, beside the recorded sign-off run"
 signoff_release12_clean_1,2026-12-20,sign-off,,,,,,,"make signoff SIGNOFF_ARGS=--release on a clean checkout of f416fd2: both grades SIGNOFF PASS with the release bars and every own check, databases equal to release 1.1's; grackle_bist_rev2 SIGNOFF FAIL (gatesim, size, equiv, record): the synthesis of the patched RTL was never built before sign-off read it; its own checks passed; 5840 s"
+signoff_release12_clean,2026-12-20,sign-off,117,0,8,0,0,7723,"make signoff SIGNOFF_ARGS=--release on a clean checkout of fe9070d (release 1.2): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3 and grackle_bist_rev2 (29, 30, 30 checks), every own check; both grades' databases equal release 1.1's; hand-off packages equal the working build's; 5659 s on 15 cores; figures of revision 2"
+ci_release12_clean,2026-12-20,ci,,,,,,,".ci/run on a clean clone of fe9070d with an empty HOME: passed in 1045 s at low priority beside the clean release run"

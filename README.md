@@ -31,18 +31,22 @@ runs are recorded in `runs/`.
 
 ## Status
 
-Closed: both speed grades of release 1.1 and revision 2 of the 1.06 GHz grade.
-Each of the three sign-off levels (`grackle_bist`, `grackle_bist_1g3`,
-`grackle_bist_rev2`) has a recorded whole run with **SIGNOFF PASS**, and every
-own check passes on its routed netlist. Revision 2 is an ECO of release 1.1's
-routed 1.06 GHz layout (`runs/eco_rev2.rst`): 571 cells added, none moved,
-removed or resized, 1,303 nets rerouted, ports, pins, outline, placement and
-clock tree frozen against the release apart from the four new flags. The
-release's RTL, bench, model and scripts are unchanged, and `make` still
-rebuilds release 1.1's routed databases byte for byte (netlist, DEF and
-parasitics). The figures below come from commit `7ba29d6` for revision 2 and
-from release 1.1 (`15980e2`) for both grades. Nothing is pending, so there is
-no `signoff/pending` and no `tb/pending`. Release records are in
+**Release 1.2 is commit `fe9070d`.** `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout of it (`signoff_release12_clean`) rebuilt both speed grades and
+revision 2 of the 1.06 GHz grade, gave **SIGNOFF PASS** with sign-off's release
+bars for each of the three levels (`grackle_bist`, `grackle_bist_1g3`,
+`grackle_bist_rev2`; 29, 30 and 30 checks, `record` among them) and passed
+every own check on each routed netlist, in 5,659 s on 15 cores. Later commits
+change only records and documents. Each level's figures come from its recorded
+whole run, which the clean run matched.
+
+Closed: both speed grades at revision 1 (release 1.1, whose routed databases
+`make` still rebuilds byte for byte) and revision 2 of the 1.06 GHz grade, an
+ECO of release 1.1's routed layout (`runs/eco_rev2.rst`): 571 cells added, none
+moved, removed or resized, 1,303 nets rerouted, with ports, pins, outline,
+placement and clock tree frozen against the release apart from the four new
+flags. Nothing is pending, so there is no `signoff/pending` and no
+`tb/pending`. Open items are listed below. Release records are in
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 Figures are sign-off's unless the last column names a project check. Each
@@ -139,8 +143,11 @@ early run on the placed layout, for the 1.06 GHz grade. It then takes the
 1.3 GHz grade through synthesis and placement with its floorplan check and its
 own early run, and runs revision 2's model tests, unit testbenches, sign-off
 lock, design, bench, coverage and mutant checks and bound assertions on the
-patched copy. Each of the project's own checks has a `-fails` target that shows
-it failing on a bad input.
+patched copy, and shows the ECO's chain-table and protocol scripts failing on
+bad inputs (`make eco-scripts-fails`). Each of the project's own checks has a
+`-fails` target that shows it failing on a bad input. `.ci/run` on a clean clone
+of `fe9070d`, with an empty `HOME`, passed in 1,045 s (17 minutes) on 15 cores,
+at low priority beside the clean `make signoff` of the same commit.
 
 `make signoff` builds both grades from the RTL to GDS and a hand-off package
 each, then revision 2 as an ECO of the 1.06 GHz grade with its own package
@@ -153,7 +160,9 @@ each routed netlist: scan shift through every chain, TAP-run macro BIST, the
 four-state reset check, floorplan, scan-port clocks, SLVT share and hold
 buffers, port skew, each mode's worst paths and equivalence (for revision 2,
 its synthesis against its RTL and the ECO netlist against that synthesis).
-`make signoff SIGNOFF_ARGS=--release` applies the release bars. A single level
+`make signoff SIGNOFF_ARGS=--release` applies the release bars. On a clean
+checkout it takes about 95 minutes on 15 cores (5,659 s for release 1.2), most
+of it in the three sign-off runs. A single level
 is `make signoff-grade`, `make signoff-grade GRADE=1g3` or
 `make signoff-grade REVISION=rev2`, and any stage or check takes `GRADE=1g3` or
 `REVISION=rev2`. Revision 2 builds in `build/rev2/` from a copy of `rtl/`,
