@@ -27,27 +27,38 @@ export FLOW_HOME THREADS
 export FLOW_DIR    = flow
 
 # REVISION
-# Revision 2 (REVISION=rev2) is an ECO of the 1.06 GHz grade's routed database. It builds in
-# build/rev2 from copies of the RTL, bench, model, cases and TAP description with the patches in
-# eco/ applied (make rev2-src), and its design description reads those copies.
+# Revision 2 (REVISION=rev2) is an ECO of the 1.06 GHz grade's routed database. Revision 3
+# (REVISION=rev3) is a new layout of revision 2's function with IDCODE version 3, spare cells and
+# the power measures of flow/settings_rev3.mk. Each builds in build/REVISION from copies of the
+# RTL, bench, model, cases and TAP description with its patches applied (make revision-src), and
+# its design description reads those copies. Revision 3's patches apply on top of revision 2's.
 REVISION          ?=
-REV2_DIR           = build/rev2
-REV2_SRC           = $(REV2_DIR)/src
-REV2_PATCHES       = $(wildcard eco/*.patch)
+REVISIONS_KNOWN    = rev2 rev3
+REV_DIR            = build/$(REVISION)
+REV_SRC            = $(REV_DIR)/src
+REV_PATCHES_rev2   = $(wildcard eco/*.patch)
+REV_PATCHES_rev3   = $(REV_PATCHES_rev2) $(wildcard eco/rev3/*.patch)
+REV_PATCHES        = $(REV_PATCHES_$(REVISION))
+# RTL files that a revision's patches add.
+REV_FILES_rev3     = rtl/gb_version_ties.sv
 # Sign-off takes twelve bench runs, and the logic run of the patched bench reads the signatures
 # too, so revision 2 adds none (+test=signature runs them alone).
-REV2_RUNS          =
-ifeq ($(REVISION),rev2)
-GRADE_NAME         = 1.06 GHz grade, revision 2
-DESIGN_JSON        = $(BUILD)/design.json
-TB_DIR             = $(REV2_SRC)/tb
-TAP_DIR            = $(REV2_SRC)/tap
+REV_RUNS           =
+ifneq ($(REVISION),)
+ifeq ($(filter $(REVISION),$(REVISIONS_KNOWN)),)
+$(error REVISION=$(REVISION) is none of $(REVISIONS_KNOWN))
+endif
+DESIGN_JSON        = $(REV_DIR)/design.json
+TB_DIR             = $(REV_SRC)/tb
+TAP_DIR            = $(REV_SRC)/tap
 endif
 TB_DIR            ?= tb
 TAP_DIR           ?= tap
 SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
-CHECK_PLAN_DIR     = $(if $(REVISION),build/floorplan,$(BUILD)/floorplan)
-CHECK_LAYOUT       = $(if $(REVISION),$(BUILD)/final/grackle_bist,$(BUILD)/place/3_place)
+# An ECO keeps the release's floorplan, and its routed layout and chain table are checked.
+ECO_REVISION       = $(filter rev2,$(REVISION))
+CHECK_PLAN_DIR     = $(if $(ECO_REVISION),build/floorplan,$(BUILD)/floorplan)
+CHECK_LAYOUT       = $(if $(ECO_REVISION),$(BUILD)/final/grackle_bist,$(BUILD)/place/3_place)
 
 # RTL
 DESIGN_JSON       ?= design.json
@@ -94,7 +105,7 @@ synth: $(SYNTH_NETLIST)
 # FLOORPLAN
 FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk
-FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS)
+FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS) $(SCAN_FLOP_FLAVOR)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -113,7 +124,9 @@ PLACE_INPUTS       = $(FLOORPLAN_DIR)/2_floorplan.def $(FLOORPLAN_DIR)/unit_regi
                      $(FLOW_SCRIPTS) flow/place.tcl flow/seed_units.tcl \
                      flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/write_scan_chains.tcl \
                      flow/checks.tcl tools/tools.mk
-PLACE_SETTINGS     = $(TOOL_VERSIONS)
+PLACE_SETTINGS     = $(TOOL_VERSIONS) $(if $(filter 1,$(SPARE_CELLS)),$(SPARE_PREFIX) $(SPARE_REACH) $(VERSION_TIES) \
+                     $(VERSION_COUNT) $(VERSION_CAPTURE) $(VERSION_CAPTURE_LSB))
+PLACE_INPUTS      += $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/version_ties.tcl)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
@@ -138,15 +151,28 @@ TIMING_VARIABLES   = TOOL_VERSIONS CORE_PERIOD_PS CORNERS SLOW_LIBS FAST_LIBS MA
                      CLOCK_GATE_CELLS MACRO_CLOCK_PIN PORT_SKEW_LIMIT UNBUDGETED_PORTS TAP_CELL THREADS \
                      SLVT_SLACK_THRESHOLD
 
+# Every mode of VT_MODE_SDCS is timed after a stage that recovers Vt. Arguments: database,
+# parasitics, folder.
+define vt_modes
+	@rm -f $(3)/vt_modes.log
+	@for sdc in $(VT_MODE_SDCS); do \
+	  STAGE_ODB=$(1) STAGE_PARASITICS=$(2) MODE_SDC=$$sdc $(PNR_RUN) flow/vt_modes.tcl >> $(3)/vt_modes.log 2>&1 \
+	    || { rm -f $(1); tail -30 $(3)/vt_modes.log; exit 1; }; \
+	done
+	@grep "^vt modes:" $(3)/vt_modes.log || true
+endef
+
 # CLOCK TREE
 CTS_DIR            = $(BUILD)/cts
 CTS_INPUTS         = $(PLACE_DIR)/3_place.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl \
-                     flow/clock_balance.tcl flow/mode_hold.tcl flow/vt_recover.tcl $(HOLD_MODE_SDCS)
+                     flow/clock_balance.tcl flow/mode_hold.tcl flow/vt_recover.tcl $(HOLD_MODE_SDCS) \
+                     $(if $(VT_MODE_SDCS),flow/vt_modes.tcl $(VT_MODE_SDCS))
 CTS_VARIABLES      = CORE_CLOCK_PORT CLOCK_PORTS PORT_BUFFER SMALL_CLOCK_PORTS CLOCK_WIRE_LAYER CLOCK_TRUNK_BUFFER CLOCK_TRUNK_LEVELS \
-                     CLOCK_FEED_STEP CLOCK_GATE_MIN_SINKS CLOCK_BUFFER_CELLS CLOCK_LEAF_BUFFERS CLOCK_CLUSTER_SIZE \
+                     VT_MODE_SDCS CLOCK_FEED_STEP CLOCK_GATE_MIN_SINKS CLOCK_BUFFER_CELLS CLOCK_LEAF_BUFFERS CLOCK_CLUSTER_SIZE \
                      CLOCK_CLUSTER_DIAMETER CLOCK_PAD_BUFFER CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS \
                      HOLD_MODE_SDCS MACRO_CLOCK_LEAD MACRO_CLOCK_CORNER MACRO_CLOCK_TOLERANCE MACRO_HALO_X MACRO_HALO_Y \
-                     CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS
+                     CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS \
+                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE CONSTRAINTS_AFTER_PARASITICS POWER_RECOVER_PERCENT
 CTS_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(CTS_VARIABLES))
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/3_place.odb FORCE
@@ -161,14 +187,17 @@ $(CTS_DIR)/4_cts.odb: $(CTS_DIR)/inputs.sha
 	    || { rm -f $@; tail -30 $(CTS_DIR)/mode_hold.log; exit 1; }; \
 	done
 	@grep -E "^hold in|^worst slack" $(CTS_DIR)/mode_hold.log || true
+	$(call vt_modes,$(CTS_DIR)/4_cts.odb,placement,$(CTS_DIR))
 	@grep -E "^clock:|^worst slack|^tns|^hold|^Design area|^slvt|^vt recovery" $(CTS_DIR)/cts.log || true
 
 cts: $(CTS_DIR)/4_cts.odb
 
 # GLOBAL ROUTE
 GRT_DIR            = $(BUILD)/grt
-GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/global_route.tcl flow/vt_recover.tcl
-GRT_VARIABLES      = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS
+GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/global_route.tcl flow/vt_recover.tcl \
+                     $(if $(VT_MODE_SDCS),flow/vt_modes.tcl $(VT_MODE_SDCS))
+GRT_VARIABLES      = VT_MODE_SDCS GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS \
+                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE CONSTRAINTS_AFTER_PARASITICS
 GRT_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(GRT_VARIABLES))
 
 $(GRT_DIR)/inputs.sha: $(CTS_DIR)/4_cts.odb FORCE
@@ -180,6 +209,7 @@ $(GRT_DIR)/5_1_grt.odb: $(GRT_DIR)/inputs.sha
 	@grep -E "^clock:|^worst slack|^tns|^Design area|^slvt|^vt recovery|GRT-0(096|211)|overflow" $(GRT_DIR)/grt.log || true
 	@grep -q "^global route overflow: [0-9]* tracks at first, [0-9]* after repair" $(GRT_DIR)/grt.log \
 	  || { echo "grt: no overflow figure in $(GRT_DIR)/grt.log"; rm -f $@; exit 1; }
+	$(call vt_modes,$(GRT_DIR)/5_1_grt.odb,global_routing,$(GRT_DIR))
 
 grt: $(GRT_DIR)/5_1_grt.odb
 
@@ -270,7 +300,7 @@ $(FINAL_DIR)/layout_eco.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.t
 	DEF=$(FINAL_DIR)/eco_cells.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image_eco.log 2>&1 || { tail -20 $(FINAL_DIR)/image_eco.log; exit 1; }
 
-gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(REVISION),$(FINAL_DIR)/layout_eco.png)
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(ECO_REVISION),$(FINAL_DIR)/layout_eco.png)
 
 # ECO
 # A round of repairs on the routed block, with any edit scripts named in ECO_SCRIPTS, routed
@@ -444,6 +474,54 @@ slvt-report: $(SLVT_REPORT_ODB)
 	  || { tail -5 $(dir $(SLVT_REPORT_ODB))slvt_report.log; exit 1; }
 	@sed -n '/^worst slack/p;/^slvt slack:/,$$p' $(dir $(SLVT_REPORT_ODB))slvt_report.log
 
+# POWER ESTIMATE AT A STAGE
+# Power at TT by category (clock buffers, clock gates, flops, hold buffers, port buffers, other
+# logic) of a stage's database, with the pin activity of a sign-off power run. New cells take the
+# activity that the timer propagates, so it judges measures against each other, not the figure.
+POWER_STAGE_ODB   ?= $(CTS_DIR)/4_cts.odb
+POWER_PARASITICS  ?= placement
+POWER_ACTIVITY    ?= build/rev2/signoff/record/activity/activity.tcl
+
+power-estimate:
+	@test -f $(POWER_STAGE_ODB) || { echo "power estimate: no $(POWER_STAGE_ODB)"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "power estimate: no activity $(POWER_ACTIVITY)"; exit 1; }
+	FLOW_SDC=constraints/func.sdc STAGE_ODB=$(POWER_STAGE_ODB) STAGE_PARASITICS=$(POWER_PARASITICS) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) $(PNR_RUN) flow/power_estimate.tcl > $(basename $(POWER_STAGE_ODB))_power.log 2>&1 \
+	  || { tail -5 $(basename $(POWER_STAGE_ODB))_power.log; exit 1; }
+	@grep "^power estimate:" $(basename $(POWER_STAGE_ODB))_power.log
+
+.PHONY: power-estimate
+
+# POWER BREAKDOWN
+# Sign-off's power by instance, sorted into categories and units, with the flops' clock-pin share
+# timed again with every other flop pin held still. POWER_BEFORE names an earlier breakdown to
+# compare with.
+POWER_RUN         ?= $(BUILD)/signoff/record
+POWER_NETLIST     ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+POWER_DIR         ?= $(BUILD)/power
+POWER_BEFORE      ?=
+
+power-breakdown: scripts/power_breakdown.py flow/power_split.tcl
+	@test -f $(POWER_RUN)/report.json || { echo "power breakdown: no $(POWER_RUN)/report.json"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	SIGNOFF_RECORD=$(POWER_RUN) POWER_DEF=$(basename $(POWER_NETLIST)).def SPLIT_TSV=$(POWER_DIR)/flop_split.tsv \
+	  $(PNR_RUN) flow/power_split.tcl \
+	  > $(POWER_DIR)/power_split.log 2>&1 || { tail -5 $(POWER_DIR)/power_split.log; exit 1; }
+	python3 -B scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --flop-split $(POWER_DIR)/flop_split.tsv \
+	  --out $(POWER_DIR)/breakdown.rst --json $(POWER_DIR)/breakdown.json $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX))
+
+# The same netlist and wires with the flops, the clock buffers and then every cell in RVT.
+power-vt-swap:
+	@test -f $(POWER_RUN)/report.json || { echo "power vt swap: no $(POWER_RUN)/report.json"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	SIGNOFF_RECORD=$(POWER_RUN) POWER_DEF=$(basename $(POWER_NETLIST)).def \
+	  $(PNR_RUN) flow/power_vt_swap.tcl > $(POWER_DIR)/vt_swap.log 2>&1 || { tail -5 $(POWER_DIR)/vt_swap.log; exit 1; }
+	@grep "^vt swap:" $(POWER_DIR)/vt_swap.log
+
+.PHONY: power-breakdown power-vt-swap
+
 # PATHS OF THE PLAN
 # The paths that the fast grade was planned from, at the slow corner on the routed block.
 named-paths: $(FINAL_DIR)/$(DESIGN_NAME).odb
@@ -515,13 +593,21 @@ check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
 check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_DIR)/plan.json --floorplan-def $(CHECK_PLAN_DIR)/2_floorplan.def \
 	  --def $(CHECK_LAYOUT).def --chains $(CHAIN_TABLE) --config flow/settings.mk \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX) --spare-reach $(SPARE_REACH) --spare-table $(SPARE_TABLE) \
+	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT))
 
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
 # that it breaks, and not on a crash.
 BAD_FLOORPLAN      = tests/cases/bad_floorplan
 BAD_FLOORPLAN_HITS = "starting utilization" "R0 or MY" "flush with north" "each prefix on its edge" \
                      "none shorter than" "signal routing within" "longest within" "lockup latch"
+
+# The spares case lacks cluster spare_c01, one cell of another, a fixed status, keeps a spare flop on
+# a chain and one VERSION tie short.
+BAD_SPARES         = tests/cases/bad_spares
+BAD_SPARES_HITS    = "cluster spare_c01 missing" "every site within 25 um of a cluster" "every spare_ cell in the table" \
+                     "spares: fixed" "no spare flop on a scan chain" "8 VERSION ties by name"
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)
@@ -535,6 +621,17 @@ check-floorplan-fails:
 	    || { cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-fails: missed $$hit"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: the bad case failed on each broken target"
+	@! python3 scripts/check_floorplan.py --plan $(BAD_SPARES)/plan.json \
+	    --floorplan-def $(BAD_SPARES)/floorplan.def --def $(BAD_SPARES)/place.def \
+	    --chains $(BAD_SPARES)/scan_chains.json --config $(BAD_SPARES)/config.mk --lef $(BAD_SPARES)/cells.lef \
+	    --spares spare_ --spare-table $(BAD_SPARES)/spare_clusters.json --spare-reach 25 \
+	    --version-ties '*u_version.u_*' --version-count 8 > $(BUILD)/check_spares_bad.log 2>&1 \
+	  || { cat $(BUILD)/check_spares_bad.log; echo "check-floorplan-fails: the bad spares case passed"; exit 1; }
+	@for hit in $(BAD_SPARES_HITS); do \
+	  grep -q "^FAIL.*$$hit" $(BUILD)/check_spares_bad.log \
+	    || { cat $(BUILD)/check_spares_bad.log; echo "check-floorplan-fails: missed $$hit"; exit 1; }; \
+	done
+	@echo "check-floorplan-fails: the spares case, with cluster spare_c01 removed, failed on each broken target"
 
 image: $(PLACE_DIR)/3_place.odb
 	DEF=$(PLACE_DIR)/3_place.def IMAGE=$(PLACE_DIR)/place.png QT_QPA_PLATFORM=offscreen \
@@ -676,7 +773,9 @@ MBIST_SIM_DIR      = $(NETSIM_DIR)/mbist
 MBIST_BAD_DIR      = $(NETSIM_DIR)/mbist_bad
 MBIST_SIM_ARGS     =
 MBIST_TAP_DIR      = $(TAP_DIR)
-MBIST_IDCODE       = $(if $(REVISION),2047b001,1047b001)
+MBIST_IDCODE_rev2  = 2047b001
+MBIST_IDCODE_rev3  = 3047b001
+MBIST_IDCODE       = $(if $(REVISION),$(MBIST_IDCODE_$(REVISION)),1047b001)
 TAP_DESCRIPTION    = $(foreach kind,bsdl icl pdl,$(MBIST_TAP_DIR)/$(DESIGN_NAME).$(kind))
 
 # The testbench plays TCK vectors that are expanded from the TAP description's PDL procedures.
@@ -803,13 +902,13 @@ mutant-asserts-fails: $(CELL_MODELS)
 # The placed netlist is proved against the RTL. A later netlist named by NETLIST, such as the
 # routed one, is then proved against the placed netlist, scan chains included.
 # Each proof runs in its own folder under build/equiv, named after the netlist that it proves.
-# A revision has no placed netlist: its synthesis is proved against its RTL, and its routed netlist
+# An ECO has no placed netlist: its synthesis is proved against its RTL, and its routed netlist
 # against that synthesis (equiv-eco).
-EQUIV_BASE         ?= $(if $(REVISION),$(SYNTH_NETLIST),$(PLACE_DIR)/3_place.v)
+EQUIV_BASE         ?= $(if $(ECO_REVISION),$(SYNTH_NETLIST),$(PLACE_DIR)/3_place.v)
 NETLIST            ?= $(EQUIV_BASE)
 EQUIV_DIR           = $(BUILD)/equiv
 EQUIV_REFERENCE_DIR = $(EQUIV_DIR)/rtl
-EQUIV_RTL_DIR       = $(EQUIV_DIR)/$(if $(REVISION),$(notdir $(patsubst %/,%,$(dir $(EQUIV_BASE))))_)$(basename $(notdir $(EQUIV_BASE)))
+EQUIV_RTL_DIR       = $(EQUIV_DIR)/$(if $(ECO_REVISION),$(notdir $(patsubst %/,%,$(dir $(EQUIV_BASE))))_)$(basename $(notdir $(EQUIV_BASE)))
 EQUIV_LAYOUT_DIR    = $(EQUIV_DIR)/$(basename $(notdir $(NETLIST)))$(if $(filter $(notdir $(EQUIV_BASE)),$(notdir $(NETLIST))),_layout)
 EQUIV_MADE          = $(filter $(PLACE_DIR)/%,$(EQUIV_BASE) $(NETLIST))
 
@@ -951,12 +1050,29 @@ define correlation_run
 
 endef
 
+# The verdict: each port budget's reference register within 1 ps of its clock's mean arrival,
+# and no path read more than 2 ps above sign-off.
+CORRELATION_REFERENCE_PS = 1
+CORRELATION_OPTIMISM_PS  = 2
+
 correlation:
 	@test -f $(FINAL_DIR)/$(DESIGN_NAME).odb || { echo "correlation: no $(FINAL_DIR)/$(DESIGN_NAME).odb"; exit 1; }
 	@mkdir -p $(CORRELATION_DIR)
 	$(foreach mode,$(CORRELATION_MODES),$(call correlation_run,$(mode)))
+	@python3 -B scripts/correlation_check.py $(foreach mode,$(CORRELATION_MODES),$(CORRELATION_DIR)/$(mode).log) \
+	  --reference-ps $(CORRELATION_REFERENCE_PS) --optimism-ps $(CORRELATION_OPTIMISM_PS)
 
-.PHONY: correlation
+# The check must fail on the order of release 1.1, constraints before parasitics, by the
+# reference register of the core clock's budgets.
+correlation-fails:
+	@! $(MAKE) --no-print-directory correlation SDC_BEFORE_SPEF=1 CORRELATION_MODES=func \
+	    CORRELATION_DIR=$(CORRELATION_DIR)_bad > $(BUILD)/correlation_bad.log 2>&1 \
+	  || { cat $(BUILD)/correlation_bad.log; echo "correlation-fails: FAIL, the old order passed"; exit 1; }
+	@grep -q "^correlation check: FAIL func core_clk: reference" $(BUILD)/correlation_bad.log \
+	  || { cat $(BUILD)/correlation_bad.log; echo "correlation-fails: FAIL, the old order failed for another reason"; exit 1; }
+	@echo "correlation-fails: PASS, $$(grep -o 'func core_clk: reference .* from the mean' $(BUILD)/correlation_bad.log)"
+
+.PHONY: correlation correlation-fails
 
 # The chain table of an ECO must fail on three flops entering chain_8 (359 flops against 355,
 # 1.1%) and on a flop already on a chain, and the protocol's counts on a protocol without its
@@ -991,35 +1107,45 @@ eco-scripts-fails: $(PLACE_DIR)/scan_chains.json
 
 .PHONY: eco-scripts-fails
 
-# PATCHED COPY OF REVISION 2
-# The release's RTL, bench, model, cases and TAP description stay as they are. Revision 2 reads
-# copies with the patches of eco/ applied, and a design description that names them.
-REV2_COPIED        = rtl tb model tap tests
+# PATCHED COPY OF A REVISION
+# The release's RTL, bench, model, cases and TAP description stay as they are. A revision reads
+# copies with its patches applied, and a design description that names them.
+REV_COPIED         = rtl tb model tap tests
 
-rev2-src: FORCE
-	@rm -rf $(REV2_SRC)
-	@mkdir -p $(REV2_SRC)
-	@cp -r $(REV2_COPIED) $(REV2_SRC)/
-	@for patch in $(REV2_PATCHES); do \
-	  patch -s -p1 -d $(REV2_SRC) -i $(abspath $$patch) || { echo "rev2-src: $$patch does not apply"; exit 1; }; \
+revision-src: FORCE
+	@test -n "$(SRC_REVISION)" || { echo "revision-src: name SRC_REVISION"; exit 1; }
+	@rm -rf build/$(SRC_REVISION)/src
+	@mkdir -p build/$(SRC_REVISION)/src
+	@cp -r $(REV_COPIED) build/$(SRC_REVISION)/src/
+	@for patch in $(REV_PATCHES_$(SRC_REVISION)); do \
+	  patch -s -p1 -d build/$(SRC_REVISION)/src -i $(abspath $$patch) || { echo "revision-src: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 -B $(REV2_SRC)/model/gen_cases.py --out $(REV2_SRC)/tests/cases > $(REV2_DIR)/gen_cases.log \
-	  || { cat $(REV2_DIR)/gen_cases.log; echo "rev2-src: the patched model wrote no cases"; exit 1; }
-	@python3 -B scripts/grade_design.py --design design.json --period-ps $(CORE_PERIOD_PS) --src $(REV2_SRC) \
-	  $(foreach run,$(REV2_RUNS),--add-run "$(run)") --out $(REV2_DIR)/design.json.new
-	@if cmp -s $(REV2_DIR)/design.json.new $(REV2_DIR)/design.json; then rm -f $(REV2_DIR)/design.json.new; \
-	  else mv -f $(REV2_DIR)/design.json.new $(REV2_DIR)/design.json; fi
-	@echo "rev2-src: $(words $(REV2_PATCHES)) patches applied in $(REV2_SRC)"
+	@python3 -B build/$(SRC_REVISION)/src/model/gen_cases.py --out build/$(SRC_REVISION)/src/tests/cases \
+	  > build/$(SRC_REVISION)/gen_cases.log \
+	  || { cat build/$(SRC_REVISION)/gen_cases.log; echo "revision-src: the patched model wrote no cases"; exit 1; }
+	@python3 -B scripts/grade_design.py --design design.json --period-ps $(CORE_PERIOD_PS) --src build/$(SRC_REVISION)/src \
+	  $(foreach run,$(REV_RUNS),--add-run "$(run)") $(foreach file,$(REV_FILES_$(SRC_REVISION)),--add-file $(file)) \
+	  --out build/$(SRC_REVISION)/design.json.new
+	@if cmp -s build/$(SRC_REVISION)/design.json.new build/$(SRC_REVISION)/design.json; \
+	  then rm -f build/$(SRC_REVISION)/design.json.new; \
+	  else mv -f build/$(SRC_REVISION)/design.json.new build/$(SRC_REVISION)/design.json; fi
+	@echo "revision-src: $(words $(REV_PATCHES_$(SRC_REVISION))) patches applied in build/$(SRC_REVISION)/src"
 
-.PHONY: rev2-src
+rev2-src:
+	@$(MAKE) --no-print-directory revision-src SRC_REVISION=rev2 REVISION=
 
-# With REVISION=rev2 the copy is made first, and make reads the design description it names.
-ifeq ($(REVISION),rev2)
-$(REV2_DIR)/src.mk: $(REV2_PATCHES) design.json scripts/grade_design.py $(shell find $(REV2_COPIED) -type f)
-	@$(MAKE) --no-print-directory rev2-src REVISION=
+rev3-src:
+	@$(MAKE) --no-print-directory revision-src SRC_REVISION=rev3 REVISION=
+
+.PHONY: revision-src rev2-src rev3-src
+
+# With REVISION set the copy is made first, and make reads the design description it names.
+ifneq ($(REVISION),)
+$(REV_DIR)/src.mk: $(REV_PATCHES) design.json scripts/grade_design.py $(shell find $(REV_COPIED) -type f)
+	@$(MAKE) --no-print-directory revision-src SRC_REVISION=$(REVISION) REVISION=
 	@echo "# the patched copy was made from the files that this depends on" > $@
 
-include $(REV2_DIR)/src.mk
+include $(REV_DIR)/src.mk
 endif
 
 # SIGN-OFF STEPS OF CI
@@ -1039,7 +1165,7 @@ $(BUILD)/design.json: $(DESIGN_JSON) scripts/grade_design.py FORCE
 endif
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider $(if $(REVISION),$(REV2_SRC)/)tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider $(if $(REVISION),$(REV_SRC)/)tests/test_model.py
 
 bench: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
@@ -1061,7 +1187,7 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(if $(REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
+	$(if $(ECO_REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
 	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco"; \
 	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
 	  $(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv";) \

@@ -91,8 +91,22 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # Setup at the slow corner, hold at both. The hold margin covers the gap between estimated
 # and extracted wires: 10 ps at placement left 8 ps on the routed block.
 estimate_parasitics -placement
+if {$::env(CONSTRAINTS_AFTER_PARASITICS) eq "1"} {
+  # The budgets follow the clock arrivals as the constraints are read, so they are read again
+  # with the tree's wires estimated, and the wires again for the port loads that they set.
+  source $::env(FLOW_DIR)/read_constraints.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# POWER RECOVERY
+# Cells on paths with slack above the setup margin are sized down and take slower flavours.
+if {$::env(POWER_RECOVER_PERCENT) ne ""} {
+  repair_timing -recover_power $::env(POWER_RECOVER_PERCENT) -setup_margin $::env(CTS_SETUP_MARGIN)
+  report_worst_slack -max -digits 1
+}
 
 # HOLD
 proc cell_area {} {

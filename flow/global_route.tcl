@@ -39,6 +39,11 @@ set first_overflow [overflow_count]
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+if {$::env(CONSTRAINTS_AFTER_PARASITICS) eq "1"} {
+  source $::env(FLOW_DIR)/read_constraints.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental

@@ -10,9 +10,19 @@ source $::env(FLOW_DIR)/seed_units.tcl
 # The placer's repairs buffer scan_en for now; its own tree replaces that after stitching.
 global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# VERSION TIES
+if {$::env(SPARE_CELLS) eq "1"} {
+  source $::env(FLOW_DIR)/version_ties.tcl
+}
+
 # SCAN CHAINS AND SCAN ENABLE
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
+# SPARE CELLS
+if {$::env(SPARE_CELLS) eq "1"} {
+  source $::env(FLOW_DIR)/spare_cells.tcl
+}
 global_connect
 
 # FINAL PLACEMENT

@@ -293,9 +293,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chain_report [list $chain [llength $ordered] $cells]
 }
 
-# Tie cells left without a load after the rewiring go too.
+# Tie cells left without a load after the rewiring go too, but for dont_touch ones, such as the
+# VERSION ties and their spares.
 foreach inst [$block getInsts] {
-  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+  if {[regexp {^TIE} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -18,6 +18,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QN(x\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
     continue
   }
+  if {$::env(SCAN_FLOP_FLAVOR) ne ""} {
+    set suffix ASAP7_75t_$::env(SCAN_FLOP_FLAVOR)
+  }
   set scan_master [$db findMaster "SDF${edge}${drive}_${suffix}"]
   if {$scan_master eq "NULL"} {
     error "scan: no scan twin for $master_name"

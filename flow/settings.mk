@@ -85,11 +85,20 @@ export LOCKUP_CELL        = DLLx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
+# Empty keeps the flavour that synthesis chose.
+export SCAN_FLOP_FLAVOR   =
 export SYNC_FIRST_STAGE   = *stage_1*
 
 # PLACEMENT
 export PLACE_DENSITY      = 0.65
 export PLACE_SEED         = 1
+# 1 places spare-cell clusters and keeps the VERSION ties (settings in the revision's file).
+export SPARE_CELLS        = 0
+
+# CONSTRAINTS
+# 1 reads the constraints again in the repair stages once the wires are estimated, and the
+# parasitics before the constraints in the hand-off views.
+export CONSTRAINTS_AFTER_PARASITICS = 0
 
 # CLOCK
 # The core period of the speed grade, in ps, which the constraints read.
@@ -105,6 +114,12 @@ export CORNERS            = slow fast
 # SLVT cells above 100 ps of slack at 769 ps. Every stage reports the SLVT cells above the
 # threshold.
 export VT_RECOVER_MARGIN  = 50
+export VT_RECOVER_STEPS   = SL:L
+export VT_RECOVER_TOLERANCE = 1.0
+# Modes timed after each stage that recovers Vt (none in the release flow).
+export VT_MODE_SDCS       =
+# Share of the paths with slack that the repair after the tree gives to power (empty: none).
+export POWER_RECOVER_PERCENT =
 export SLVT_SLACK_THRESHOLD = 100
 
 # CLOCK TREE

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 # The session holds one corner, or the fast view would take the slow clock-to-output. Drivers
 # on the inputs are left out, since the model would count the driving cell into every arc.
 proc set_driving_cell {args} {}
+if {$::env(CONSTRAINTS_AFTER_PARASITICS) eq "1"} {
+  read_spef $::env(FINAL_SPEF)
+}
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 source $::env(FLOW_DIR)/timing_setup.tcl

@@ -79,8 +79,10 @@ proc vt_swap_holds {before after setup_floor hold_floor} {
   return 1
 }
 
-# Run in a scope of its own, so that the stage script's variables stay as they are.
-apply {{} {
+# Each step (FROM:TO, e.g. SL:L) runs in a scope of its own, so that the stage script's
+# variables stay as they are.
+foreach vt_step $::env(VT_RECOVER_STEPS) {
+apply {{from to} {
   set margin [string trim $::env(VT_RECOVER_MARGIN)]
   set hold_margin $::env(HOLD_SLACK_MARGIN)
   set start [clock milliseconds]
@@ -102,7 +104,7 @@ apply {{} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master] || [string match $::env(TAP_CELL) $master] || $master in $::env(FILL_CELLS)} {
+    if {![string match *_ASAP7_75t_$from $master] || [string match $::env(TAP_CELL) $master] || $master in $::env(FILL_CELLS)} {
       continue
     }
     incr slvt
@@ -134,9 +136,9 @@ apply {{} {
       incr clock_cells
       continue
     }
-    set twin [regsub {_SL$} $master {_L}]
+    set twin [regsub "_${from}\$" $master "_$to"]
     if {[$db findMaster $twin] eq "NULL"} {
-      error "vt recovery: no LVT twin $twin for [$inst getName]"
+      error "vt recovery: no $to twin $twin for [$inst getName]"
     }
     set slack [vt_instance_slack $sta_inst slack_max]
     if {$slack eq "INF" || $slack > $margin} {
@@ -171,9 +173,10 @@ apply {{} {
   # WHOLE-DESIGN CHECK
   # Paths two cells away from a swap are not watched. Where the worst slack still fell below
   # its floor, the swaps on the failing path and on the nets that feed it are taken back.
-  # Setup may lose up to 1 ps for shifts that no watched pin shows. A register's clock pin, for
-  # one, differs by 0.014 fF between the flavours and moves the clock arrival of its neighbours.
-  set setup_floor [expr {$setup_floor - 1.0}]
+  # Setup may lose up to VT_RECOVER_TOLERANCE ps for shifts that no watched pin shows. A
+  # register's clock pin, for one, differs by 0.014 fF between the flavours and moves the clock
+  # arrival of its neighbours.
+  set setup_floor [expr {$setup_floor - $::env(VT_RECOVER_TOLERANCE)}]
   set taken_back 0
   for {set round 0} {$round < 20} {incr round} {
     set setup_after [sta::worst_slack -max]
@@ -216,8 +219,9 @@ apply {{} {
 
   # SUMMARY
   set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-  puts [format "vt recovery: %d of %d SLVT cells to LVT above %s ps, %d kept at or below it, %d refused, %d taken back,\
+  puts [format "vt recovery: %d of %d %s cells to %s above %s ps, %d kept at or below it, %d refused, %d taken back,\
     %d clock, %d hold, %d fixed; setup %.1f to %.1f ps, hold %.1f to %.1f ps, %.1f s" \
-    [llength $swapped] $slvt $margin $tight $refused $taken_back $clock_cells $hold_cells $fixed_cells \
+    [llength $swapped] $slvt $from $to $margin $tight $refused $taken_back $clock_cells $hold_cells $fixed_cells \
     $setup_before $setup_after $hold_before $hold_after $seconds]
-}}
+}} {*}[split $vt_step :]
+}

@@ -160,9 +160,16 @@ if {[llength $chains] == 0} {
 # Every scan flop must be on a chain. The flops without scan are listed for the test protocol.
 set unchained {}
 set non_scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+  if {[info exists ::env(SPARE_PREFIX)] && [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    if {[$inst findITerm SI] ne "NULL" && [dict exists $on_chain [$inst getName]]} {
+      fail "spare flop [plain_name [$inst getName]] is on chain [dict get $on_chain [$inst getName]]"
+    } elseif {[$inst findITerm SI] ne "NULL"} {
+      incr spare_flops
+    }
+  } elseif {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     if {![dict exists $on_chain [$inst getName]]} {
       lappend unchained [plain_name [$inst getName]]
     }
@@ -174,6 +181,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $unchained] > 0} {
   fail "[llength $unchained] scan flops are on no chain, first [lindex $unchained 0]"
+}
+if {$spare_flops > 0} {
+  puts "scan def: $spare_flops spare flops ($::env(SPARE_PREFIX)*) on no chain"
 }
 
 # CHAIN TABLE

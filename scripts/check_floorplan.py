@@ -157,6 +157,79 @@ def bit_index(port):
     return int(match.group(1)) if match else 0
 
 
+def farthest_site(rows, centres, dbu):
+    """Largest distance from a row site to its nearest centre, and where it lies. Along a row
+    the nearest centre changes only where two centres are equally far, so the distance peaks at
+    the row's ends or at those crossings."""
+    worst, where = 0.0, (0.0, 0.0)
+    row_height = round(0.27 * dbu)
+    for x, y, count, step in rows:
+        site_y = (y + row_height / 2) / dbu
+        first, last = (x + step / 2) / dbu, (x + (count - 0.5) * step) / dbu
+        points = [first, last]
+        for i, (xi, yi) in enumerate(centres):
+            for xj, yj in centres[i + 1:]:
+                if abs(xj - xi) > 1e-9:
+                    crossing = ((xj ** 2 + (site_y - yj) ** 2) - (xi ** 2 + (site_y - yi) ** 2)) / (2 * (xj - xi))
+                    if first < crossing < last:
+                        points.append(crossing)
+        for point in points:
+            nearest = min(((point - cx) ** 2 + (site_y - cy) ** 2) ** 0.5 for cx, cy in centres)
+            if nearest > worst:
+                worst, where = nearest, (point, site_y)
+    return worst, where
+
+
+def check_spares(args, placed, sizes, chains, traced):
+    components = placed["components"]
+    dbu = placed["dbu"]
+    with open(args.spare_table) as handle:
+        table = json.load(handle)
+    spares = {n: c for n, c in components.items() if n.startswith(args.spares)}
+    listed = set()
+    missing, incomplete, centres = [], [], []
+    for cluster in table["clusters"]:
+        cells = cluster["cells"]
+        listed.update(cells)
+        present = [n for n in cells if n in components]
+        if not present:
+            missing.append("cluster %s missing (%d cells, %s at %.1f, %.1f)" % (
+                cluster["name"], len(cells), cluster["region"], cluster["x"], cluster["y"]))
+            continue
+        if len(present) < len(cells):
+            absent = [n for n in cells if n not in components]
+            incomplete.append("cluster %s lacks %s" % (cluster["name"], ", ".join(absent[:3])))
+        # The centre is taken from the layout, not from the table.
+        boxes = []
+        for name in present:
+            width, height = sizes[components[name]["master"]]
+            x, y = components[name]["x"] / dbu, components[name]["y"] / dbu
+            boxes.append((x, y, x + width, y + height))
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    check("spares: every cluster of the table present with all its cells", not missing and not incomplete,
+          "; ".join((missing + incomplete)[:5]) or "%d clusters, %d cells" % (len(table["clusters"]), len(listed)))
+    unlisted = sorted(set(spares) - listed)
+    check("spares: every %s cell in the table" % args.spares, not unlisted, ", ".join(unlisted[:5]))
+    loose = sorted(n for n, c in spares.items() if c["status"] != "FIXED")
+    check("spares: fixed", not loose, "; ".join("%s %s" % (n, spares[n]["status"]) for n in loose[:5]))
+
+    spare_flops = {n for n, c in spares.items() if SCAN_FLOP.match(c["master"])}
+    chained = {plain(c["instance"]) for chain in chains for c in chain["cells"]} | {n for cells in traced for n in cells}
+    chained = sorted(chained & spare_flops)
+    check("spares: no spare flop on a scan chain", not chained,
+          "; ".join(chained[:5]) or "%d spare flops" % len(spare_flops))
+
+    if not centres:
+        check("spares: every site within %g um of a cluster" % args.spare_reach, False, "no cluster in the layout")
+        return
+    worst, where = farthest_site(placed["rows"], centres, dbu)
+    cells = sum(1 for c in components.values() if not PHYSICAL.match(c["master"]) and not c["master"].startswith("fakeram"))
+    check("spares: every site within %g um of a cluster" % args.spare_reach, worst <= args.spare_reach,
+          "farthest %.1f um at (%.1f, %.1f); %d clusters, %d cells, %.2f%% of placed cells" % (
+              worst, where[0], where[1], len(centres), len(spares), 100.0 * len(spares) / max(1, cells - len(spares))))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
@@ -165,7 +238,16 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of the spare cells")
+    parser.add_argument("--spare-table", metavar="JSON", help="cluster table of the placement stage")
+    parser.add_argument("--spare-reach", type=float, metavar="UM", help="largest distance from a site to a cluster")
+    parser.add_argument("--version-ties", metavar="PATTERN", help="names of the VERSION ties and their spares")
+    parser.add_argument("--version-count", type=int, metavar="N")
     args = parser.parse_args()
+    if args.spares and (args.spare_table is None or args.spare_reach is None):
+        parser.error("--spares needs --spare-table and --spare-reach")
+    if args.version_ties and args.version_count is None:
+        parser.error("--version-ties needs --version-count")
 
     settings = read_config(args.config)
     with open(args.plan) as handle:
@@ -421,7 +503,9 @@ def main():
     listed = [[plain(c["instance"]) for c in chain["cells"]] for chain in chains]
     check("scan: chain file matches the placed design", listed == traced,
           "lengths %s" % [c["length"] for c in chains][:4])
-    all_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops stay off the chains, and are checked with the spares below.
+    all_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])
+                 and not (args.spares and n.startswith(args.spares))}
     on_chains = [c for cells in traced for c in cells if c in all_flops]
     check("scan: every scan flop on one chain", len(on_chains) == len(set(on_chains)) == len(all_flops),
           "%d of %d" % (len(set(on_chains)), len(all_flops)))
@@ -461,6 +545,13 @@ def main():
             if len(used) > least + 1:
                 spread_out.append("%s over %d chains" % (port, len(used)))
         check("scan: each clock domain on as few chains as it fills", not spread_out, "; ".join(spread_out))
+
+    if args.spares:
+        check_spares(args, placed, sizes, chains, traced)
+    if args.version_ties:
+        ties = sorted(n for n in components if fnmatch.fnmatchcase(n, args.version_ties))
+        check("version: %d VERSION ties by name" % args.version_count, len(ties) == args.version_count,
+              "%d match %s%s" % (len(ties), args.version_ties, (": " + ", ".join(ties)) if ties else ""))
 
     failed = 0
     for name, ok, detail in results:

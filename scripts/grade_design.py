@@ -11,6 +11,8 @@ parser.add_argument("--period-ps", required=True, type=float)
 parser.add_argument("--out", required=True)
 parser.add_argument("--src", help="folder of a patched copy: files that it holds are taken from it")
 parser.add_argument("--add-run", action="append", default=[], help="plusargs of a further bench run")
+parser.add_argument("--add-file", action="append", default=[],
+                    help="an RTL file that the patches add, read just before the top's file")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -36,6 +38,13 @@ if args.src:
     design["bench"]["data"] = [patched(path) for path in design["bench"].get("data", [])]
     if "model" in design:
         design["model"] = patched(design["model"])
+# A file that only the patches add is read just before the top's, and must be in the copy.
+for path in args.add_file:
+    added = patched(path)
+    if not os.path.exists(added):
+        sys.exit(f"grade design: {path} is not in {args.src or 'the project'}")
+    if added not in design["files"]:
+        design["files"].insert(len(design["files"]) - 1, added)
 design["bench"]["plusargs"] += [run for run in args.add_run if run not in design["bench"]["plusargs"]]
 
 with open(args.out, "w") as handle:
