@@ -300,7 +300,16 @@ $(FINAL_DIR)/layout_eco.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.t
 	DEF=$(FINAL_DIR)/eco_cells.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image_eco.log 2>&1 || { tail -20 $(FINAL_DIR)/image_eco.log; exit 1; }
 
-gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(ECO_REVISION),$(FINAL_DIR)/layout_eco.png)
+# A layout with spare cells gets a picture of the macros, the spares and the version ties alone.
+$(FINAL_DIR)/layout_spares.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl scripts/eco_cells_def.py
+	python3 -B scripts/eco_cells_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --keep "$(SPARE_PREFIX)*" "$(VERSION_TIES)" \
+	  --macros $(MACRO_NAMES) --out $(FINAL_DIR)/spare_cells.def
+	DEF=$(FINAL_DIR)/spare_cells.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image_spares.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/image_spares.log; exit 1; }
+
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(ECO_REVISION),$(FINAL_DIR)/layout_eco.png) \
+     $(if $(filter 1,$(SPARE_CELLS)),$(FINAL_DIR)/layout_spares.png)
 
 # ECO
 # A round of repairs on the routed block, with any edit scripts named in ECO_SCRIPTS, routed
@@ -632,6 +641,14 @@ check-floorplan-fails:
 	    || { cat $(BUILD)/check_spares_bad.log; echo "check-floorplan-fails: missed $$hit"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: the spares case, with cluster spare_c01 removed, failed on each broken target"
+
+# The spare cells by region, for the integration notes, from the cluster table of placement.
+spare-table: $(PLACE_DIR)/3_place.odb scripts/spare_table.py
+	@test -n "$(SPARE_TABLE)" || { echo "spare-table: this level places no spare cells"; exit 1; }
+	python3 -B scripts/spare_table.py --table $(SPARE_TABLE) --out $(BUILD)/spare_table.rst
+	@cat $(BUILD)/spare_table.rst
+
+.PHONY: spare-table
 
 image: $(PLACE_DIR)/3_place.odb
 	DEF=$(PLACE_DIR)/3_place.def IMAGE=$(PLACE_DIR)/place.png QT_QPA_PLATFORM=offscreen \
@@ -1182,11 +1199,14 @@ ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=
 OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
 
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
+# Revision 3 also times the ten worst setup paths of each mode again in the flow.
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(if $(filter rev3,$(REVISION)),$(MAKE) --no-print-directory correlation \
+	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
 	$(if $(ECO_REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
 	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco"; \
 	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
@@ -1194,10 +1214,10 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
-# Both grades and revision 2, the 1.06 GHz grade first, since the fast grade's pins are compared
-# with its layout and revision 2 is an ECO of it.
+# Both grades and revisions 2 and 3, the 1.06 GHz grade first, since the other levels' pins are
+# compared with its layout and revision 2 is an ECO of it.
 GRADES             = 1g3
-REVISIONS          = rev2
+REVISIONS          = rev2 rev3
 
 signoff:
 	@failed=""; start=$$(date +%s); \
@@ -1206,16 +1226,17 @@ signoff:
 	for revision in $(REVISIONS); do $(MAKE) --no-print-directory signoff-grade REVISION=$$revision || failed="$$failed $$revision"; done; \
 	echo "signoff: $$(( $$(date +%s) - start )) s on $$(nproc) cores, layout $(THREADS) threads, sign-off -j $(SIGNOFF_JOBS), simulator $(SIM_THREADS) threads"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
-	echo "signoff: both grades and revision 2 passed the sign-off command and every own check"
+	echo "signoff: both grades and revisions 2 and 3 passed the sign-off command and every own check"
 
-# The checks that CI runs on every landing, in order of cost.
+# The checks that CI runs on every landing, in order of cost. Revision 3 holds revision 2's
+# function and bench but for the IDCODE, so its checks on the patched copy stand for both.
 ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
     check-floorplan-fails check-scan-clocks check-scan-clocks-fails equiv equiv-fails scan-sim scan-sim-fails \
     mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
 	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@$(MAKE) --no-print-directory place check-floorplan early GRADE=1g3
 	@$(MAKE) --no-print-directory eco-scripts-fails
-	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts REVISION=rev2
+	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts place check-floorplan early REVISION=rev3
 	@echo "ci: every check passed"
 
 FORCE:

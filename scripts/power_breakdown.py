@@ -482,6 +482,9 @@ def build(args):
 
     # UNITS
     units = attribute_units(graph, list(category))
+    for name, kind in category.items():
+        if kind == "spare_cells":
+            units[name] = "spares"
     by_unit = collections.defaultdict(lambda: collections.defaultdict(empty))
     for name, kind in category.items():
         cell, *power = rows[name]
