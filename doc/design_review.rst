@@ -10,7 +10,9 @@ the Grackle-BIST interface specification. Rows R20 and R21 come from the review
 of the plan for the 1.3 GHz grade, and their fixes are in that grade's locked
 limits. Rows R22 to R25 come from the review of revision 2, and their fixes
 are in the interface specification and in revision 2's sign-off
-configuration. The Grackle-BIST specification carries
+configuration. Rows R26 to R30 come from the review of revision 3, and their
+fixes are in revision 3's layout flow, its floorplan check and the
+integration notes. The Grackle-BIST specification carries
 the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
@@ -278,6 +280,62 @@ at the commit that the README names and passed.
      - sign-off ``goals`` and ``frozen`` figures of ``grackle_bist_rev2``,
        with the bound from the trial run, recorded in the ECO's run record
        ``runs/eco_rev2.rst`` (passes)
+   * - R26
+     - About 30 clusters give about 60 spare scan flops. With their clock on
+       a tie-low net, the timer finds about 60 unclocked register pins in
+       every mode at SS and FF, and ``constrained`` has no allow list, so
+       ``grackle_bist_rev3`` could never pass. Making them dont_touch on the
+       tree instead stops the tree builder.
+     - serious
+     - The spare flops hang on the core clock with D, SI and SE tied low and
+       are not dont_touch, so the tree builder gives each the nearest leaf.
+       The spares are placed after the first global placement, fixed, so the
+       placement that CI runs for the released levels is unchanged.
+     - sign-off ``constrained`` and ``clocks`` of ``grackle_bist_rev3``
+       (passes); ``make check-floorplan REVISION=rev3`` lists 52 spare flops
+       on no chain (passes)
+   * - R27
+     - The placement step deletes tie cells without a load after scan
+       stitching, and gives loads ties of their own, so the wrapper's four
+       spare ties are gone from the routed netlist and a metal-only change
+       cannot find them.
+     - minor
+     - The eight ties carry ``keep`` in the RTL, and they and their nets are
+       dont_touch before scan stitching, whose clean-up passes over dont_touch
+       cells. They are fixed beside ``u_tap.dr_shift[28]`` to ``[31]``.
+     - ``make check-floorplan REVISION=rev3`` finds the eight ties by name in
+       the layout, and ``check-floorplan-fails`` fails on a layout with one
+       missing (passes)
+   * - R28
+     - The wrapper holds only cell instances, so its constant VERSION bits
+       would read 0% toggle coverage.
+     - minor
+     - Sign-off's coverage of this design counts lines and branches, and the
+       wrapper has neither, so it adds no point. An exclusion of the wrapper
+       fails sign-off ("this exclusion matches 0 points"), so none is listed.
+     - sign-off ``coverage`` of ``grackle_bist_rev3`` without an exclusion,
+       99.3% of lines and 98.9% of branches (passes)
+   * - R29
+     - Revision 2 needed about 64 AND-OR cells and a flop at each tile's
+       response register. Two or three clusters within 25 um hold about 20
+       gates and 3 AOI and OAI cells, enough for about ten mux bits.
+     - minor
+     - The spares serve a few gates or one or two flops at one place. A change
+       the size of revision 2 needs all layers.
+     - integration notes, section Spare cells: count and class of fix by
+       region (the table of ``scripts/spare_table.py``)
+   * - R30
+     - A load set after an extracted parasitics file is timed wrongly until
+       the file is read again, so a repair stage that read the constraints
+       after such a file would repair the 2,500 port paths without their
+       5 fF loads.
+     - minor
+     - The repair stages read the constraints again once the tree is built
+       and its wires are estimated, and estimate the wires again after them.
+       The hand-off views read the parasitics before the constraints and again
+       after them.
+     - flow-to-sign-off correlation of the ten worst setup paths on revision
+       3's routed layout (``make correlation REVISION=rev3``, passes)
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps

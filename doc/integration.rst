@@ -14,7 +14,8 @@ The block is built with ``NUM_ENGINES`` = 10, so the north edge carries ten
 collar interfaces. It comes in two speed grades, 1.06 GHz (core period 943 ps)
 and 1.3 GHz (769 ps), which differ only where section Speed grades says.
 Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
-revision 2 covers.
+revision 2 covers, and release 1.3 to revision 3, a new layout of the same
+function with spare cells (section Taking revision 3).
 
 Hand-off
 --------
@@ -77,13 +78,16 @@ clock, grade        insertion at SS    insertion at FF    port registers from me
 =================== ================== ================== ========================
 core_clk, 1.06 GHz  350 ps (334-366)   210 ps (200-220)   -13 to +14 ps
 core_clk, 1.3 GHz   348 ps (332-364)   209 ps (199-220)   -17 to +16 ps
+core_clk, rev. 3    495 ps (473-513)   265 ps (253-277)   -19 to +18 ps
 fabric_clk          66 to 68 ps        39 to 40 ps        within 1.2 ps
+fabric_clk, rev. 3  128 ps             66 ps              within 1.4 ps
 tck, 1.06 GHz       121 ps             71 ps              within 0.2 ps
 tck, 1.3 GHz        90 ps              50 ps              within 0.5 ps
+tck, rev. 3         203 ps             100 ps             within 2.3 ps
 =================== ================== ================== ========================
 
 These are the flow's figures (``make port-skew``) on the layouts of release
-1.1. Sign-off's clock check holds
+1.1 and of revision 3, whose tree is built of RVT buffers. Sign-off's clock check holds
 every register on a port path within 30 ps of its clock's mean at every corner.
 The SRAMs' clock pins lead the core registers by 90 to 115 ps at SS and 52 to
 64 ps at FF, which the macros' hold needs.
@@ -185,11 +189,13 @@ grade       workload      of it, SRAM   drop VDD   drop VSS
                           macros
 =========== ============= ============= ========== ==========
 1.06 GHz    81.9 mW       46.8 mW       1.89%      1.32%
+rev. 3      78.9 mW       46.8 mW       1.66%      1.27%
 1.3 GHz     100.2 mW      57.1 mW       2.10%      1.56%
 =========== ============= ============= ========== ==========
 
-Figures are sign-off's, from the recorded runs ``signoff_record_1g06`` and
-``signoff_record_1g3``. The macros' share includes the specification's power
+Figures are sign-off's, from the recorded runs ``signoff_record_1g06``,
+``signoff_record_rev3`` and ``signoff_record_1g3``. Revision 3 misses its
+goal of 77.0 mW (``runs/power_rev3.rst``). The macros' share includes the specification's power
 for each macro, scaled to 1.3 GHz at the same energy per access in the fast
 grade (3.07 and 1.84 mW against 2.5 and 1.5 mW). If
 the chip puts a grid of its own between the bumps and the block, the two drops
@@ -253,6 +259,65 @@ These change, and must be taken from the new package:
 ``build/rev2/handoff/``, with its own manifest, and ``make handoff`` still
 writes release 1.1's layout into ``build/handoff/``. The digests in the two
 manifests show which files differ.
+
+Taking revision 3
+-----------------
+
+Revision 3 is a new layout of revision 2's function for the 1.06 GHz grade,
+with IDCODE ``0x3047B001``, spare cells and less power. Its sign-off checks
+against release 1.1's layout that ports, pins, pin order and outline are kept.
+Registers, ports, budgets and software are those of revision 2.
+
+A chip that took the 1.06 GHz views of release 1.1 or 1.2 keeps its floorplan,
+its routes to the block, the bump plan and the port budgets. These change, and
+must be taken from the new package (``make handoff REVISION=rev3``, written
+into ``build/rev3/handoff/``):
+
+- Netlist, GDS, SPEF and Liberty views. Placement, clock tree and routing are
+  new. The core clock's insertion delay is 494.5 ps at SS and 265.0 ps at FF
+  in the flow's extraction, against 349.9 and 209.5 ps in release 1.1, and
+  the port registers stay within 19.2 ps of its mean (the specification
+  allows 30 ps).
+- Scan chain definition and test protocol. The 32 chains are stitched anew
+  (356 or 357 flops each), so the chip's scan patterns for the block must be
+  made again. The spare flops are on no chain.
+- TAP description. The BSDL, ICL and PDL carry IDCODE ``0x3047B001``.
+- Power. The workload takes 78.9 mW at TT (section Power).
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 3 carries 494 spare cells (prefix ``spare_``) in 26 clusters, one in
+each half of the strip in each of 13 columns, 1.15% of the placed cells. Every
+standard-cell site lies within 21.0 um of a cluster centre. A cluster holds
+two each of NAND2, NAND3, NOR2, NOR3, INVx2 and BUFx2, one XOR2, AOI21 and
+OAI21, two scan flops, a tie-low and a tie-high cell. Gate inputs are tied to
+the cluster's tie-low cell and outputs are open. The spare flops are clocked by
+the nearest ungated leaf of the core clock, with D, SI and SE tied low.
+
+The spares serve a fix of a few gates, or one or two flops, at one place,
+within reach of two or three clusters. A change the size of revision 2 (a
+64-bit mux in each tile) needs all layers. The table below is written by
+``make spare-table REVISION=rev3`` (``scripts/spare_table.py``) from the
+placement's cluster table, which also gives each cluster's place:
+
+======== ======== =============== ======== ======== ========== ======
+region   clusters NAND, NOR, XOR  INV, BUF AOI, OAI scan flops ties
+======== ======== =============== ======== ======== ========== ======
+west     2        18              8        4        4          4
+tile 0   6        54              24       12       12         12
+tile 1   3        27              12       6        6          6
+centre   4        36              16       8        8          8
+tile 2   5        45              20       10       10         10
+tile 3   4        36              16       8        8          8
+east     2        18              8        4        4          4
+======== ======== =============== ======== ======== ========== ======
+
+The IDCODE version comes from four tie cells beside the capture flops
+``u_tap.dr_shift[28]`` to ``[31]``, each with a spare tie of the other value
+(``u_tap.u_version.u_version_k`` and ``u_spare_k``, Grackle-BIST
+specification, section Revision 3). A metal-only change of the version moves
+the capture input of a bit from its tie to the spare beside it.
 
 Keep-outs
 ---------

@@ -11,9 +11,10 @@ Port widths below are given for the chosen count of 10. Engine ``e`` logs into
 fail log ``floor(4 * e / NUM_ENGINES)``, and its index within that log is
 ``e`` minus the lowest engine of the log.
 
-The block exists in two revisions. Revision 2 adds the signature registers
-(``LT_SIGNATURE``) and a new IDCODE version, and everything else in this
-document holds for both. Section Revisions gives which grade and release
+The block exists in three revisions. Revision 2 adds the signature registers
+(``LT_SIGNATURE``) and a new IDCODE version. Revision 3 is a new layout of
+revision 2 with its own IDCODE version. Everything else in this document holds
+for all three. Section Revisions gives which grade and release
 carries which revision.
 
 Ports
@@ -641,7 +642,8 @@ register    length update stage and its reset     captured at Capture-DR
 =========== ====== ============================== ============================
 BYPASS      1      none                           0
 IDCODE      32     none                           ``0x1047B001`` (revision 1),
-                                                  ``0x2047B001`` (revision 2)
+                                                  ``0x2047B001`` (revision 2),
+                                                  ``0x3047B001`` (revision 3)
 MBIST_CTRL  12     ``0x000`` at Test-Logic-Reset  its own update stage
 MBIST_STAT  106    none                           the macro-BIST status below
 =========== ====== ============================== ============================
@@ -652,7 +654,8 @@ IDCODE:
 bits   field         value      meaning
 ====== ============= ========== ==========================================
 31:28  VERSION       ``0x1``,   the revision of the block
-                     ``0x2``
+                     ``0x2``,
+                     ``0x3``
 27:12  PART_NUMBER   ``0x047B`` part number
 11:1   MANUFACTURER  ``0x000``  no JEDEC manufacturer code is assigned
 0      --            1          required by IEEE 1149.1
@@ -719,7 +722,8 @@ run has ended. The PDL gives these steps as procedures of the block:
 procedure     arguments          operations
 ============= ================== ==================================================
 check_idcode  none               IDCODE must read the revision's value
-                                 (``0x1047B001`` or ``0x2047B001``)
+                                 (``0x1047B001``, ``0x2047B001`` or
+                                 ``0x3047B001``)
 start_mbist   macros, set        MBIST_CTRL with SELECT, SET and START set to 1
 wait_mbist    polls              MBIST_STAT until PENDING and RUNNING are 0 and
                                  VALID is 1, at most the given number of times
@@ -820,21 +824,26 @@ Revisions
 ---------
 
 The revisions differ only in the signature registers and the IDCODE. Ports,
-pins, outline, port budgets and every other register are the same.
+pins, outline, port budgets and every other register are the same. In
+revision 3 the VERSION bits come from tie cells, each with a spare tie of the
+other value beside it, so that a metal-only change can set another version.
 
 ======== ============== ================
 revision IDCODE         ``LT_SIGNATURE``
 ======== ============== ================
 1        ``0x1047B001`` not present
 2        ``0x2047B001`` present
+3        ``0x3047B001`` present
 ======== ============== ================
 
 Revision 2 of the 1.06 GHz grade is made by an ECO of that grade's routed
-layout of release 1.1, and the 1.3 GHz grade stays at revision 1:
+layout of release 1.1, and revision 3 is a new layout of revision 2's function
+with spare cells. The 1.3 GHz grade stays at revision 1:
 
 ======== ================ ================
 release  1.06 GHz grade   1.3 GHz grade
 ======== ================ ================
 1.1      revision 1       revision 1
 1.2      revision 2 (ECO) revision 1
+1.3      revision 3       revision 1
 ======== ================ ================

@@ -204,3 +204,55 @@ The ECO's runs are recorded in ``runs/eco_rev2.rst``.
 .. image:: layout_rev2_eco.png
    :alt: Revision 2, the ten SRAM macros in green and the 571 cells that the ECO added in grey
    :width: 100%
+
+Revision 3
+----------
+
+Revision 3 is a new layout of revision 2's function on the release's outline,
+pins and macro places (``flow/settings_rev3.mk``, run by ``make final
+REVISION=rev3``). It differs from the release flow in these settings:
+
+- Synthesis reads RVT first, the scan flops and every clock buffer are RVT,
+  and after each repair the Vt recovery turns SLVT to LVT and then LVT to RVT
+  on paths with more than 50 ps, with no setup given away below that floor.
+  After the tree and global routing every mode is timed at both corners and
+  must keep its setup and hold at or above zero (``flow/vt_modes.tcl``).
+- The leaves are BUFx4 in clusters of up to 40 within 60 um. The tree builder
+  still gives about 16 sinks a leaf, so 713 leaves drive 11,456 clock pins.
+- The repair stages read the constraints again once the tree's wires are
+  estimated, and the hand-off views read the parasitics first.
+- 26 spare-cell clusters are placed after scan stitching, and the eight
+  version ties beside the IDCODE capture flops.
+
+Each setting was judged at the clock tree against the power of the stage and
+its slack (``runs/power_rev3.rst``). Figures of the routed block, from the
+recorded run ``signoff_record_rev3`` and the flow's extraction:
+
+=================================  ==================================  ==================
+item                               measured                            target
+=================================  ==================================  ==================
+setup, worst (sign-off, SS)        +51.3 ps in func, capture and       0 or more
+                                   mbist, +91.7 ps in shift (``tdo``)
+hold, worst (sign-off)             FF +7.6 ps, SS +28.9 ps             0 or more
+port registers from the mean       19.2 ps (sign-off)                  within 30 ps
+core clock insertion (flow)        494.5 ps at SS, 265.0 ps at FF
+global route overflow              none                                none
+router violations                  0                                   none
+hold buffers                       5,494 cells, 402 um2, 5.2%          under 8%
+SLVT cells                         13 of 50,152                        28% at most
+power of the workload (TT)         78.88 mW                            77.0 mW (goal)
+=================================  ==================================  ==================
+
+The first picture is ``build/rev3/final/layout.png``. The second shows the
+macros, the 494 spare cells and the eight version ties alone
+(``build/rev3/final/layout_spares.png``, drawn by ``make gds REVISION=rev3``):
+two clusters in each column, one in each half of the strip, and the ties at
+the west end beside the TAP.
+
+.. image:: layout_rev3.png
+   :alt: Revision 3, ten SRAM macros in green and standard cells in grey
+   :width: 100%
+
+.. image:: layout_rev3_spares.png
+   :alt: Revision 3, the SRAM macros in green with the spare-cell clusters and version ties in grey
+   :width: 100%

@@ -845,3 +845,123 @@ Verification
 * The TAP simulation reads IDCODE ``0x2047B001``.
 * The scan shift simulation runs every chain of the ECO netlist, and the
   TAP-run macro-BIST simulation passes on it.
+
+Revision 3
+----------
+
+Revision 3 is a new layout of revision 2's function for the 1.06 GHz grade,
+drop-in for the same strip. Release 1.3 carries it, and the 1.3 GHz grade
+stays at revision 1. We respin the layout for three reasons:
+
+* Power. On revision 2 the workload draws 82.0 mW at TT. About 35 mW of that
+  is in the standard cells, twice the 18 mW that the budgets gave them.
+* Spare cells. The block has none, so every fix after tape-out needs all
+  layers, as revision 2 did.
+* Flow. In release 1.2 the repair stages read the constraints before the
+  parasitics, and the Vt recovery judges the functional mode alone.
+
+A new layout has new scan chains, a new scan DEF and a new test protocol, so a
+tester must tell it from revision 2. IDCODE VERSION is therefore 3, and this is
+the only change to the RTL.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - requirement
+   * - function
+     - Revision 2's, with no RTL change for power.
+   * - IDCODE
+     - VERSION 3 (``0x3047B001``) in the RTL and in the TAP description.
+   * - version ties
+     - The four VERSION bits come from tie cells, each with a spare tie of the
+       other value beside it. All eight keep their names from synthesis to the
+       routed netlist and are placed beside the IDCODE capture flops.
+   * - spare cells
+     - About 1% of the placed cells, in clusters within about 25 um of every
+       standard-cell site, named with one prefix, out of the scan chains.
+   * - power
+     - Workload power at most 77.0 mW at TT (82.0 mW in revision 2).
+   * - layout
+     - Ports, pins, pin order and outline of release 1.1. Placement, clock
+       tree and chains are new.
+   * - limits
+     - The locked limits of the 1.06 GHz grade, unchanged.
+
+Version ties
+~~~~~~~~~~~~
+
+The VERSION field comes from tie cells behind a wrapper of its own,
+``gb_version_ties``, as clock gates and SRAMs sit behind theirs. The TAP
+instantiates it as ``u_version`` and captures IDCODE as the four tie outputs
+above the fixed part ``0x047B001``.
+
+=== ================================ ================================
+bit tie in use                       spare beside it
+=== ================================ ================================
+0   ``u_version_0``, tie-high        ``u_spare_0``, tie-low
+1   ``u_version_1``, tie-high        ``u_spare_1``, tie-low
+2   ``u_version_2``, tie-low         ``u_spare_2``, tie-high
+3   ``u_version_3``, tie-low         ``u_spare_3``, tie-high
+=== ================================ ================================
+
+A metal-only change sets another version by moving a bit's capture input from
+its tie to the spare beside it. Nothing reads the spares, and synthesis deletes
+a cell whose output is unread, so all eight carry the ``keep`` attribute. The
+placement step deletes tie cells without a load after scan stitching, so the
+eight ties and their nets are dont_touch before it, and the ties are fixed
+beside the capture flops ``u_tap.dr_shift[28]`` to ``u_tap.dr_shift[31]``.
+
+The wrapper holds cell instances only, so it has no line or branch for the
+coverage figures, which count lines and branches. Sign-off's coverage check
+refuses an exclusion that matches no point, so the wrapper needs none.
+
+The release's RTL stays frozen. Revision 3's changes to the RTL, the testbench
+and the TAP description are patches in ``eco/rev3/``, applied on top of
+revision 2's to a copy in the build folder. The patched testbench differs from
+revision 2's only in the IDCODE that it expects, so the workload that gives
+the power figure is the same.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell clusters sit on a regular grid over the standard-cell area, one in
+each half of the strip in every column, so that every standard-cell site is
+within 25 um of a cluster. A cluster holds two NAND2, NAND3, NOR2 and NOR3
+gates, two inverters and two buffers, an AOI21, an OAI21, an XOR2, two scan
+flops, a tie-low and a tie-high cell. They serve small fixes, a few gates or
+one or two flops at one place within reach of two or three clusters. A change
+the size of revision 2 (a 64-bit mux in each tile) still needs all layers.
+
+The spares are placed after scan stitching, before the final global
+placement, in free sites nearest their grid point. They are fixed and named
+``spare_``. Gate inputs are tied to the cluster's tie-low cell, outputs are
+left open, and the gates are dont_touch. A spare flop with its clock tied low
+would leave an unclocked register in every mode, so the spare flops hang on
+the core clock and the tree builder gives each the nearest leaf. They are not
+dont_touch and stay out of the chains.
+
+Power
+~~~~~
+
+The goal is at most 77.0 mW at TT for the workload, so the cells have to go
+from about 35 to at most 30 mW. Every locked target holds as it is. The
+measures follow from a breakdown of revision 2's cell power on its routed
+netlist (``runs/power_rev2.rst``), and none changes the RTL. Vt and size
+recovery is judged in every mode at both corners, with no tolerance below the
+floor.
+
+Verification
+~~~~~~~~~~~~
+
+* The patched testbench, the TAP unit testbench and the TAP-run macro-BIST
+  simulation read IDCODE ``0x3047B001``.
+* The scan shift simulation runs every chain of the routed netlist.
+* Equivalence holds between the revision's RTL, its placed netlist and its
+  routed netlist.
+* The floorplan check finds every cluster and the eight version ties by name,
+  and checks the reach of the clusters.

@@ -7,7 +7,9 @@ is ``flow/eco_rev2.tcl`` (``make final REVISION=rev2``). It reads the release's
 database and parasitics, edits the netlist by query, legalizes the new cells
 with every release cell locked, stitches the four new flags into chains, repairs
 the new nets, routes incrementally and writes the same views as the release.
-Synthesis of the patched RTL (``build/rev2/synth``, 37,191 cells) serves only
+Synthesis of the patched RTL (``build/rev2/synth``, 37,181 cells by sign-off's
+``size``, the figure of ``runs/signoff.csv``; the synthesis log's 37,191 counts the
+ten macros too) serves only
 as the reference of the equivalence proofs. All runs used eight threads and
 take about two minutes.
 

@@ -248,3 +248,26 @@ Open and unchecked
   worst endpoints, which are those of ``func``. Recovery, removal and the
   typical corner were not compared.
 - No sign-off run was made for this note. The hand-off package was not rebuilt.
+
+Revision 3
+----------
+
+Revision 3's flow reads the constraints again in the repair stages once the
+tree's wires are estimated, and its hand-off views read the parasitics before
+the constraints (``CONSTRAINTS_AFTER_PARASITICS``). On its routed layout,
+against the recorded run ``signoff_record_rev3``, ``make correlation
+REVISION=rev3`` now gives a verdict:
+
+.. code-block:: text
+
+   correlation: func reference core_clk: g_engine[6].u_engine.read_tag[2][11]$_DFF_P_/CLK 494.5 ps, mean 494.5 ps, -0.0 ps from the mean
+   correlation: func sign-off    51.3 ps, flow    45.3 ps,   -6.0 ps  sys_boot_valid -> u_boot.record[36]$_SDFFE_PP0P_/D
+   correlation: shift sign-off   91.7 ps, flow    71.0 ps,  -20.6 ps  u_tap.tdo$_DFF_N_/QN -> tdo
+   correlation check: PASS, 6 references within 1.0 ps of the mean, 20 paths at most 2.0 ps above sign-off
+
+Every reference register lies within 0.3 ps of its clock's mean arrival, and
+all twenty paths read 1.9 to 20.6 ps below sign-off, so none of revision 3's
+paths reads optimistic. Timed in release 1.1's order on the same layout, the
+core clock's reference is 5.5 ps off the mean, which ``make correlation-fails
+REVISION=rev3`` shows failing the verdict. The released levels keep their
+flow, and their open items above stand for them.

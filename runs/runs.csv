@@ -51,3 +51,18 @@ ci_rev2_clean,2026-12-20,ci,,,,,,,".ci/run on a clean clone of 63d329b (revision
 signoff_release12_clean_1,2026-12-20,sign-off,,,,,,,"make signoff SIGNOFF_ARGS=--release on a clean checkout of f416fd2: both grades SIGNOFF PASS with the release bars and every own check, databases equal to release 1.1's; grackle_bist_rev2 SIGNOFF FAIL (gatesim, size, equiv, record): the synthesis of the patched RTL was never built before sign-off read it; its own checks passed; 5840 s"
 signoff_release12_clean,2026-12-20,sign-off,117,0,8,0,0,7723,"make signoff SIGNOFF_ARGS=--release on a clean checkout of fe9070d (release 1.2): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3 and grackle_bist_rev2 (29, 30, 30 checks), every own check; both grades' databases equal release 1.1's; hand-off packages equal the working build's; 5659 s on 15 cores; figures of revision 2"
 ci_release12_clean,2026-12-20,ci,,,,,,,".ci/run on a clean clone of fe9070d with an empty HOME: passed in 1045 s at low priority beside the clean release run"
+power_rev2_breakdown,2026-12-21,power,,,,,,,"make power-breakdown REVISION=rev2 on signoff_record_rev2: cells 35.17 mW (clock tree 8.08, flops 19.58 of which clock pins 14.34, hold 1.23, ports 1.69, other 4.48), macros 46.82 mW; runs/power_rev2.rst"
+power_rev2_vt_swap,2026-12-21,power,,,,,,,"make power-vt-swap REVISION=rev2: cells 35.167 mW as routed, 34.398 with flops and clock gates in RVT, 34.057 with the clock buffers too, 33.519 with every cell"
+cts_power_release11,2026-12-21,clock tree,86,,10,,,,"make power-estimate on release 1.1's 1.06 GHz clock-tree database with revision 2's activity: cells 35.36 mW (clock buffers 8.32, flops 19.57, hold 0.75, ports 2.12, logic 4.50), the base of the attempts below"
+cts_rev3_a,2026-12-21,clock tree,21,,10,,,,"revision 3 attempt 1 (Vt): RVT in synthesis, RVT scan flops and clock buffers, Vt recovery SL to L and L to R; leaves BUFx4 to BUFx12f, cluster 30, 40 um: cells 33.98 mW est. (clock buffers 8.48, flops 18.70, hold 0.47); 3797 hold buffers"
+cts_rev3_b,2026-12-21,clock tree,50,,10,,,,"attempt 2 (clock tree): leaves BUFx4 and BUFx6f only, 50 um, RVT balance buffers: cells 32.60 mW est. (clock buffers 7.20)"
+cts_rev3_c,2026-12-21,clock tree,41,,10,,,,"attempt 2: as b with cluster 40, 60 um: cells 32.42 mW est. (clock buffers 6.97)"
+cts_rev3_d,2026-12-21,clock tree,40,,10,,,,"attempt 2: as c with cluster 50: cells 32.38 mW est.; the builder keeps about 18 sinks a leaf, so no gain over c"
+cts_rev3_e,2026-12-21,clock tree,35,,10,,,,"attempt 2: leaves BUFx4 alone, cluster 40, 60 um: cells 32.01 mW est. (clock buffers 6.53, 948 buffers); 4154 hold buffers; kept"
+cts_rev3_f,2026-12-21,clock tree,13,,10,,,,"attempt 3 (size recovery): e with repair_timing -recover_power 100 above the 20 ps margin: cells 31.93 mW est., setup 34.9 to 13.0 ps; rejected"
+cts_rev3_g,2026-12-21,clock tree,7,,10,,,,"attempt 3 (wire length): e with placement density 0.75: cells 31.82 mW est., setup 7.1 ps at the tree; rejected"
+final_rev3_1,2026-12-21,final,40,0,8,0,0,,"revision 3 first routed layout (settings of e, 26 spare clusters, version ties): 0 overflow, 0 router violations; cells 32.44 mW est. with the extraction"
+signoff_rev3_first,2026-12-21,sign-off,51,0,8,0,0,7687,"make signoff-grade REVISION=rev3 on final_rev3_1: SIGNOFF FAIL only in goals (power 78.88 mW against 77.0) and record (no row yet); every own check passed: scan shift 32 of 32, macro BIST IDCODE 3047b001, floorplan with 26 spare clusters and 8 version ties, equivalence of placed and routed netlists"
+power_rev3_breakdown,2026-12-21,power,,,,,,,"make power-breakdown REVISION=rev3 against revision 2: cells 35.17 to 32.06 mW (clock tree -1.79, flops -0.97, hold -0.42, logic -0.28, ports +0.26, spares +0.07); flop clock pins 13.81 mW; runs/power_rev3.rst"
+correlation_rev3,2026-12-21,correlation,51,,,,,,"make correlation REVISION=rev3: references within 0.3 ps of the mean, 20 paths 1.9 to 20.6 ps below sign-off, PASS; release 1.1's order on the same layout puts the core clock's reference 5.5 ps off the mean (correlation-fails)"
+signoff_record_rev3,2026-12-21,sign-off,51,0,8,0,0,7687,"SIGNOFF OPEN grackle_bist_rev3, 28 checks passed, recorded; open: goals (power 78.88 mW, goal 77.0, in signoff/pending); setup +51.3 ps, shift +91.7 ps, hold FF +7.6 ps, SS +28.9 ps; IR VDD 1.66%, VSS 1.27%; port skew 19.2 ps"
