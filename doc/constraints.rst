@@ -66,7 +66,10 @@ Each external delay counts from the mean clock arrival at the port registers,
 which the SDC takes from the sign-off helper (``at_mean_arrival``). Before the
 clock tree is built this is the ideal clock edge. The flow must source the SDC
 again after the tree is built so that its later repair sees the same
-reference. Minimum delays are 0 everywhere.
+reference. The reference is taken as the SDC is read, from the wires known at
+that moment, so revision 3's repair stages read it once the tree's wires are
+estimated, and its hand-off views after the extracted parasitics. Minimum
+delays are 0 everywhere.
 
 What is left inside the block for clock-to-output, wire and setup is the
 period less the external delay and the setup uncertainty:

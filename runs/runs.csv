@@ -66,3 +66,5 @@ signoff_rev3_first,2026-12-21,sign-off,51,0,8,0,0,7687,"make signoff-grade REVIS
 power_rev3_breakdown,2026-12-21,power,,,,,,,"make power-breakdown REVISION=rev3 against revision 2: cells 35.17 to 32.06 mW (clock tree -1.79, flops -0.97, hold -0.42, logic -0.28, ports +0.26, spares +0.07); flop clock pins 13.81 mW; runs/power_rev3.rst"
 correlation_rev3,2026-12-21,correlation,51,,,,,,"make correlation REVISION=rev3: references within 0.3 ps of the mean, 20 paths 1.9 to 20.6 ps below sign-off, PASS; release 1.1's order on the same layout puts the core clock's reference 5.5 ps off the mean (correlation-fails)"
 signoff_record_rev3,2026-12-21,sign-off,51,0,8,0,0,7687,"SIGNOFF OPEN grackle_bist_rev3, 28 checks passed, recorded; open: goals (power 78.88 mW, goal 77.0, in signoff/pending); setup +51.3 ps, shift +91.7 ps, hold FF +7.6 ps, SS +28.9 ps; IR VDD 1.66%, VSS 1.27%; port skew 19.2 ps"
+ci_rev3_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 48edc97 (CI with revision 3, pytest from the distribution) with an empty HOME and the system Python: passed in 1201 s at low priority beside the clean release run"
+signoff_release13_clean,2026-12-21,sign-off,51,0,8,0,0,7687,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d93105e (release 1.3): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3 and grackle_bist_rev2 (29, 30, 30 checks), databases equal to release 1.2's; grackle_bist_rev3 SIGNOFF FAIL in goals alone (power 78.877 mW against 77), 29 passed, record passed, every own check passed, layout equal to the recorded one; hand-off packages equal the working build's; 8058 s on 15 cores; figures of revision 3"
