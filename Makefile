@@ -162,6 +162,18 @@ define vt_modes
 	@grep "^vt modes:" $(3)/vt_modes.log || true
 endef
 
+# The mode check must fail on the clock-tree database timed at a core period of 700 ps in func.
+vt-modes-fails:
+	@test -f $(CTS_DIR)/4_cts.odb || { echo "vt-modes-fails: FAIL, no $(CTS_DIR)/4_cts.odb"; exit 1; }
+	@! CORE_PERIOD_PS=700 STAGE_ODB=$(CTS_DIR)/4_cts.odb STAGE_PARASITICS=placement MODE_SDC=constraints/func.sdc \
+	    $(PNR_RUN) flow/vt_modes.tcl > $(BUILD)/vt_modes_bad.log 2>&1 \
+	  || { tail -5 $(BUILD)/vt_modes_bad.log; echo "vt-modes-fails: FAIL, func at 700 ps passed"; exit 1; }
+	@grep -q "vt modes: func falls below zero after the Vt recovery" $(BUILD)/vt_modes_bad.log \
+	  || { tail -5 $(BUILD)/vt_modes_bad.log; echo "vt-modes-fails: FAIL, the check failed for another reason"; exit 1; }
+	@echo "vt-modes-fails: PASS, $$(grep '^vt modes: func setup' $(BUILD)/vt_modes_bad.log)"
+
+.PHONY: vt-modes-fails
+
 # CLOCK TREE
 CTS_DIR            = $(BUILD)/cts
 CTS_INPUTS         = $(PLACE_DIR)/3_place.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl \

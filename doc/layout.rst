@@ -217,6 +217,8 @@ REVISION=rev3``). It differs from the release flow in these settings:
   on paths with more than 50 ps, with no setup given away below that floor.
   After the tree and global routing every mode is timed at both corners and
   must keep its setup and hold at or above zero (``flow/vt_modes.tcl``).
+  ``make vt-modes-fails REVISION=rev3`` shows the check stopping on the
+  clock-tree database timed in func at 700 ps (setup -193.5 ps).
 - The leaves are BUFx4 in clusters of up to 40 within 60 um. The tree builder
   still gives about 16 sinks a leaf, so 713 leaves drive 11,456 clock pins.
 - The repair stages read the constraints again once the tree's wires are

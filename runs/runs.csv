@@ -68,3 +68,4 @@ correlation_rev3,2026-12-21,correlation,51,,,,,,"make correlation REVISION=rev3:
 signoff_record_rev3,2026-12-21,sign-off,51,0,8,0,0,7687,"SIGNOFF OPEN grackle_bist_rev3, 28 checks passed, recorded; open: goals (power 78.88 mW, goal 77.0, in signoff/pending); setup +51.3 ps, shift +91.7 ps, hold FF +7.6 ps, SS +28.9 ps; IR VDD 1.66%, VSS 1.27%; port skew 19.2 ps"
 ci_rev3_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 48edc97 (CI with revision 3, pytest from the distribution) with an empty HOME and the system Python: passed in 1201 s at low priority beside the clean release run"
 signoff_release13_clean,2026-12-21,sign-off,51,0,8,0,0,7687,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d93105e (release 1.3): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3 and grackle_bist_rev2 (29, 30, 30 checks), databases equal to release 1.2's; grackle_bist_rev3 SIGNOFF FAIL in goals alone (power 78.877 mW against 77), 29 passed, record passed, every own check passed, layout equal to the recorded one; hand-off packages equal the working build's; 8058 s on 15 cores; figures of revision 3"
+vt_modes_fails_rev3,2026-12-21,clock tree,,,,,,,"make vt-modes-fails REVISION=rev3: the mode check stops on revision 3's clock-tree database timed in func at 700 ps (setup -193.5 ps), as it must"
