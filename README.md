@@ -41,7 +41,8 @@ passed 29 checks and every own check on its routed netlist, and failed the
 release bars in `goals` alone: its power of 78.88 mW misses the goal of
 77.0 mW, which stands in `signoff/pending`, so its recorded run
 (`signoff_record_rev3`) is SIGNOFF OPEN. Later commits change only the CI
-script, records and documents.
+script, records and documents, and add a target that shows the mode check of
+the Vt recovery failing (`make vt-modes-fails`).
 
 Closed: both speed grades at revision 1 (release 1.1), revision 2 of the
 1.06 GHz grade (release 1.2, an ECO of release 1.1's routed layout,
