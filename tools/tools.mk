@@ -19,6 +19,18 @@ SYNTH_SUMMARY     = grep -h "FLOW-040"
 SIM_THREADS       = 4
 sim_run           = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top $(1) $(2)
 
+# Workload activity
+# The design module runs in two states from random register values (seed 1), as in sign-off's
+# power run. In four states the registers that stay unknown never toggle, and revision 3's
+# clock-tree estimate read 3.4 mW low. Arguments: testbench top, design module, files and plusargs.
+sim_random_run    = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top $(1) --two-state=random:1 --two-state-module $(2) $(3)
+
+# The same run writes the SAIF of one instance over a window and stops at its end, with exit 1.
+# Times are in ticks of the testbench's 1 ps precision. Arguments: as above, then the instance
+# (tb.dut), the SAIF file, and the window's start and end in whole ns.
+sim_activity_run  = $(call sim_random_run,$(1),$(2),$(3)) --activity $(5) --activity-scope $(4) \
+                    --activity-from $$(( $(6) * 1000 )) -timeout $$(( $(7) * 1000 ))
+
 include tools/equiv.mk
 
 tools-versions:
