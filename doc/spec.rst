@@ -851,7 +851,8 @@ Revision 3
 
 Revision 3 is a new layout of revision 2's function for the 1.06 GHz grade,
 drop-in for the same strip. Release 1.3 carries it, and the 1.3 GHz grade
-stays at revision 1. We respin the layout for three reasons:
+stays at revision 1. We respin the layout for three reasons, and
+release 1.4 adds clock gating to its RTL:
 
 * Power. On revision 2 the workload draws 82.0 mW at TT. About 35 mW of that
   is in the standard cells, twice the 18 mW that the budgets gave them.
@@ -861,8 +862,11 @@ stays at revision 1. We respin the layout for three reasons:
   parasitics, and the Vt recovery judges the functional mode alone.
 
 A new layout has new scan chains, a new scan DEF and a new test protocol, so a
-tester must tell it from revision 2. IDCODE VERSION is therefore 3, and this is
-the only change to the RTL.
+tester must tell it from revision 2. IDCODE VERSION is therefore 3. Release
+1.3's layout of revision 3 missed its power goal, because the clock pins of
+the macros and of most flops toggle in every cycle of the workload. Release 1.4
+gates them in the RTL (Clock gating of revision 3, below). Function is
+revision 2's, cycle for cycle, at every port and register.
 
 Requirements
 ~~~~~~~~~~~~
@@ -874,7 +878,7 @@ Requirements
    * - item
      - requirement
    * - function
-     - Revision 2's, with no RTL change for power.
+     - Revision 2's, cycle for cycle at every port and register.
    * - IDCODE
      - VERSION 3 (``0x3047B001``) in the RTL and in the TAP description.
    * - version ties
@@ -885,7 +889,12 @@ Requirements
      - About 1% of the placed cells, in clusters within about 25 um of every
        standard-cell site, named with one prefix, out of the scan chains.
    * - power
-     - Workload power at most 77.0 mW at TT (82.0 mW in revision 2).
+     - Workload power at most 55.0 mW at TT (82.0 mW in revision 2).
+   * - clock gating
+     - Each macro's clock gated by its chip enable, and register groups of 16
+       flops or more that hold unless one condition loads them gated by that
+       condition. One level of gates, each on the free core clock with
+       ``scan_en`` on its test enable.
    * - layout
      - Ports, pins, pin order and outline of release 1.1. Placement, clock
        tree and chains are new.
@@ -945,15 +954,90 @@ would leave an unclocked register in every mode, so the spare flops hang on
 the core clock and the tree builder gives each the nearest leaf. They are not
 dont_touch and stay out of the chains.
 
+Clock gating of revision 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is a ``gb_clock_gate`` written in the RTL, so the gated net keeps
+its name from the RTL to the routed netlist. Each takes the free core clock,
+not the output of its unit's gate, and ANDs its unit's gate enable into its
+own. A gate behind another gate would get no tree from the clock stage. Every
+gate takes ``scan_en`` on its test enable, so shift clocks every chain flop and
+every macro as before. A gated group loads on every edge of its gate, and the
+gate replaces the hold mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 50
+
+   * - gate
+     - gates
+     - flops a gate
+     - enable
+   * - ``u_sram.u_clock_gate`` in each SRAM wrapper
+     - 10
+     - one macro
+     - the chip enable that the macro receives (the collar's March generator
+       in macro BIST, the store's own chip enable otherwise)
+   * - ``g_entry[i].u_clock_gate`` in each engine, one for each fail-FIFO
+       entry
+     - 40
+     - 29
+     - engine gate enable, a push, and the write pointer on entry ``i``
+   * - ``g_mask[h].u_clock_gate`` in each controller, one for each X-mask
+       half
+     - 8
+     - 64
+     - controller gate enable, and the parameter-block read of that half
+       (``load_q[3]``, ``load_q[4]``)
+   * - ``u_request_gate`` in ``u_regs``
+     - 1
+     - 47
+     - idle state and the synchronized request
+   * - ``u_decode_gate`` in ``u_regs``
+     - 1
+     - 23
+     - decode state
+   * - ``u_window_gate`` in ``u_regs``
+     - 1
+     - 77
+     - execute state, out of core reset
+
+The macros' read data holds while the chip enable is low, so a macro without
+an edge changes no value. Its chip enable is known from the second cycle of
+core reset. None of the gated groups has a reset. The FIFO entries and the
+mask halves are loaded only while their unit's gate is open, so the extra term
+changes no edge. It keeps every gate's enable inside its unit's.
+
+The candidates that the breakdown named and that stay ungated:
+
+* The response registers of the stores and the tiles' ``access_rsp_out`` load
+  in every cycle and must return to zero in the cycle after they answer, since
+  the response buses are ORed. Gated with the load condition, a register would
+  keep its word and corrupt the next read of another store.
+* The tiles' ``dispatch_out`` and ``access_out``. The sequencer clears the
+  dispatch fields at core reset without a valid bit, and the owner register
+  loads the access fields in every cycle from the boot port or the window, so
+  neither has one load condition. A gate would need a reset flag one cycle
+  late and would change the registers' contents in some cycles.
+* The status mirrors of ``u_regs`` (248 flops) load in every cycle, so they
+  have no hold to replace. An enable on a change of status would need a
+  compare over all 248 bits.
+* ``window_low`` and ``bus_rdata`` of ``u_regs`` (32 flops each) load on
+  branches of the execute and wait steps, and stay in the state machine.
+* Port registers keep the clocks they have, behind the engine and controller
+  gates, so the port skew does not depend on where the new gates stand.
+* The engines' ``failing_entry`` and the controllers' ``lt_so_q`` load in every
+  cycle.
+
 Power
 ~~~~~
 
-The goal is at most 77.0 mW at TT for the workload, so the cells have to go
-from about 35 to at most 30 mW. Every locked target holds as it is. The
-measures follow from a breakdown of revision 2's cell power on its routed
-netlist (``runs/power_rev2.rst``), and none changes the RTL. Vt and size
-recovery is judged in every mode at both corners, with no tolerance below the
-floor.
+The goal is at most 55.0 mW at TT for the workload. The macros' views charge
+every clock edge, enabled or not, so ungated they draw 28.5 mW of their
+46.8 mW in clock power while their chip enables are asserted in under 0.1% of
+the workload's cycles. Gating them and about 1,800 static flops gives about
+46 mW. Every locked target holds as it is. Vt and size recovery is judged in
+every mode at both corners, with no tolerance below the floor.
 
 Verification
 ~~~~~~~~~~~~
@@ -964,4 +1048,10 @@ Verification
 * Equivalence holds between the revision's RTL, its placed netlist and its
   routed netlist.
 * The floorplan check finds every cluster and the eight version ties by name,
-  and checks the reach of the clusters.
+  and checks the reach of the clusters. It also finds each macro's clock pin
+  driven by the gate of its own wrapper.
+* The response-bus testbench reads two stores back to back after each kind of
+  read, and after a core reset in the cycle after a read. It fails on a copy
+  whose response registers are gated by their load condition.
+* The four-state reset check starts every gate's latch unknown and finds no
+  control output unknown after reset.

@@ -36,7 +36,8 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 3 is a new layout of the 1.06 GHz grade and a drop-in for release 1.1: the same ports, pins, pin order and outline"
 
 # POWER
-# Revision 2 reads 82.0 mW on the same workload, about 35 mW of it in the standard cells.
+# Revision 2 reads 82.0 mW on the same workload. With the macros and the static register groups
+# gated, the estimate is about 46 mW.
 [[goal]]
 figure = "power_mw"
-max = 77.0
+max = 55.0
