@@ -184,7 +184,8 @@ CTS_VARIABLES      = CORE_CLOCK_PORT CLOCK_PORTS PORT_BUFFER SMALL_CLOCK_PORTS C
                      CLOCK_CLUSTER_DIAMETER CLOCK_PAD_BUFFER CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS \
                      HOLD_MODE_SDCS MACRO_CLOCK_LEAD MACRO_CLOCK_CORNER MACRO_CLOCK_TOLERANCE MACRO_HALO_X MACRO_HALO_Y \
                      CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS \
-                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE CONSTRAINTS_AFTER_PARASITICS POWER_RECOVER_PERCENT
+                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE VT_RECOVER_UNTIMED_MARGIN CONSTRAINTS_AFTER_PARASITICS \
+                     POWER_RECOVER_PERCENT MACRO_CLOCK_GATES
 CTS_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(CTS_VARIABLES))
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/3_place.odb FORCE
@@ -209,7 +210,7 @@ GRT_DIR            = $(BUILD)/grt
 GRT_INPUTS         = $(CTS_DIR)/4_cts.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/global_route.tcl flow/vt_recover.tcl \
                      $(if $(VT_MODE_SDCS),flow/vt_modes.tcl $(VT_MODE_SDCS))
 GRT_VARIABLES      = VT_MODE_SDCS GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS VT_RECOVER_MARGIN FILL_CELLS \
-                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE CONSTRAINTS_AFTER_PARASITICS
+                     VT_RECOVER_STEPS VT_RECOVER_TOLERANCE VT_RECOVER_UNTIMED_MARGIN CONSTRAINTS_AFTER_PARASITICS
 GRT_SETTINGS       = $(call settings_of,$(TIMING_VARIABLES) $(GRT_VARIABLES))
 
 $(GRT_DIR)/inputs.sha: $(CTS_DIR)/4_cts.odb FORCE
@@ -497,15 +498,17 @@ slvt-report: $(SLVT_REPORT_ODB)
 
 # POWER ESTIMATE AT A STAGE
 # Power at TT by category (clock buffers, clock gates, flops, hold buffers, port buffers, other
-# logic) of a stage's database, with the pin activity of a sign-off power run. New cells take the
-# activity that the timer propagates, so it judges measures against each other, not the figure.
+# logic) of a stage's database, with the pin activity of a sign-off power run, or with that of the
+# workload run on the stage's netlist where POWER_STAGE_ACTIVITY is 1. Cells that the activity
+# does not name take the activity that the timer propagates, so with sign-off's activity the
+# estimate judges measures against each other, not the figure.
 POWER_STAGE_ODB   ?= $(CTS_DIR)/4_cts.odb
 POWER_PARASITICS  ?= placement
-POWER_ACTIVITY    ?= build/rev2/signoff/record/activity/activity.tcl
+POWER_ACTIVITY    ?= $(if $(filter 1,$(POWER_STAGE_ACTIVITY)),$(ACTIVITY_DIR)/activity.tcl,build/rev2/signoff/record/activity/activity.tcl)
 
 power-estimate:
 	@test -f $(POWER_STAGE_ODB) || { echo "power estimate: no $(POWER_STAGE_ODB)"; exit 1; }
-	@test -f $(POWER_ACTIVITY) || { echo "power estimate: no activity $(POWER_ACTIVITY)"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "power estimate: no activity $(POWER_ACTIVITY)$(if $(filter 1,$(POWER_STAGE_ACTIVITY)), (make power-activity ACTIVITY_STAGE=$(ACTIVITY_STAGE)))"; exit 1; }
 	FLOW_SDC=constraints/func.sdc STAGE_ODB=$(POWER_STAGE_ODB) STAGE_PARASITICS=$(POWER_PARASITICS) \
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) $(PNR_RUN) flow/power_estimate.tcl > $(basename $(POWER_STAGE_ODB))_power.log 2>&1 \
 	  || { tail -5 $(basename $(POWER_STAGE_ODB))_power.log; exit 1; }
@@ -614,9 +617,10 @@ check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
 check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_DIR)/plan.json --floorplan-def $(CHECK_PLAN_DIR)/2_floorplan.def \
 	  --def $(CHECK_LAYOUT).def --chains $(CHAIN_TABLE) --config flow/settings.mk \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --start-tolerance $(START_UTILIZATION_TOLERANCE) \
 	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX) --spare-reach $(SPARE_REACH) --spare-table $(SPARE_TABLE) \
-	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT))
+	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT)) \
+	  $(if $(filter 1,$(MACRO_CLOCK_GATES)),--macro-gates)
 
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
 # that it breaks, and not on a crash.
@@ -629,6 +633,12 @@ BAD_FLOORPLAN_HITS = "starting utilization" "R0 or MY" "flush with north" "each 
 BAD_SPARES         = tests/cases/bad_spares
 BAD_SPARES_HITS    = "cluster spare_c01 missing" "every site within 25 um of a cluster" "every spare_ cell in the table" \
                      "spares: fixed" "no spare flop on a scan chain" "8 VERSION ties by name"
+
+# The macro gate case clocks tile 0's macro through its own gate, tile 1's straight from a trunk
+# buffer, tile 2's through a gate that also clocks a register, and tile 3's through the gate of
+# another wrapper.
+BAD_MACRO_GATES    = tests/cases/bad_macro_gates
+BAD_MACRO_GATES_HITS = "g_tile\[1\].* not a clock gate" "g_tile\[2\].* also drives" "g_tile\[3\].* outside"
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)
@@ -653,6 +663,19 @@ check-floorplan-fails:
 	    || { cat $(BUILD)/check_spares_bad.log; echo "check-floorplan-fails: missed $$hit"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: the spares case, with cluster spare_c01 removed, failed on each broken target"
+	@! python3 scripts/check_floorplan.py --plan $(BAD_MACRO_GATES)/plan.json \
+	    --floorplan-def $(BAD_MACRO_GATES)/floorplan.def --def $(BAD_MACRO_GATES)/place.def \
+	    --chains $(BAD_MACRO_GATES)/scan_chains.json --config $(BAD_MACRO_GATES)/config.mk \
+	    --lef $(BAD_MACRO_GATES)/cells.lef --macro-gates > $(BUILD)/check_macro_gates_bad.log 2>&1 \
+	  || { cat $(BUILD)/check_macro_gates_bad.log; echo "check-floorplan-fails: the bad macro gate case passed"; exit 1; }
+	@for hit in $(BAD_MACRO_GATES_HITS); do \
+	  grep -q "^FAIL.*$$hit" $(BUILD)/check_macro_gates_bad.log \
+	    || { cat $(BUILD)/check_macro_gates_bad.log; echo "check-floorplan-fails: missed $$hit"; exit 1; }; \
+	done
+	@grep -q "^PASS macro g_tile\[0\].*clock from its own gate" $(BUILD)/check_macro_gates_bad.log \
+	  || { cat $(BUILD)/check_macro_gates_bad.log; echo "check-floorplan-fails: the gated macro of tile 0 failed"; exit 1; }
+	@grep "clock from its own gate" $(BUILD)/check_macro_gates_bad.log
+	@echo "check-floorplan-fails: the macro gate case failed on tiles 1 to 3 alone"
 
 # The spare cells by region, for the integration notes, from the cluster table of placement.
 spare-table: $(PLACE_DIR)/3_place.odb scripts/spare_table.py
@@ -859,6 +882,44 @@ mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 
 .PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails mbist-sim mbist-sim-fails
 
+# WORKLOAD ACTIVITY OF A STAGE
+# Pin activity of a stage's netlist (ACTIVITY_STAGE is synth, place, cts or final) on the
+# testbench's workload run, in the form of sign-off's activity file, so that the power estimate
+# sees the clock gates of that netlist. The first run gives the verdict and the workload's
+# window, which the testbench prints, and the second counts toggles over that window alone.
+ACTIVITY_STAGE    ?= cts
+ACTIVITY_NETLIST_synth = $(SYNTH_NETLIST)
+ACTIVITY_NETLIST_place = $(PLACE_DIR)/3_place.v
+ACTIVITY_NETLIST_cts   = $(CTS_DIR)/4_cts.v
+ACTIVITY_NETLIST_final = $(FINAL_DIR)/$(DESIGN_NAME).v
+ACTIVITY_NETLIST  ?= $(ACTIVITY_NETLIST_$(ACTIVITY_STAGE))
+ACTIVITY_DIR      ?= $(BUILD)/activity/$(ACTIVITY_STAGE)
+ACTIVITY_SCOPE     = grackle_bist_tb.dut
+ACTIVITY_BENCH     = $(CELL_MODELS) $(MACRO_MODELS) $(ACTIVITY_NETLIST) $(BENCH_FILES) \
+                     +test=workload +period_ns=$(BENCH_PERIOD_NS)
+
+power-activity: $(CELL_MODELS) scripts/saif_activity.py
+	@test -n "$(ACTIVITY_NETLIST)" || { echo "power-activity: FAIL, no netlist for stage $(ACTIVITY_STAGE)"; exit 1; }
+	$(call netsim_need,power-activity,$(ACTIVITY_NETLIST) $(BENCH_FILES))
+	@mkdir -p $(ACTIVITY_DIR)
+	@rm -f $(ACTIVITY_DIR)/workload.saif $(ACTIVITY_DIR)/activity.tcl
+	@status=0; timeout $(NETSIM_TIMEOUT) $(call sim_random_run,grackle_bist_tb,$(DESIGN_NAME),$(ACTIVITY_BENCH)) \
+	    > $(ACTIVITY_DIR)/workload.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || ! tail -5 $(ACTIVITY_DIR)/workload.log | grep -q "^BENCH PASS"; then \
+	    tail -20 $(ACTIVITY_DIR)/workload.log; echo "power-activity: FAIL, the workload run did not pass (exit $$status)"; exit 1; fi
+	@start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9]*\)$$/\1/p' $(ACTIVITY_DIR)/workload.log); \
+	  end=$$(sed -n 's/^FIGURE workload_end_ns \([0-9]*\)$$/\1/p' $(ACTIVITY_DIR)/workload.log); \
+	  test -n "$$start" && test -n "$$end" || { echo "power-activity: FAIL, the workload run printed no window"; exit 1; }; \
+	  status=0; timeout $(NETSIM_TIMEOUT) $(call sim_activity_run,grackle_bist_tb,$(DESIGN_NAME),$(ACTIVITY_BENCH), \
+	    $(ACTIVITY_SCOPE),$(ACTIVITY_DIR)/workload.saif,$$start,$$end) > $(ACTIVITY_DIR)/window.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ]; then tail -20 $(ACTIVITY_DIR)/window.log; echo "power-activity: FAIL, the window run ended with exit $$status"; exit 1; fi; \
+	  python3 -B scripts/saif_activity.py --saif $(ACTIVITY_DIR)/workload.saif --netlist $(ACTIVITY_NETLIST) \
+	    --scope $(ACTIVITY_SCOPE) --from-ns $$start --to-ns $$end --out $(ACTIVITY_DIR)/activity.tcl \
+	    || { echo "power-activity: FAIL, no activity file"; exit 1; }
+	@echo "power-activity: $(ACTIVITY_DIR)/activity.tcl from $(ACTIVITY_NETLIST)"
+
+.PHONY: power-activity
+
 # BOUND ASSERTIONS
 # Assertions bound inside the RTL (tb/gb_bound_checks.sv) hold the invariants on which the
 # arguments for sign-off's surviving mutants rest. Sign-off's bench may not reach inside the
@@ -1052,6 +1113,50 @@ unit: $(CELL_MODELS)
 	  else echo "unit: $$bench FAIL (exit $$status, $(UNIT_DIR)/$$bench.log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# The response bus bench must fail on two copies of revision 3 whose stores clock the data
+# register of their answer through a clock gate, each time by a stale word on the ORed bus.
+# With the read flag as enable the word of a fail-log read stays under the next boot-list
+# read. With the read or the valid flag as enable a word stays only after a reset in the cycle
+# after its read, so that copy must pass the pairs of accesses and fail the reset step.
+RESPONSE_BAD_DIR    = $(BUILD)/response_bad
+RESPONSE_READ_PATCH = tests/cases/bad_response_gate/rtl.patch
+RESPONSE_READ_HITS  = "BENCH FAIL" \
+                      "(log then list): stale word of fail log 0 on the bus: valid 1 data 0000000000123556" \
+                      "(pairs): stale word"
+RESPONSE_FLAG_PATCH = tests/cases/bad_response_gate/flag_enable.patch
+RESPONSE_FLAG_HITS  = "BENCH FAIL" "^pairs: [0-9]* pairs, ok" "(reset after a read): stale word"
+
+# Arguments: the prefix of the variables above, and the folder of the copy.
+define response_bus_bad
+	@rm -rf $(RESPONSE_BAD_DIR)/$(2)
+	@mkdir -p $(RESPONSE_BAD_DIR)/$(2)
+	@cp -r $(REV_SRC)/rtl $(RESPONSE_BAD_DIR)/$(2)/
+	@patch -s -p1 -d $(RESPONSE_BAD_DIR)/$(2) -i $(abspath $($(1)_PATCH)) \
+	  || { echo "response-bus-fails: FAIL, $($(1)_PATCH) does not apply to revision 3"; exit 1; }
+	@log=$(RESPONSE_BAD_DIR)/$(2)/run.log; status=0; \
+	  timeout 600 $(call sim_run,gb_response_bus_tb,$(CELL_MODELS) $(MACRO_MODELS) \
+	    $(patsubst $(REV_SRC)/%,$(RESPONSE_BAD_DIR)/$(2)/%,$(RTL_FILES)) $(TB_DIR)/unit/gb_response_bus_tb.sv) \
+	    > $$log 2>&1 || status=$$?; \
+	  if tail -5 $$log | grep -q "BENCH PASS"; then echo "response-bus-fails: FAIL, $(2): the bench passed"; exit 1; fi; \
+	  for hit in $($(1)_HITS); do \
+	    grep -q "$$hit" $$log \
+	      || { tail -20 $$log; echo "response-bus-fails: FAIL, $(2): no line with '$$hit' (exit $$status)"; exit 1; }; \
+	  done; \
+	  echo "response-bus-fails: $(2): $$(grep -m 1 'stale word.*valid 1' $$log)"
+endef
+
+ifeq ($(REVISION),rev3)
+response-bus-fails: $(CELL_MODELS)
+	$(call response_bus_bad,RESPONSE_READ,read_enable)
+	$(call response_bus_bad,RESPONSE_FLAG,flag_enable)
+	@echo "response-bus-fails: PASS, the bench failed on both gated copies by a stale word"
+else
+response-bus-fails:
+	@$(MAKE) --no-print-directory response-bus-fails REVISION=rev3
+endif
+
+.PHONY: response-bus-fails
 
 # FLOW AGAINST SIGN-OFF
 # The worst setup endpoints of a sign-off run, timed again on the final database with the flow's
@@ -1248,7 +1353,7 @@ ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails pla
 	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@$(MAKE) --no-print-directory place check-floorplan early GRADE=1g3
 	@$(MAKE) --no-print-directory eco-scripts-fails
-	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts place check-floorplan early REVISION=rev3
+	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts response-bus-fails place check-floorplan early REVISION=rev3
 	@echo "ci: every check passed"
 
 FORCE:

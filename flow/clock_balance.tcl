@@ -72,7 +72,8 @@ puts "clock: $pads delay buffers balance [dict size $roots] groups"
 # Each macro's own buffer gets delay buffers in front of it, until the macro's edge comes the
 # lead ahead of the registers, so that its input hold is met without buffers on its data pins.
 # The lead is set at the fast corner, where hold binds: the macros' 50 ps hold time is the same
-# at every corner, while the lead grows with the slow corner's delays.
+# at every corner, while the lead grows with the slow corner's delays. It is measured at the
+# macro pin, so a macro's own clock gate counts in it.
 set macro_scene $::env(MACRO_CLOCK_CORNER)
 set register_latency [mean [lmap pin [clock_register_pins $::env(CORE_CLOCK)] {
   clock_pin_latency $pin $::env(CORE_CLOCK) $macro_scene
@@ -83,15 +84,11 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set added 0
-  foreach iterm $macro_clock_pins {
+  foreach iterm $macro_clock_pins buffer $macro_buffers {
     if {$wanted - [clock_pin_latency [sta::db_to_sta_pin $iterm] $::env(CORE_CLOCK) $macro_scene] <= $::env(MACRO_CLOCK_TOLERANCE)} {
       continue
     }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        set entry [[$driver getInst] findITerm A]
-      }
-    }
+    set entry [$buffer findITerm A]
     set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $entry]] -buffer_cell $::env(CLOCK_PAD_BUFFER) \
       -buffer_name core_clock_macro_pad -net_name core_clock_macro_pad -location [location [$entry getInst]]]
     lappend pad_cells [sta::sta_to_db_inst $pad]

@@ -179,15 +179,30 @@ foreach iterm $sinks {
 # MACROS
 # Each macro hangs one level above its tap, through a buffer of its own beside its clock pin,
 # so that it can be brought to its lead ahead of the registers by delay alone and its pin load
-# stays off the trunk.
-foreach iterm $::macro_clock_pins {
+# stays off the trunk. A macro's own clock gate takes the pin's place on that buffer and
+# stands beside it.
+set macro_buffers {}
+set macro_gates 0
+foreach iterm $::macro_clock_pins entry $::macro_entries {
   set tap [nearest_tap [$iterm getInst]]
   set index [lsearch -exact $::macro_clock_pins $iterm]
   set box [$iterm getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set net [add_trunk_buffer core_clock_macro_$index $pin_x $pin_y [lindex $tap_parents $tap]]
-  $iterm connect $net
+  set buffer [lindex $trunk_cells end]
+  lappend macro_buffers $buffer
+  $entry connect $net
+  if {$entry ne $iterm} {
+    set gate [$entry getInst]
+    set box [$buffer getBBox]
+    lassign [free_spot [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    lappend trunk_cells $gate
+    incr macro_gates
+  }
 }
 global_connect
 puts "clock: feed of $segments buffers, [llength $tap_nets] taps at [join [lmap x $tap_xs {format %.1f $x}] {, }] um, $gate_count gates on the taps, $copies of them copies"
+puts "clock: [llength $macro_buffers] macros on buffers of their own, $macro_gates of them through their own gate"

@@ -8,13 +8,27 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, far ahead of the registers, so
-# they come off the clock now and go on the trunk with the registers.
+# they come off the clock now and go on the trunk with the registers. A macro behind a clock
+# gate of its own stays on the gate, and the gate's clock input goes on the trunk instead.
+set core_clock_net [[$block findBTerm $::env(CORE_CLOCK_PORT)] getNet]
 set macro_clock_pins {}
+set macro_entries {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+    set entry $iterm
+    foreach driver [[$iterm getNet] getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match $::env(CLOCK_GATE_CELLS) [[$gate getMaster] getName]]} {
+        set entry [$gate findITerm CLK]
+        if {[llength [[$iterm getNet] getITerms]] != 2 || [$entry getNet] ne $core_clock_net} {
+          error "clock: [$gate getName] must take the core clock and drive the clock pin of [$inst getName] alone"
+        }
+      }
+    }
     lappend macro_clock_pins $iterm
-    $iterm disconnect
+    lappend macro_entries $entry
+    $entry disconnect
   }
 }
 

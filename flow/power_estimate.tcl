@@ -20,13 +20,18 @@ if {[file exists $::env(STAGE_PARASITICS)]} {
 namespace eval ::so {}
 
 set period_s [expr {[get_property [get_clocks $::env(CORE_CLOCK)] period] * 1e-12}]
+# Sign-off's file applies its list twice, so pins are counted by name.
+array set annotated {}
 proc ::sta::set_power_pin_activity {pin density duty} {
+  set ::annotated([get_full_name $pin]) 1
   set_power_activity -pins $pin -activity [expr {$density * $::period_s}] -duty $duty -clock $::env(CORE_CLOCK)
 }
 proc ::sta::set_power_input_port_activity {port density duty} {
+  set ::annotated([get_full_name $port]) 1
   set_power_activity -input_ports $port -activity [expr {$density * $::period_s}] -duty $duty -clock $::env(CORE_CLOCK)
 }
 source $::env(POWER_ACTIVITY)
+puts "power estimate: activity of [array size annotated] pins and ports from $::env(POWER_ACTIVITY)"
 
 # CLOCK NETWORK
 # Buffers and inverters reached from the clock ports, through clock gates too.

@@ -32,6 +32,7 @@ export RESET_PORTS        = rst_core_n rst_fabric_n trst_n
 
 # FLOORPLAN
 export CORE_UTILIZATION   = 52
+START_UTILIZATION_TOLERANCE = 1.0
 export CORE_ASPECT        = 5
 export CORE_MARGIN        = 0.54
 # The outline fixed at RTL freeze, core width and height in um (die 312.498 x 63.18 um). It was
@@ -118,6 +119,9 @@ export VT_RECOVER_STEPS   = SL:L
 export VT_RECOVER_TOLERANCE = 1.0
 # Modes timed after each stage that recovers Vt (none in the release flow).
 export VT_MODE_SDCS       =
+# Setup floor (ps) of the paths that no mode of VT_MODE_SDCS times, in place of the margin
+# (empty: the margin holds for every path).
+export VT_RECOVER_UNTIMED_MARGIN =
 # Share of the paths with slack that the repair after the tree gives to power (empty: none).
 export POWER_RECOVER_PERCENT =
 export SLVT_SLACK_THRESHOLD = 100
@@ -146,6 +150,8 @@ export CLOCK_BALANCE_TOLERANCE = 12
 export MACRO_CLOCK_TOLERANCE = 7
 export CLOCK_BALANCE_ROUNDS = 12
 export MACRO_CLOCK_PIN    = clk
+# 1 where each SRAM wrapper clocks its macro through a gate of its own.
+export MACRO_CLOCK_GATES  = 0
 export MACRO_CLOCK_LEAD   = 60
 export MACRO_CLOCK_CORNER = fast
 export PORT_SKEW_LIMIT    = 30
@@ -186,3 +192,8 @@ export VIEW_MODE_SDCS     = constraints/func.sdc constraints/shift.sdc constrain
 export VIEW_TIMING_SDC    = constraints/func.sdc
 # Typical too, since the power figure is taken there.
 export VIEW_CORNERS       = slow fast typical
+
+# POWER ESTIMATE
+# 1 takes the pin activity of the workload run on the stage's own netlist (make power-activity),
+# so that clock gates added since the last sign-off run are seen. 0 takes revision 2's recorded run.
+POWER_STAGE_ACTIVITY = 0

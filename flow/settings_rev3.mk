@@ -12,6 +12,11 @@ export TYPICAL_LIBS       = $(foreach vt,RVT LVT SLVT,$(foreach kind,$(TYPICAL_L
 export FILL_CELLS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# FLOORPLAN
+# The outline is the release's, and the clock gates took the hold muxes out of about 1,800
+# flops, so the starting utilization comes out below the plan's 52%.
+START_UTILIZATION_TOLERANCE = 2.0
+
 # SCAN
 export SCAN_FLOP_FLAVOR   = R
 
@@ -31,9 +36,17 @@ export VERSION_CAPTURE_LSB = 28
 export CONSTRAINTS_AFTER_PARASITICS = 1
 
 # VT RECOVERY
-# SLVT back to LVT, then LVT to RVT, with no setup given away below the floor.
+# SLVT back to LVT, then LVT to RVT. With the macro gates the worst path (sys_boot_valid) sits
+# below the margin at the clock tree stage, so its own slack is the floor, and swaps that no
+# watched pin shows moved it by 0.003 to 0.06 ps, which stopped the stage. Half a picosecond
+# covers that and gives away nothing that sign-off can see.
 export VT_RECOVER_STEPS   = SL:L L:R
-export VT_RECOVER_TOLERANCE = 0
+export VT_RECOVER_TOLERANCE = 0.5
+# The flow's constraints time the scan_en tree into the TAP and AHB registers, which every
+# mode holds constant, and its SLVT cells sat at the margin. Paths that no mode times keep 20 ps
+# instead, the clock tree stage's repair margin, so that the repair on global routes (10 ps)
+# leaves them alone.
+export VT_RECOVER_UNTIMED_MARGIN = 20
 
 # CLOCK TREE
 # RVT buffers throughout, and BUFx4 alone at the leaves: larger leaf drivers bought no skew that
@@ -43,5 +56,11 @@ export CLOCK_LEAF_BUFFERS = BUFx4_ASAP7_75t_R
 export CLOCK_CLUSTER_SIZE = 40
 export CLOCK_CLUSTER_DIAMETER = 60
 export CLOCK_PAD_BUFFER   = BUFx4_ASAP7_75t_R
+# Each macro's clock is gated by its chip enable in the SRAM wrapper.
+export MACRO_CLOCK_GATES  = 1
 export HOLD_DELAY_CELLS   = HB*_ASAP7_75t_R
 export VT_MODE_SDCS       = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+
+# POWER ESTIMATE
+# The RTL gates the macros' clocks and register groups, which revision 2's activity cannot show.
+POWER_STAGE_ACTIVITY = 1

@@ -230,6 +230,38 @@ def check_spares(args, placed, sizes, chains, traced):
               worst, where[0], where[1], len(centres), len(spares), 100.0 * len(spares) / max(1, cells - len(spares))))
 
 
+def check_macro_gates(placed, settings, lef_pins):
+    components = placed["components"]
+    clock_pin = settings["MACRO_CLOCK_PIN"]
+    gate_cells = settings["CLOCK_GATE_CELLS"]
+    net_of = {}
+    for name, net in placed["nets"].items():
+        for connection in net["connections"]:
+            net_of[connection] = name
+    for macro in sorted(n for n, c in components.items() if c["master"].startswith("fakeram")):
+        # The wrapper is the macro's path above its generate block (u_sram above g_128x64.u_macro).
+        wrapper = macro.rsplit(".", 2)[0]
+        net = net_of.get((macro, clock_pin))
+        connections = placed["nets"][net]["connections"] if net else []
+        drivers = [(inst, pin) for inst, pin in connections
+                   if inst == "PIN" or lef_pins.get(components[inst]["master"], {}).get(pin) == "OUTPUT"]
+        others = ["%s %s" % c for c in connections if c not in drivers and c != (macro, clock_pin)]
+        if net is None or len(drivers) != 1:
+            ok, detail = False, "clock pin %s on %s, %d drivers" % (clock_pin, net or "no net", len(drivers))
+        else:
+            inst, pin = drivers[0]
+            driver, master = (pin, "port") if inst == "PIN" else (inst, components[inst]["master"])
+            if not fnmatch.fnmatchcase(master, gate_cells):
+                ok, detail = False, "driven by %s (%s), not a clock gate" % (driver, master)
+            elif not driver.startswith(wrapper + "."):
+                ok, detail = False, "driven by %s, outside %s" % (driver, wrapper)
+            elif others:
+                ok, detail = False, "%s also drives %s" % (driver, ", ".join(others[:3]))
+            else:
+                ok, detail = True, driver
+        check("macro %s: clock from its own gate" % macro, ok, detail)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
@@ -243,6 +275,8 @@ def main():
     parser.add_argument("--spare-reach", type=float, metavar="UM", help="largest distance from a site to a cluster")
     parser.add_argument("--version-ties", metavar="PATTERN", help="names of the VERSION ties and their spares")
     parser.add_argument("--version-count", type=int, metavar="N")
+    parser.add_argument("--macro-gates", action="store_true", help="each macro clocked through a gate in its wrapper")
+    parser.add_argument("--start-tolerance", type=float, default=1.0)
     args = parser.parse_args()
     if args.spares and (args.spare_table is None or args.spare_reach is None):
         parser.error("--spares needs --spare-table and --spare-reach")
@@ -286,7 +320,8 @@ def main():
         return total
 
     start_pct = 100 * start_area(start) / (core_width * core_height)
-    check("utilization: about 52% at the start", abs(start_pct - target) <= 1.0, "%.1f%%" % start_pct)
+    check("utilization: about 52%% at the start (within %.1f points)" % args.start_tolerance,
+          abs(start_pct - target) <= args.start_tolerance, "%.1f%%" % start_pct)
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"].values()
                       if not re.match(r"^(FILLER|DECAP)", c["master"]))
     check("utilization: placed design under 75%", 100 * placed_area / (core_width * core_height) < 75,
@@ -546,6 +581,8 @@ def main():
                 spread_out.append("%s over %d chains" % (port, len(used)))
         check("scan: each clock domain on as few chains as it fills", not spread_out, "; ".join(spread_out))
 
+    if args.macro_gates:
+        check_macro_gates(placed, settings, lef_pins)
     if args.spares:
         check_spares(args, placed, sizes, chains, traced)
     if args.version_ties:

@@ -1,0 +1,14 @@
+export CORE_UTILIZATION   = 52
+export MACRO_HALO_X       = 2.16
+export MACRO_HALO_Y       = 1.08
+export MIN_ROW_WIDTH      = 14
+export PINS_NORTH_SOUTH   = M5 M7
+export PINS_EAST_WEST     = M4 M6
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export POWER_LAYERS       = M8 M9
+export SCAN_CHAINS        = 0
+export SCAN_BALANCE_PCT   = 1
+export SYNC_FIRST_STAGE   = *stage_1*
+export CLOCK_GATE_CELLS   = ICG*
+export MACRO_CLOCK_PIN    = clk
