@@ -12,7 +12,9 @@ limits. Rows R22 to R25 come from the review of revision 2, and their fixes
 are in the interface specification and in revision 2's sign-off
 configuration. Rows R26 to R30 come from the review of revision 3, and their
 fixes are in revision 3's layout flow, its floorplan check and the
-integration notes. The Grackle-BIST specification carries
+integration notes. Rows R31 to R34 come from the review of revision 3's clock
+gating, and their fixes are in revision 3's RTL patch, its clock stage, its
+power estimates and a testbench of the response buses. The Grackle-BIST specification carries
 the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
@@ -336,6 +338,51 @@ at the commit that the README names and passed.
        after them.
      - flow-to-sign-off correlation of the ten worst setup paths on revision
        3's routed layout (``make correlation REVISION=rev3``, passes)
+   * - R31
+     - The clock stage takes every macro's clock pin off the clock and hangs
+       it on a trunk buffer of its own. With a gate in the SRAM wrapper the
+       gate stays on a tap and drives nothing, the balance step averages an
+       empty group, and without that step every macro runs on the free clock
+       (about 73 mW against the goal of 55.0 mW).
+     - serious
+     - Where a macro's clock pin is driven by its own gate, the gate's clock
+       pin takes the macro pin's place on the macro's trunk buffer, and the
+       gate stands beside it. The lead is still measured at the macro pin.
+       The floorplan check finds each macro's clock pin driven by the gate of
+       its own wrapper, and fails on a case where one is not.
+     - ``make check-floorplan REVISION=rev3`` and ``check-floorplan-fails``
+       (pass); sign-off ``power`` and ``clocks`` of ``grackle_bist_rev3``
+       (pass)
+   * - R32
+     - A fail-log response register gated by ``read_pending`` keeps its word
+       after the answer, so a following boot-list read of 0x100 returns
+       0x00123556. A core reset in the cycle after a read clears both flags at
+       one edge and leaves the word too.
+     - serious
+     - The response registers on the ORed buses stay ungated and load in
+       every cycle.
+     - ``tb/unit/gb_response_bus_tb.sv`` at every level (passes), and
+       ``make response-bus-fails``, where it fails on two gated copies
+       (passes); the locked testbench
+   * - R33
+     - Gates behind the engine and controller gates get no tree from the
+       clock stage, so a nested gate drives its flops directly, about 120 ps
+       of slew against 60 ps for a 64-flop mask half.
+     - serious
+     - One level of gates. Every new gate takes the free core clock and ANDs
+       its unit's gate enable into its own. Groups under 16 flops stay
+       ungated.
+     - sign-off ``clocks`` and ``electrical`` of ``grackle_bist_rev3``
+       (pass)
+   * - R34
+     - The stage estimate reads revision 2's activity by pin name, so every
+       macro and flop clock pin keeps its full rate and the estimate shows no
+       saving.
+     - minor
+     - ``make power-activity`` runs the workload on the stage's own netlist,
+       and revision 3's estimates read that activity.
+     - power record of the gated revision 3, which names the activity of each
+       figure
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps

@@ -69,3 +69,8 @@ signoff_record_rev3,2026-12-21,sign-off,51,0,8,0,0,7687,"SIGNOFF OPEN grackle_bi
 ci_rev3_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 48edc97 (CI with revision 3, pytest from the distribution) with an empty HOME and the system Python: passed in 1201 s at low priority beside the clean release run"
 signoff_release13_clean,2026-12-21,sign-off,51,0,8,0,0,7687,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d93105e (release 1.3): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3 and grackle_bist_rev2 (29, 30, 30 checks), databases equal to release 1.2's; grackle_bist_rev3 SIGNOFF FAIL in goals alone (power 78.877 mW against 77), 29 passed, record passed, every own check passed, layout equal to the recorded one; hand-off packages equal the working build's; 8058 s on 15 cores; figures of revision 3"
 vt_modes_fails_rev3,2026-12-21,clock tree,,,,,,,"make vt-modes-fails REVISION=rev3: the mode check stops on revision 3's clock-tree database timed in func at 700 ps (setup -193.5 ps), as it must"
+synth_rev3_gated,2026-12-21,synthesis,,,,,,,"revision 3 with 61 clock gates in the RTL: 35742 cells, 11408 registers (37181 cells before), the hold muxes of 1819 flops gone"
+place_rev3_gated,2026-12-21,placement,131,0,,,,7040,"gated revision 3: 32 chains of 356 to 357 flops, starting utilization 50.9% against 52% (the outline is release 1.1's)"
+cts_rev3_gated_a,2026-12-21,clock tree,15,0,10,,,,"macro gates on their macros' trunk buffers, 102 gates on taps (36 copies), 406 delay buffers balance 110 groups (113 for 42 before); the Vt recovery stopped: setup 15.458 against its floor of 15.461 ps with no tolerance, the worst path (sys_boot_valid) below the margin"
+cts_rev3_gated_b,2026-12-21,clock tree,15,0,10,,,7608,"a with a tolerance of 0.5 ps and the floor of 20 ps for paths that no mode times: 1089 SL to L, 3110 L to R, 19 SLVT; modes func 11.8, shift 64.4 ps, hold 10.0; hold buffers 5.42%; workload estimate with the stage's own activity: cells 29.92 mW, macro views 1.30 mW"
+final_rev3_gated,2026-12-21,final,31,0,7,0,,7719,"global route -110 ps on its estimate before repair, 20.2 after, no overflow; final setup 30.7, hold 6.8 ps, 15 SLVT with none above 100 ps of slack, port registers -26.3 to +24.3 ps of the mean at SS"
