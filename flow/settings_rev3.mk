@@ -36,12 +36,12 @@ export VERSION_CAPTURE_LSB = 28
 export CONSTRAINTS_AFTER_PARASITICS = 1
 
 # VT RECOVERY
-# SLVT back to LVT, then LVT to RVT. With the macro gates the worst path (sys_boot_valid) sits
-# below the margin at the clock tree stage, so its own slack is the floor, and swaps that no
-# watched pin shows moved it by 0.003 to 0.06 ps, which stopped the stage. Half a picosecond
-# covers that and gives away nothing that sign-off can see.
+# SLVT back to LVT, then LVT to RVT. Swaps that no watched pin shows move the worst path by a
+# fraction of a picosecond: with the macro gates this stopped the clock tree stage at 0.003 ps
+# below its floor and the global route stage at 0.12 ps below it. A picosecond, as in the
+# released levels, covers that, and every mode is still timed after each recovery.
 export VT_RECOVER_STEPS   = SL:L L:R
-export VT_RECOVER_TOLERANCE = 0.5
+export VT_RECOVER_TOLERANCE = 1.0
 # The flow's constraints time the scan_en tree into the TAP and AHB registers, which every
 # mode holds constant, and its SLVT cells sat at the margin. Paths that no mode times keep 20 ps
 # instead, the clock tree stage's repair margin, so that the repair on global routes (10 ps)

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/gb_fail_log.sv b/rtl/gb_fail_log.sv
---- a/rtl/gb_fail_log.sv	2026-12-21 06:05:49.700423123 +0000
-+++ b/rtl/gb_fail_log.sv	2026-12-21 06:05:49.706476844 +0000
+--- a/rtl/gb_fail_log.sv	2026-12-21 07:16:22.755493616 +0000
++++ b/rtl/gb_fail_log.sv	2026-12-21 07:16:22.777084280 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic            clk,
@@ -18,8 +18,8 @@ diff -ruN a/rtl/gb_fail_log.sv b/rtl/gb_fail_log.sv
      .func_ce        (write_enable || reading),
      .func_we        (write_enable),
 diff -ruN a/rtl/gb_lbist_ctrl.sv b/rtl/gb_lbist_ctrl.sv
---- a/rtl/gb_lbist_ctrl.sv	2026-12-21 06:05:49.701016553 +0000
-+++ b/rtl/gb_lbist_ctrl.sv	2026-12-21 06:05:49.706886911 +0000
+--- a/rtl/gb_lbist_ctrl.sv	2026-12-21 07:16:22.757719362 +0000
++++ b/rtl/gb_lbist_ctrl.sv	2026-12-21 07:16:22.778052412 +0000
 @@ -257,11 +257,22 @@
    logic [63:0]  compacted;
    logic [63:0]  misr_q;
@@ -49,8 +49,8 @@ diff -ruN a/rtl/gb_lbist_ctrl.sv b/rtl/gb_lbist_ctrl.sv
  
    always_ff @(posedge gated_clk)
 diff -ruN a/rtl/gb_list_store.sv b/rtl/gb_list_store.sv
---- a/rtl/gb_list_store.sv	2026-12-21 06:05:49.700505406 +0000
-+++ b/rtl/gb_list_store.sv	2026-12-21 06:05:49.707271691 +0000
+--- a/rtl/gb_list_store.sv	2026-12-21 07:16:22.755746179 +0000
++++ b/rtl/gb_list_store.sv	2026-12-21 07:16:22.778877857 +0000
 @@ -7,6 +7,7 @@
  ) (
    input  logic        clk,
@@ -68,9 +68,18 @@ diff -ruN a/rtl/gb_list_store.sv b/rtl/gb_list_store.sv
      .func_ce        (macro_ce),
      .func_we        (macro_we),
 diff -ruN a/rtl/gb_march_engine.sv b/rtl/gb_march_engine.sv
---- a/rtl/gb_march_engine.sv	2026-12-21 06:05:49.700576670 +0000
-+++ b/rtl/gb_march_engine.sv	2026-12-21 06:05:49.706682679 +0000
-@@ -324,9 +324,23 @@
+--- a/rtl/gb_march_engine.sv	2026-12-21 07:16:22.756008240 +0000
++++ b/rtl/gb_march_engine.sv	2026-12-21 07:16:22.777574968 +0000
+@@ -310,7 +310,7 @@
+   // FAIL FIFO
+   // A record is dropped when four entries are held at the start of its cycle,
+   // even if the head is popped in that cycle.
+-  fifo_entry_t fifo [4];
++  fifo_entry_t [3:0] fifo;
+   logic [2:0]  write_pointer;
+   logic [2:0]  read_pointer;
+   logic        fifo_empty;
+@@ -324,10 +324,27 @@
    assign push       = failing && log_enable && !fifo_full;
    assign drop       = failing && log_enable && fifo_full;
  
@@ -78,10 +87,11 @@ diff -ruN a/rtl/gb_march_engine.sv b/rtl/gb_march_engine.sv
 -    if (push) begin
 -      fifo[write_pointer[1:0]] <= failing_entry;
 +  // An entry has a gate of its own on the free clock, opened only by a push into it, so its
-+  // flops need no hold mux.
++  // flops need no hold mux. The entries are separate registers, not a memory.
 +  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
-+    logic entry_enable;
-+    logic entry_clk;
++    logic        entry_enable;
++    logic        entry_clk;
++    fifo_entry_t entry_q;
 +
 +    assign entry_enable = gate_enable && push && write_pointer[1:0] == 2'(entry);
 +
@@ -93,13 +103,16 @@ diff -ruN a/rtl/gb_march_engine.sv b/rtl/gb_march_engine.sv
 +    );
 +
 +    always_ff @(posedge entry_clk) begin
-+      fifo[entry] <= failing_entry;
++      entry_q <= failing_entry;
      end
++
++    assign fifo[entry] = entry_q;
    end
  
+   always_ff @(posedge gated_clk) begin
 diff -ruN a/rtl/gb_mbist_collar.sv b/rtl/gb_mbist_collar.sv
---- a/rtl/gb_mbist_collar.sv	2026-12-21 06:05:49.700618017 +0000
-+++ b/rtl/gb_mbist_collar.sv	2026-12-21 06:05:49.706739485 +0000
+--- a/rtl/gb_mbist_collar.sv	2026-12-21 07:16:22.756211420 +0000
++++ b/rtl/gb_mbist_collar.sv	2026-12-21 07:16:22.777717665 +0000
 @@ -9,6 +9,7 @@
  ) (
    input  logic                 clk,
@@ -119,8 +132,8 @@ diff -ruN a/rtl/gb_mbist_collar.sv b/rtl/gb_mbist_collar.sv
      .we    (macro_we),
      .addr  (macro_addr),
 diff -ruN a/rtl/gb_reg_bank.sv b/rtl/gb_reg_bank.sv
---- a/rtl/gb_reg_bank.sv	2026-12-21 06:05:49.700691485 +0000
-+++ b/rtl/gb_reg_bank.sv	2026-12-21 06:05:49.706569948 +0000
+--- a/rtl/gb_reg_bank.sv	2026-12-21 07:16:22.756489390 +0000
++++ b/rtl/gb_reg_bank.sv	2026-12-21 07:16:22.777338525 +0000
 @@ -6,6 +6,7 @@
  ) (
    input  logic             clk,
@@ -340,8 +353,8 @@ diff -ruN a/rtl/gb_reg_bank.sv b/rtl/gb_reg_bank.sv
    logic executing;
  
 diff -ruN a/rtl/gb_seed_store.sv b/rtl/gb_seed_store.sv
---- a/rtl/gb_seed_store.sv	2026-12-21 06:05:49.700732462 +0000
-+++ b/rtl/gb_seed_store.sv	2026-12-21 06:05:49.706935973 +0000
+--- a/rtl/gb_seed_store.sv	2026-12-21 07:16:22.756642006 +0000
++++ b/rtl/gb_seed_store.sv	2026-12-21 07:16:22.778159783 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic        clk,
@@ -359,8 +372,8 @@ diff -ruN a/rtl/gb_seed_store.sv b/rtl/gb_seed_store.sv
      .func_ce        (macro_ce),
      .func_we        (macro_we),
 diff -ruN a/rtl/gb_sram_sp.sv b/rtl/gb_sram_sp.sv
---- a/rtl/gb_sram_sp.sv	2026-12-21 06:05:49.700872834 +0000
-+++ b/rtl/gb_sram_sp.sv	2026-12-21 06:05:49.707049065 +0000
+--- a/rtl/gb_sram_sp.sv	2026-12-21 07:16:22.757160426 +0000
++++ b/rtl/gb_sram_sp.sv	2026-12-21 07:16:22.778412516 +0000
 @@ -5,6 +5,7 @@
    localparam int ADDR_BITS = $clog2(DEPTH)
  ) (
@@ -411,8 +424,8 @@ diff -ruN a/rtl/gb_sram_sp.sv b/rtl/gb_sram_sp.sv
        .we_in   (we),
        .addr_in (addr),
 diff -ruN a/rtl/gb_tap.sv b/rtl/gb_tap.sv
---- a/rtl/gb_tap.sv	2026-12-21 06:05:49.700797403 +0000
-+++ b/rtl/gb_tap.sv	2026-12-21 06:05:49.707141608 +0000
+--- a/rtl/gb_tap.sv	2026-12-21 07:16:22.756901411 +0000
++++ b/rtl/gb_tap.sv	2026-12-21 07:16:22.778672723 +0000
 @@ -21,7 +21,7 @@
    input  logic [79:0]  mbist_fail_addr
  );
@@ -452,7 +465,7 @@ diff -ruN a/rtl/gb_tap.sv b/rtl/gb_tap.sv
        end else if (select_stat) begin
 diff -ruN a/rtl/gb_version_ties.sv b/rtl/gb_version_ties.sv
 --- a/rtl/gb_version_ties.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/gb_version_ties.sv	2026-12-21 06:05:49.707187634 +0000
++++ b/rtl/gb_version_ties.sv	2026-12-21 07:16:22.778776948 +0000
 @@ -0,0 +1,50 @@
 +// Tie cells that give the VERSION field of IDCODE.
 +module gb_version_ties (
@@ -505,8 +518,8 @@ diff -ruN a/rtl/gb_version_ties.sv b/rtl/gb_version_ties.sv
 +
 +endmodule
 diff -ruN a/rtl/grackle_bist.sv b/rtl/grackle_bist.sv
---- a/rtl/grackle_bist.sv	2026-12-21 06:05:49.700940311 +0000
-+++ b/rtl/grackle_bist.sv	2026-12-21 06:05:49.706979845 +0000
+--- a/rtl/grackle_bist.sv	2026-12-21 07:16:22.757435691 +0000
++++ b/rtl/grackle_bist.sv	2026-12-21 07:16:22.778298783 +0000
 @@ -229,6 +229,7 @@
      .MACRO_INDEX (0)
    ) u_boot_list (
