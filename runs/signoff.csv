@@ -47,3 +47,19 @@ grackle_bist_rev2,setup_slack_ns,0.117339
 grackle_bist_rev2,synth_cells,37181
 grackle_bist_rev2,timed_endpoints,99780
 grackle_bist_rev2,wire_length_um,383971
+grackle_bist_rev3,bench_march_cycles,40960
+grackle_bist_rev3,bench_workload_end_ns,38863
+grackle_bist_rev3,bench_workload_start_ns,230
+grackle_bist_rev3,cell_area_um2,7623.15
+grackle_bist_rev3,core_area_um2,19339.1
+grackle_bist_rev3,die_area_um2,19743.6
+grackle_bist_rev3,excepted_endpoints,13774
+grackle_bist_rev3,exceptions,33
+grackle_bist_rev3,hold_slack_ns,0.006502
+grackle_bist_rev3,max_delays_ns,0.943
+grackle_bist_rev3,period_ns,0.943
+grackle_bist_rev3,power_mw,47.9594
+grackle_bist_rev3,setup_slack_ns,0.06319
+grackle_bist_rev3,synth_cells,35732
+grackle_bist_rev3,timed_endpoints,100080
+grackle_bist_rev3,wire_length_um,374622
