@@ -15,7 +15,8 @@ collar interfaces. It comes in two speed grades, 1.06 GHz (core period 943 ps)
 and 1.3 GHz (769 ps), which differ only where section Speed grades says.
 Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
 revision 2 covers, and release 1.3 to revision 3, a new layout of the same
-function with spare cells (section Taking revision 3).
+function with spare cells (section Taking revision 3). Release 1.4 completes
+revision 3 with clock gating in its RTL and a new layout.
 
 Hand-off
 --------
@@ -78,12 +79,12 @@ clock, grade        insertion at SS    insertion at FF    port registers from me
 =================== ================== ================== ========================
 core_clk, 1.06 GHz  350 ps (334-366)   210 ps (200-220)   -13 to +14 ps
 core_clk, 1.3 GHz   348 ps (332-364)   209 ps (199-220)   -17 to +16 ps
-core_clk, rev. 3    495 ps (473-513)   265 ps (253-277)   -19 to +18 ps
+core_clk, rev. 3    514 ps (494-538)   275 ps (263-288)   -19 to +17 ps
 fabric_clk          66 to 68 ps        39 to 40 ps        within 1.2 ps
-fabric_clk, rev. 3  128 ps             66 ps              within 1.4 ps
+fabric_clk, rev. 3  126 ps             65 ps              within 2.0 ps
 tck, 1.06 GHz       121 ps             71 ps              within 0.2 ps
 tck, 1.3 GHz        90 ps              50 ps              within 0.5 ps
-tck, rev. 3         203 ps             100 ps             within 2.3 ps
+tck, rev. 3         127 ps             63 ps              within 0.6 ps
 =================== ================== ================== ========================
 
 These are the flow's figures (``make port-skew``) on the layouts of release
@@ -189,13 +190,15 @@ grade       workload      of it, SRAM   drop VDD   drop VSS
                           macros
 =========== ============= ============= ========== ==========
 1.06 GHz    81.9 mW       46.8 mW       1.89%      1.32%
-rev. 3      78.9 mW       46.8 mW       1.66%      1.27%
+rev. 3      48.0 mW       18.3 mW       1.34%      0.93%
 1.3 GHz     100.2 mW      57.1 mW       2.10%      1.56%
 =========== ============= ============= ========== ==========
 
 Figures are sign-off's, from the recorded runs ``signoff_record_1g06``,
-``signoff_record_rev3`` and ``signoff_record_1g3``. Revision 3 misses its
-goal of 77.0 mW (``runs/power_rev3.rst``). The macros' share includes the specification's power
+``signoff_record_rev3_gated`` and ``signoff_record_1g3``. Revision 3 gates
+each macro's clock with its chip enable, so the macros' views charge only the
+cycles that read or write them, and meets its goal of 55.0 mW
+(``runs/power_rev3_gated.rst``). The macros' share includes the specification's power
 for each macro, scaled to 1.3 GHz at the same energy per access in the fast
 grade (3.07 and 1.84 mW against 2.5 and 1.5 mW). If
 the chip puts a grid of its own between the bumps and the block, the two drops
@@ -264,9 +267,14 @@ Taking revision 3
 -----------------
 
 Revision 3 is a new layout of revision 2's function for the 1.06 GHz grade,
-with IDCODE ``0x3047B001``, spare cells and less power. Its sign-off checks
+with IDCODE ``0x3047B001``, spare cells and clock gating. Its sign-off checks
 against release 1.1's layout that ports, pins, pin order and outline are kept.
-Registers, ports, budgets and software are those of revision 2.
+Registers, ports, budgets and software are those of revision 2, cycle for
+cycle.
+
+Release 1.3's views of revision 3 were not signed off, since that layout
+missed its power goal. Release 1.4 replaces them with the views of the gated
+layout, which must be taken whole. Nothing at the pins changes between the two.
 
 A chip that took the 1.06 GHz views of release 1.1 or 1.2 keeps its floorplan,
 its routes to the block, the bump plan and the port budgets. These change, and
@@ -274,21 +282,23 @@ must be taken from the new package (``make handoff REVISION=rev3``, written
 into ``build/rev3/handoff/``):
 
 - Netlist, GDS, SPEF and Liberty views. Placement, clock tree and routing are
-  new. The core clock's insertion delay is 494.5 ps at SS and 265.0 ps at FF
+  new. The core clock's insertion delay is 514.3 ps at SS and 275.0 ps at FF
   in the flow's extraction, against 349.9 and 209.5 ps in release 1.1, and
-  the port registers stay within 19.2 ps of its mean (the specification
-  allows 30 ps).
+  the port registers stay within 19.8 ps of its mean (the specification
+  allows 30 ps). Each SRAM is clocked through a clock gate of its own beside
+  its clock pin, 61 gates in all are new, and the netlist holds 110 clock
+  gates with the copies that the clock stage makes.
 - Scan chain definition and test protocol. The 32 chains are stitched anew
   (356 or 357 flops each), so the chip's scan patterns for the block must be
   made again. The spare flops are on no chain.
 - TAP description. The BSDL, ICL and PDL carry IDCODE ``0x3047B001``.
-- Power. The workload takes 78.9 mW at TT (section Power).
+- Power. The workload takes 48.0 mW at TT (section Power).
 
 Spare cells
 ~~~~~~~~~~~
 
 Revision 3 carries 494 spare cells (prefix ``spare_``) in 26 clusters, one in
-each half of the strip in each of 13 columns, 1.15% of the placed cells. Every
+each half of the strip in each of 13 columns, 1.19% of the placed cells. Every
 standard-cell site lies within 21.0 um of a cluster centre. A cluster holds
 two each of NAND2, NAND3, NOR2, NOR3, INVx2 and BUFx2, one XOR2, AOI21 and
 OAI21, two scan flops, a tie-low and a tie-high cell. Gate inputs are tied to

@@ -13,8 +13,9 @@ fail log ``floor(4 * e / NUM_ENGINES)``, and its index within that log is
 
 The block exists in three revisions. Revision 2 adds the signature registers
 (``LT_SIGNATURE``) and a new IDCODE version. Revision 3 is a new layout of
-revision 2 with its own IDCODE version. Everything else in this document holds
-for all three. Section Revisions gives which grade and release
+revision 2 with its own IDCODE version and, from release 1.4, clock gating,
+which changes nothing at the ports or in the registers. Everything else in
+this document holds for all three. Section Revisions gives which grade and release
 carries which revision.
 
 Ports
@@ -838,7 +839,9 @@ revision IDCODE         ``LT_SIGNATURE``
 
 Revision 2 of the 1.06 GHz grade is made by an ECO of that grade's routed
 layout of release 1.1, and revision 3 is a new layout of revision 2's function
-with spare cells. The 1.3 GHz grade stays at revision 1:
+with spare cells, and from release 1.4 with clock gates. Release 1.3's layout
+of revision 3 was not signed off, and release 1.4 replaces it. The 1.3 GHz
+grade stays at revision 1:
 
 ======== ================ ================
 release  1.06 GHz grade   1.3 GHz grade
@@ -846,4 +849,5 @@ release  1.06 GHz grade   1.3 GHz grade
 1.1      revision 1       revision 1
 1.2      revision 2 (ECO) revision 1
 1.3      revision 3       revision 1
+1.4      revision 3, gated revision 1
 ======== ================ ================

@@ -214,7 +214,11 @@ REVISION=rev3``). It differs from the release flow in these settings:
 
 - Synthesis reads RVT first, the scan flops and every clock buffer are RVT,
   and after each repair the Vt recovery turns SLVT to LVT and then LVT to RVT
-  on paths with more than 50 ps, with no setup given away below that floor.
+  on paths with more than 50 ps, with at most 1 ps of setup given away below
+  that floor for shifts that no watched pin shows. Paths that no mode times
+  (the scan_en tree into the TAP and the bridge) keep a floor of 20 ps
+  instead, which freed nine of the ten SLVT cells that release 1.3 left on
+  relaxed paths.
   After the tree and global routing every mode is timed at both corners and
   must keep its setup and hold at or above zero (``flow/vt_modes.tcl``).
   ``make vt-modes-fails REVISION=rev3`` shows the check stopping on the
@@ -225,24 +229,35 @@ REVISION=rev3``). It differs from the release flow in these settings:
   estimated, and the hand-off views read the parasitics first.
 - 26 spare-cell clusters are placed after scan stitching, and the eight
   version ties beside the IDCODE capture flops.
+- Each SRAM's own clock gate takes the macro pin's place on the macro's trunk
+  buffer and stands beside it, and the lead of 60 ps at FF is still measured
+  at the macro pin. The 66 register gates hang on the taps like the unit
+  gates, with 34 copies, and the balance step needs 392 delay buffers for 108
+  groups. The floorplan check finds each macro clocked by the gate of its own
+  wrapper.
 
 Each setting was judged at the clock tree against the power of the stage and
-its slack (``runs/power_rev3.rst``). Figures of the routed block, from the
-recorded run ``signoff_record_rev3`` and the flow's extraction:
+its slack (``runs/power_rev3.rst``, ``runs/power_rev3_gated.rst``). Figures of
+the routed block, from the recorded run ``signoff_record_rev3_gated`` and the
+flow's extraction:
 
 =================================  ==================================  ==================
 item                               measured                            target
 =================================  ==================================  ==================
-setup, worst (sign-off, SS)        +51.3 ps in func, capture and       0 or more
-                                   mbist, +91.7 ps in shift (``tdo``)
-hold, worst (sign-off)             FF +7.6 ps, SS +28.9 ps             0 or more
-port registers from the mean       19.2 ps (sign-off)                  within 30 ps
-core clock insertion (flow)        494.5 ps at SS, 265.0 ps at FF
-global route overflow              none                                none
+setup, worst (sign-off, SS)        +63.2 ps in func, capture and       0 or more
+                                   mbist, +92.6 ps in shift
+                                   (``scan_in[0]``)
+hold, worst (sign-off)             FF +6.5 ps, SS +26.6 ps             0 or more
+port registers from the mean       19.8 ps (sign-off)                  within 30 ps
+clock slew at TT                   49.0 ps (sign-off)                  60 ps
+core clock insertion (flow)        514.3 ps at SS, 275.0 ps at FF
+global route overflow              1 track over the adjusted M4        none
+                                   capacity, free tracks remain
 router violations                  0                                   none
-hold buffers                       5,494 cells, 402 um2, 5.2%          under 8%
-SLVT cells                         13 of 50,152                        28% at most
-power of the workload (TT)         78.88 mW                            77.0 mW (goal)
+hold buffers                       7,116 cells, 505 um2, 6.6%          under 8%
+SLVT cells                         16 of 50,709, none above 100 ps     28% at most
+clock gates                        76 in the RTL, 110 in the netlist
+power of the workload (TT)         47.96 mW                            55.0 mW (goal)
 =================================  ==================================  ==================
 
 The first picture is ``build/rev3/final/layout.png``. The second shows the

@@ -271,3 +271,31 @@ paths reads optimistic. Timed in release 1.1's order on the same layout, the
 core clock's reference is 5.5 ps off the mean, which ``make correlation-fails
 REVISION=rev3`` shows failing the verdict. The released levels keep their
 flow, and their open items above stand for them.
+
+The gated layout of revision 3
+------------------------------
+
+On the gated layout, against ``signoff_record_rev3_gated``, every reference
+register still lies within 0.1 ps of its clock's mean, and 19 of the 20 paths
+read 3.6 to 10.1 ps below sign-off. One shift path reads optimistic, so the
+verdict fails:
+
+.. code-block:: text
+
+   correlation: shift reference tck: u_tap.dr_shift[57]$_DFFE_PP_/CLK 127.1 ps, mean 127.1 ps, +0.0 ps from the mean
+   correlation: shift sign-off    92.6 ps, flow    95.9 ps,   +3.3 ps  scan_in[0] -> u_tap.tdo$_DFF_N_/SI
+   correlation check: FAIL shift scan_in[0] -> u_tap.tdo$_DFF_N_/SI: the flow reads +3.3 ps above sign-off
+   correlation check: FAIL, 1 of 6 references and 20 paths
+
+The path runs from the west-edge port through an input buffer and four INVx8
+to the TAP's falling-edge ``tdo`` flop. Both timers take the same reference
+arrival (138.3 ps in the flow, 138.0 ps in sign-off, which picks
+``dr_shift[25]``), so the difference lies in the wires. The flow reads each of
+the last three stages 0.8 to 0.9 ps faster than sign-off, whose extraction
+gives the last net 10.64 fF against the flow's 10.19 fF. Over the whole
+layout the two extractions do not differ by a scale: sign-off's net
+capacitance is 15% lower in the median, but higher on some nets (``tck``
+3.08 fF against 2.71 fF). Setting the cuts' resistance as sign-off does left
+this path's figure unchanged, so that was not the cause, and it was taken out
+again. The check stays as it is and fails on this layout. Sign-off gives the
+path 92.6 ps of slack.

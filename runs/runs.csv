@@ -74,3 +74,8 @@ place_rev3_gated,2026-12-21,placement,131,0,,,,7040,"gated revision 3: 32 chains
 cts_rev3_gated_a,2026-12-21,clock tree,15,0,10,,,,"macro gates on their macros' trunk buffers, 102 gates on taps (36 copies), 406 delay buffers balance 110 groups (113 for 42 before); the Vt recovery stopped: setup 15.458 against its floor of 15.461 ps with no tolerance, the worst path (sys_boot_valid) below the margin"
 cts_rev3_gated_b,2026-12-21,clock tree,15,0,10,,,7608,"a with a tolerance of 0.5 ps and the floor of 20 ps for paths that no mode times: 1089 SL to L, 3110 L to R, 19 SLVT; modes func 11.8, shift 64.4 ps, hold 10.0; hold buffers 5.42%; workload estimate with the stage's own activity: cells 29.92 mW, macro views 1.30 mW"
 final_rev3_gated,2026-12-21,final,31,0,7,0,,7719,"global route -110 ps on its estimate before repair, 20.2 after, no overflow; final setup 30.7, hold 6.8 ps, 15 SLVT with none above 100 ps of slack, port registers -26.3 to +24.3 ps of the mean at SS"
+signoff_rev3_gated_first,2026-12-21,sign-off,56,0,7,0,0,7617,"first whole run of the gated layout: 27 passed; rtl could not read the fail FIFO's memory cell ($mem_v2) after the per-entry gates; goals failed on the pending row and record on release 1.3's figures; power 47.885 mW; own checks all passed"
+final_rev3_gated_b,2026-12-21,final,52,0,7,1,,7623,"FIFO entries as separate registers, Vt tolerance 1 ps: clock stage 392 delay buffers for 108 groups, setup 23.8 ps, hold buffers 5.46%; global route 2 tracks over the adjusted capacity at first and 1 after repair (M4 at x 130 um by the south edge, with free tracks on the edge), detailed route 0 violations; final setup 51.7, hold 6.8 ps, 16 SLVT with none above 100 ps of slack"
+signoff_record_rev3_gated,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff-grade REVISION=rev3 SIGNOFF_ARGS=--record on 63697cf: SIGNOFF PASS, 29 checks, 16 figures recorded; power 47.959 mW (goal 55.0); scan-sim, mbist-sim 3047b001, reset checks, floorplan (110 items with the macro gates), scan clocks, targets, port skew, mode paths and equivalence passed; the correlation check failed on one shift path (scan_in[0] to u_tap.tdo, flow 3.3 ps above sign-off)"
+power_breakdown_rev3_gated,2026-12-21,sign-off,,,,,,,"make power-breakdown on signoff_record_rev3_gated against release 1.3's revision 3: macros 46.82 to 18.30 mW, cells 32.06 to 29.66 mW, flop clock pins 13.81 to 11.48 mW"
+ci_rev3_gated,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 63697cf with an empty HOME: passed in 1235 s at low priority beside the recorded run"
