@@ -79,3 +79,4 @@ final_rev3_gated_b,2026-12-21,final,52,0,7,1,,7623,"FIFO entries as separate reg
 signoff_record_rev3_gated,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff-grade REVISION=rev3 SIGNOFF_ARGS=--record on 63697cf: SIGNOFF PASS, 29 checks, 16 figures recorded; power 47.959 mW (goal 55.0); scan-sim, mbist-sim 3047b001, reset checks, floorplan (110 items with the macro gates), scan clocks, targets, port skew, mode paths and equivalence passed; the correlation check failed on one shift path (scan_in[0] to u_tap.tdo, flow 3.3 ps above sign-off)"
 power_breakdown_rev3_gated,2026-12-21,sign-off,,,,,,,"make power-breakdown on signoff_record_rev3_gated against release 1.3's revision 3: macros 46.82 to 18.30 mW, cells 32.06 to 29.66 mW, flop clock pins 13.81 to 11.48 mW"
 ci_rev3_gated,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 63697cf with an empty HOME: passed in 1235 s at low priority beside the recorded run"
+signoff_release14_clean,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff SIGNOFF_ARGS=--release on a clean checkout of c9e224d (release 1.4): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2 and grackle_bist_rev3 (29, 30, 30, 30 checks); the first three's databases equal release 1.3's and revision 3's the recorded run's; every own check passed but revision 3's correlation (scan_in[0] to u_tap.tdo, flow 3.3 ps above sign-off); hand-off packages equal the working build's; 7999 s on 15 cores; figures of revision 3"

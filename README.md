@@ -13,12 +13,13 @@ grades with the same pins and outline, a core clock of 943 ps (1.06 GHz) and
 of 769 ps (1.3 GHz) at the slow corner. Revision 2 of the 1.06 GHz grade, an
 ECO of its routed layout, lets software read each logic-test signature
 (`LT_SIGNATURE`) and carries IDCODE `0x2047B001`. Revision 3 is a new layout
-of revision 2's function with IDCODE `0x3047B001`, spare cells and less power.
+of revision 2's function with IDCODE `0x3047B001`, spare cells and clock gating
+in its RTL, which takes the workload's power from 82.0 to 48.0 mW.
 
 ![Layout](doc/layout_rev3.png)
 
-Revision 3: ten SRAM macros in green, standard cells in grey. The other
-levels and revision 3's spare cells are pictured in `doc/layout.rst`.
+Revision 3 (release 1.4): ten SRAM macros in green, standard cells in grey.
+The other levels and revision 3's spare cells are pictured in `doc/layout.rst`.
 
 The design is described in `doc/spec.rst` (the specification, with floorplan,
 clocking, the derived budgets of both grades and revisions 2 and 3) and
@@ -32,60 +33,64 @@ runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.3 is commit `d93105e`.** `make signoff SIGNOFF_ARGS=--release` on
-a clean checkout of it (`signoff_release13_clean`, 8,058 s on 15 cores)
-rebuilt both speed grades, revision 2 and revision 3. The first three gave
-**SIGNOFF PASS** with the release bars (29, 30 and 30 checks, `record` among
-them), with routed databases byte for byte those of release 1.2. Revision 3
-passed 29 checks and every own check on its routed netlist, and failed the
-release bars in `goals` alone: its power of 78.88 mW misses the goal of
-77.0 mW, which stands in `signoff/pending`, so its recorded run
-(`signoff_record_rev3`) is SIGNOFF OPEN. Later commits change only the CI
-script, records and documents, and add a target that shows the mode check of
-the Vt recovery failing (`make vt-modes-fails`).
+**Release 1.4 is commit `c9e224d`.** `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout of it (`signoff_release14_clean`, 7,999 s on 15 cores)
+rebuilt both speed grades, revision 2 and the gated revision 3. All four gave
+**SIGNOFF PASS** with the release bars (29, 30, 30 and 30 checks, `record`
+among them). The routed databases of the first three are byte for byte those
+of release 1.3, and revision 3's those of its recorded run. Every own check
+passed on every routed netlist but one: revision 3's flow-to-sign-off
+correlation, which fails on one shift path, so the run ends with `failed in:
+rev3` (`runs/release_1_4.rst`). Later commits change records and documents
+only.
 
 Closed: both speed grades at revision 1 (release 1.1), revision 2 of the
-1.06 GHz grade (release 1.2, an ECO of release 1.1's routed layout,
-`runs/eco_rev2.rst`), and revision 3's layout with its spare cells, version
-ties and flow fixes. `make` still rebuilds the routed databases of both grades
-and of revision 2 byte for byte as released. Open: revision 3's power goal of 77.0 mW, at
-78.88 mW after three attempts (`signoff/pending`, `runs/power_rev3.rst`), and
-the items listed below. Release records are in `runs/release_1_1.rst`,
-`runs/release_1_2.rst` and `runs/release_1_3.rst`.
+1.06 GHz grade (release 1.2, an ECO of release 1.1's routed layout), and
+revision 3 with its clock gating (release 1.4). Release 1.3's layout of
+revision 3 missed its power goal and was never signed off. Revision 3 now
+gates each SRAM's clock with its chip enable and 1,819 static flops with their
+load conditions (61 gates in its RTL patch), and its recorded run
+`signoff_record_rev3_gated` gives **SIGNOFF PASS** with 47.96 mW against the
+goal of 55.0 mW and an empty pending list (`runs/power_rev3_gated.rst`).
+`make` still rebuilds the routed databases of both grades and of revision 2
+byte for byte as released. Open: one miss of the project's own checks on
+revision 3 (the flow-to-sign-off correlation), one track of global-route
+overflow on revision 3 before detailed routing, and the items listed below.
+Release records are in `runs/release_1_1.rst` to `runs/release_1_4.rst`.
 
 Figures are sign-off's unless the last column names a project check. Each
 level's sign-off figures come from its recorded whole run (`signoff_record_1g06`,
-`signoff_record_1g3`, `signoff_record_rev2`, `signoff_record_rev3`), and the
-project checks' from the same layouts (`final_1g06_release11`,
-`final_1g3_release11`, `eco_rev2_final` and `signoff_rev3_first` in
+`signoff_record_1g3`, `signoff_record_rev2`, `signoff_record_rev3_gated`), and
+the project checks' from the same layouts (`final_1g06_release11`,
+`final_1g3_release11`, `eco_rev2_final` and `signoff_record_rev3_gated` in
 `runs/runs.csv`).
 
 | target (specification) | limit | 1.06 GHz grade | 1.3 GHz grade | revision 2 (1.06 GHz) | revision 3 (1.06 GHz) | from |
 |---|---|---|---|---|---|---|
-| setup at SS, func, capture, mbist | >= 0 | +117.3 ps | +10.7 ps | +117.3 ps | +51.3 ps (`sys_boot_valid` to the boot record) | sign-off `slack` |
-| setup at SS, shift | >= 0 | +147.4 ps (`tdo`) | +120.4 ps (`tdo`) | +145.7 ps (`tdo`) | +91.7 ps (`tdo`) | sign-off `slack` |
-| hold, every mode, SS and FF | >= 0 | SS +27.8 ps, FF +8.1 ps | SS +26.9 ps, FF +6.8 ps | SS +27.8 ps, FF +7.9 ps | SS +28.9 ps, FF +7.6 ps (`ahb_haddr[8]`) | sign-off `slack` |
-| port registers from the mean clock arrival | 30 ps | 14.4 ps | 18.6 ps | 14.0 ps | 19.2 ps | sign-off `clocks` |
+| setup at SS, func, capture, mbist | >= 0 | +117.3 ps | +10.7 ps | +117.3 ps | +63.2 ps (a controller's pattern count) | sign-off `slack` |
+| setup at SS, shift | >= 0 | +147.4 ps (`tdo`) | +120.4 ps (`tdo`) | +145.7 ps (`tdo`) | +92.6 ps (`scan_in[0]`) | sign-off `slack` |
+| hold, every mode, SS and FF | >= 0 | SS +27.8 ps, FF +8.1 ps | SS +26.9 ps, FF +6.8 ps | SS +27.8 ps, FF +7.9 ps | SS +26.6 ps, FF +6.5 ps (`ahb_hwdata[1]`) | sign-off `slack` |
+| port registers from the mean clock arrival | 30 ps | 14.4 ps | 18.6 ps | 14.0 ps | 19.8 ps | sign-off `clocks` |
 | ten-operation March pass, 4,096 words | <= 41,000 cycles | 40,960 | 40,960 | 40,960 | 40,960 | bench `workload` |
-| cells | bar 150,000 (1.3 GHz: 111,000) | 37,063 synthesized, 49,826 placed | 37,517, 50,823 | 37,181, 50,397 | 37,181, 50,152 | sign-off `size`, `placement` |
+| cells | bar 150,000 (1.3 GHz: 111,000) | 37,063 synthesized, 49,826 placed | 37,517, 50,823 | 37,181, 50,397 | 35,732, 50,709 | sign-off `size`, `placement` |
 | ECO: cells added, moved, removed, resized; nets rerouted | goals 600, 0, 0, 0; 1,400 | | | 571, 0, 0, 0; 1,303 | | sign-off `frozen`, `goals` |
 | outline, ports, pins, pin order | die area <= 19,744 um2 | 312.498 x 63.18 um | frozen against the 1.06 GHz layout | frozen against release 1.1 | frozen against release 1.1 | sign-off `goals`, `frozen` |
-| global-route overflow before detailed routing | none | 0 | 0 | 0 | 0 | flow |
-| SLVT share | <= 28% of cells | 0 cells | 26 (0.1%) | 0 cells | 13 (0.03%) | `make check-targets` |
-| SLVT cells on paths with more than 100 ps of slack | reported | none | none | none | 10 of 13 (9 in the TAP) | flow's final report |
-| hold buffers | < 8% of cell area | 6.0% | 6.5% | 6.0% | 5.2% (5,494) | `make check-targets` |
+| global-route overflow before detailed routing | none | 0 | 0 | 0 | 1 track over the adjusted M4 capacity, with free tracks (missed) | flow |
+| SLVT share | <= 28% of cells | 0 cells | 26 (0.1%) | 0 cells | 16 (0.03%), none above 100 ps of slack | `make check-targets`, flow |
+| hold buffers | < 8% of cell area | 6.0% | 6.5% | 6.0% | 6.6% (7,116) | `make check-targets` |
 | scan chains | longest within 1% of shortest | 355 to 356 flops | the same | 355 to 357 | 356 to 357, spares out | `make check-floorplan` |
-| spare cells | about 1%, every site within 25 um | | | | 494 in 26 clusters (1.15%), 21.0 um; 8 version ties | `make check-floorplan` |
+| spare cells | about 1%, every site within 25 um | | | | 494 in 26 clusters (1.19%), 21.0 um; 8 version ties | `make check-floorplan` |
+| clock gates | one level, every macro by its own | 15 in the RTL | 15 | 15 | 76 in the RTL, each macro by its own, 110 in the netlist | `make check-floorplan` |
 | scan shift under the protocol's waveform | every chain | 32 of 32 | 32 of 32 | 32 of 32 | 32 of 32 | `make scan-sim` |
 | TAP-run macro BIST, IDCODE | passes | `1047b001` | `1047b001` | `2047b001` | `3047b001` | `make mbist-sim` |
-| static IR drop at peak load | <= 2.4% per rail | VDD 1.89%, VSS 1.32% | 2.10%, 1.56% | 1.89%, 1.32% | 1.66%, 1.27% | sign-off `ir` |
-| power of the workload (estimate) | revision 3: goal 77.0 mW | 81.9 mW at TT | 100.2 mW | 82.0 mW | 78.88 mW (open) | sign-off `power`, `goals` |
+| static IR drop at peak load | <= 2.4% per rail | VDD 1.89%, VSS 1.32% | 2.10%, 1.56% | 1.89%, 1.32% | 1.34%, 0.93% | sign-off `ir` |
+| power of the workload (estimate) | revision 3: goal 55.0 mW | 81.9 mW at TT | 100.2 mW | 82.0 mW | 47.96 mW | sign-off `power`, `goals` |
 | coverage | 90% lines and branches | 99.3%, 98.9% | 99.3%, 98.9% | 99.3%, 98.9% | 99.3%, 98.9% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | the same | the same | sign-off `mutants` |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| equivalence | proved | placed and routed netlists | the same | synthesis against RTL, ECO netlist against synthesis | placed and routed netlists | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco` |
-| flow against sign-off, ten worst setup paths | reference within 1 ps, flow at most 2 ps above | | | | 0.3 ps; 1.9 to 20.6 ps below | `make correlation` |
-| Liberty views against the block | our tolerance: 2 ps | within 0.7 ps | within 0.7 ps | within 0.7 ps | within 1.0 ps | `make view-check` |
+| equivalence | proved | placed and routed netlists | the same | synthesis against RTL, ECO netlist against synthesis | RTL, synthesis, placed and routed netlists | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco` |
+| flow against sign-off, ten worst setup paths | reference within 1 ps, flow at most 2 ps above | | | | 0.1 ps; one shift path 3.3 ps above (missed) | `make correlation` |
+| Liberty views against the block | our tolerance: 2 ps | within 0.7 ps | within 0.7 ps | within 0.7 ps | within 1.1 ps | `make view-check` |
 
 The SRAMs have a typical timing view only, so every figure that rests on them
 (macro paths, power and IR drop) is an estimate. RTL freeze is declared at
@@ -95,14 +100,26 @@ folder.
 
 ## Open items
 
-- Revision 3's power is 78.88 mW against the goal of 77.0 mW. Three attempts
-  judged at the clock tree (Vt, clock tree, sizes and wires of relaxed logic)
-  took the cells from 35.17 to 32.06 mW. The flops' clock pins (13.8 mW) and
-  the macros' views and estimate (46.8 mW) do not move in the layout. Clock
-  gating, proposed for the RTL with its estimate, would be needed
-  (`runs/power_rev3.rst`, `runs/power_rev2.rst`). The goal stands in
-  `signoff/pending`, so revision 3 is SIGNOFF OPEN and cannot pass the release
-  bars.
+- The flow-to-sign-off correlation fails on revision 3's gated layout: the
+  flow reads the shift path from `scan_in[0]` to the TAP's `tdo` flop 3.3 ps
+  above sign-off (limit 2 ps), from differences between the two extractions
+  on its wires. Sign-off gives the path 92.6 ps of slack. The check stays and
+  fails (`runs/flow_signoff_correlation.rst`), so `make signoff` reports it.
+- Global routing of revision 3 ends one track over the adjusted capacity of
+  one M4 edge (the router reserves 10% of M4), where free tracks remain, and
+  detailed routing then finished with no violation. The target of no overflow
+  before detailed routing is missed by that track.
+- Revision 3's Vt recovery takes a setup tolerance of 1 ps, as the released
+  levels do. Without it the stages stopped 0.003 ps and 0.12 ps under their
+  floors on shifts that no watched pin shows.
+- The equivalence tool proves revision 3's gated RTL, synthesis and routed
+  netlist against each other, but gave no proof of the gated synthesis against
+  release 1.3's ungated revision 3 RTL (`tools/README.rst`). That revision 3's
+  function is unchanged cycle for cycle rests on the locked testbench, the
+  unit testbenches and the response-bus testbench.
+- The tiles' output registers, the status mirrors and the response registers
+  stay ungated (specification, section Clock gating of revision 3), so about
+  9,500 flop clock pins still toggle at full rate in the workload.
 - Two mutants of sign-off's draw survive on every revision: the seed window's
   word-address bit 7 (the 128-word seed store ignores it) and fail log 2's busy
   flag (it falls before its last engine's done event reaches the sequencer).
@@ -116,7 +133,7 @@ folder.
 - Sign-off lists the crossings of `rst_core_n` and `trst_n` in the test modes
   as scheme `other`, taken on their reason and not verified.
 - The SRAM views are typical only, so macro paths, power and drop are
-  estimates.
+  estimates. The macros' 17.0 mW is the configuration's estimate.
 - No ATPG was run, so the block's fault coverage is not known, and the
   capture rules of the scan test protocol are not verified by a test tool.
   No DEF reader other than the simulation's own has read the scan DEF, so the
@@ -126,12 +143,11 @@ folder.
   or 1687 tool is installed here, and a BSDL checker will refuse the file,
   since the block has no boundary register.
 - The released levels (both grades at revision 1, revision 2) keep their flow:
-  the Vt recovery judges the functional constraints with 1 ps of setup
-  tolerance, and the repair stages and hand-off views read the constraints
-  before the parasitics, so their port budgets count from a register up to
-  11.8 ps off the mean, and single paths read up to 2.1 ps above sign-off
-  (`runs/flow_signoff_correlation.rst`). Revision 3's flow fixes both, and
-  `make correlation REVISION=rev3` finds no path above sign-off.
+  the Vt recovery judges the functional constraints alone, and the repair
+  stages and hand-off views read the constraints before the parasitics, so
+  their port budgets count from a register up to 11.8 ps off the mean, and
+  single paths read up to 2.1 ps above sign-off
+  (`runs/flow_signoff_correlation.rst`).
 - Revision 3's spare cells are not yet used by any metal-only change, so the
   reach and the class of fix in the integration notes are as designed, not as
   tried.
@@ -155,14 +171,15 @@ early run on the placed layout, for the 1.06 GHz grade. It then takes the
 the ECO's chain-table and protocol scripts failing on bad inputs
 (`make eco-scripts-fails`), and runs revision 3's model tests, unit
 testbenches, sign-off lock, design, bench, coverage and mutant checks and
-bound assertions on its patched copy, then its placement with spare cells,
-its floorplan check and its early run. Revision 3 holds revision 2's function
-and bench but for the IDCODE, so revision 2's runs of the same checks were
+bound assertions on its patched copy, shows the response-bus testbench failing
+on two copies with gated response registers (`make response-bus-fails`), then
+runs its placement with spare cells and macro gates, its floorplan check and
+its early run. Revision 3 holds revision 2's function and bench but for the
+IDCODE and the clock gates, so revision 2's runs of the same checks were
 dropped. Each of the project's own checks has a `-fails` target that shows it
-failing on a bad input. `.ci/run` on a clean clone of `48edc97`, with an empty `HOME`
-and the system Python, passed in 1,201 s (20 minutes) on 15 cores at low
-priority beside the clean `make signoff` of release 1.3, which took 8,058 s,
-most of it in the four sign-off runs.
+failing on a bad input. `.ci/run` on a clean clone of `63697cf`, with an empty
+`HOME`, passed in 1,235 s on 15 cores at low priority beside a whole sign-off
+run of revision 3.
 
 `make signoff` builds both grades from the RTL to GDS and a hand-off package
 each, then revision 2 as an ECO of the 1.06 GHz grade and revision 3 as a new
@@ -172,7 +189,7 @@ level's own constraints, the check of each Liberty view against the block, the
 scan DEF, the test protocol, the TAP description and a manifest). It runs the
 whole sign-off command on each level and then the project's own checks on each
 routed netlist: scan shift through every chain, TAP-run macro BIST, the
-four-state reset check, floorplan (with spares and version ties for revision
+four-state reset check, floorplan (with spares, version ties and macro gates for revision
 3), scan-port clocks, SLVT share and hold buffers, port skew, each mode's worst
 paths, equivalence (for revision 2, its synthesis against its RTL and the ECO
 netlist against that synthesis) and, for revision 3, the flow-to-sign-off
@@ -184,7 +201,8 @@ with its patches applied (`make rev2-src`, `make rev3-src`, run by any target
 with `REVISION` set). Stages rebuild when their inputs' content changes.
 `build/` may be a link to a cache folder. `make power-estimate`,
 `power-breakdown` and `power-vt-swap` give the power by category of a stage's
-database or of a sign-off run.
+database or of a sign-off run, and `make power-activity` the workload activity
+of a stage's own netlist, which revision 3's estimates read.
 
 The project needs the installed sign-off command `signoff`, the open tools
 (OpenROAD, Yosys, Verilator, KLayout) and the synthesis, layout, simulation and
@@ -204,6 +222,6 @@ equivalence tools that `tools/README.rst` names with their versions and steps.
 | `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, Vt recovery, routing, GDS, ECO, view and power scripts, the common settings, the fast grade's and the revisions' |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configuration of each level, their common part, the locked limits and the pending list (revision 3's power goal) |
+| `signoff/` | the sign-off configuration of each level, their common part, the locked limits and the pending list (empty) |
 | `runs/` | the table of runs, the sign-off record and a record of each run that decided something, releases included |
 | `doc/` | specification, interface, review table, integration notes, constraints, layout, scan test protocol, netlist simulation |
