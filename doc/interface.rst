@@ -459,8 +459,10 @@ Register map
 
 Offsets are byte addresses in ``ahb_haddr``. An access to an offset that is not
 listed ends in ERROR without effect. Writes marked *key* need the interface to
-be unlocked; while it is locked they end in ERROR without effect. Reads never
-need a key. Reserved bits read as 0 and are ignored on write.
+be unlocked; while it is locked they end in ERROR without effect, and in
+revision 4 they also raise the configuration fault (section "Key and
+watchdog"). Reads never need a key. Reserved bits read as 0 and are ignored on
+write.
 
 ============= ================ ====== ====== =========================================
 offset        name             access key    contents
@@ -502,6 +504,13 @@ bit  name             meaning
 9    TEST_FAIL        as ``sys_fault[3]``
 10   START_REFUSED    the last run-time start was refused
 ==== ================ ===========================================================
+
+CFG_FAULT is set by the watchdog's expiry and, in revision 4, by a write
+refused for the key (section "Key and watchdog"). It is set in the cycle in
+which the block refuses the write, one core cycle before ``sys_fault[2]``
+rises, so a read of STATUS after a refused write always shows it. In revision
+4 software that finds CFG_FAULT set without an expiry learns that some master
+wrote a key-protected register while the interface was locked.
 
 LT_STATUS k:
 
@@ -593,6 +602,32 @@ block between them) unlocks it and starts the configuration watchdog at
   accepted or refused,
 * expiry of the watchdog locks it and raises the configuration fault
   (``sys_fault[2]``, ``STATUS.CFG_FAULT``).
+
+In revision 4 a write that the block refuses for the key also raises the
+configuration fault, and still ends in ERROR without effect. The ERROR answer
+reaches only the master that made the write, while the fault reaches the
+chip's fault collection whatever that master does. Refused means a write to
+CTRL, CFG or a store window that the register bank executes while the
+interface is not writable:
+
+* while it is locked, including the first such write after core reset and any
+  write after a run-time start has locked it,
+* in the core cycle in which the watchdog expires, when the expiry raises the
+  fault as well.
+
+The key is checked before the owner register, so a store-window write while
+the interface is locked raises the fault whether or not the owner register is
+busy. Writes to KEY are never refused. A transfer that ends in ERROR without
+being refused for the key raises nothing: a transfer that is not a word, every
+transfer while the core domain is in reset or settling after it (section
+"Core reset"), a write to a read-only register or an unmapped offset, and,
+while the interface is unlocked, a window access that is not granted because
+the owner register is not IDLE. Reads raise nothing.
+
+The fault is set in the register bank's execute step, ``sys_fault[2]`` rises one
+core cycle later, and the ERROR answer reaches the bus two to three fabric
+cycles after that (``ahb_hresp`` high), so the master receives its ERROR after
+the fault is visible. In revisions 1 to 3 a refused write raises nothing.
 
 ``CTRL.START`` asks the owner register for a run-time sequence at
 ``CFG.RUN_HEAD`` in the run-time list; if it is refused, ``STATUS.START_REFUSED``
@@ -771,6 +806,20 @@ port waits for a header. While the core domain is in reset:
 * a macro-BIST request from the TAP is not executed. A request still high when
   the core leaves reset is answered as aborted.
 
+The configuration fault is cleared by core reset. In revision 4:
+
+* A transfer answered while the core is in reset, or while the bridge still
+  sees it in reset in the first cycles after its release, is not executed and
+  raises nothing, and neither does a request that the block answers as
+  aborted. A transfer whose address phase is taken before the release is always
+  answered this way.
+* The interface is locked after core reset, so the first write to CTRL, CFG or
+  a store window that the block executes after it is refused and raises the
+  configuration fault.
+* A core reset during a refused write ends it in ERROR. If the fault was
+  already raised, the reset clears it (``sys_fault[2]`` may have been high for
+  a cycle), so the fault is clear after the reset either way.
+
 Fabric reset (``rst_fabric_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -782,6 +831,13 @@ with ``ahb_hreadyout`` low until the bridge leaves reset, and then with the
 two-cycle ERROR response. A transfer whose request was already in flight has
 no answer, and it may or may not have taken effect. The bridge leaves reset
 waiting until the core's answer to any earlier request has been withdrawn.
+
+In revision 4 a write cut in this way may have been refused for the key and
+have raised the configuration fault while the master gets no answer. The
+fault stays set through the fabric reset, so software reads STATUS to learn
+whether the cut write was refused. A write whose reset comes within its first
+data-phase cycle, before the bridge raises its request to the core, is not
+executed and raises nothing.
 
 Test reset (``trst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -824,10 +880,13 @@ mbist     0             0           functional, macro BIST running
 Revisions
 ---------
 
-The revisions differ only in the signature registers and the IDCODE. Ports,
-pins, outline, port budgets and every other register are the same. In
-revision 3 the VERSION bits come from tie cells, each with a spare tie of the
-other value beside it, so that a metal-only change can set another version.
+The revisions differ only in the signature registers, the IDCODE and, from
+revision 4, the configuration fault on a refused write (section "Key and
+watchdog"). Ports, pins, outline, port budgets and every other register are the
+same. In revision 3 the VERSION bits come from tie cells, each with a spare tie
+of the other value beside it, so that a metal-only change can set another
+version. Revision 4 is such a change: a metal-only change of revision 3's
+layout, which sets VERSION 4 from the spare ties.
 
 ======== ============== ================
 revision IDCODE         ``LT_SIGNATURE``
@@ -835,6 +894,7 @@ revision IDCODE         ``LT_SIGNATURE``
 1        ``0x1047B001`` not present
 2        ``0x2047B001`` present
 3        ``0x3047B001`` present
+4        ``0x4047B001`` present
 ======== ============== ================
 
 Revision 2 of the 1.06 GHz grade is made by an ECO of that grade's routed
@@ -843,11 +903,12 @@ with spare cells, and from release 1.4 with clock gates. Release 1.3's layout
 of revision 3 was not signed off, and release 1.4 replaces it. The 1.3 GHz
 grade stays at revision 1:
 
-======== ================ ================
-release  1.06 GHz grade   1.3 GHz grade
-======== ================ ================
-1.1      revision 1       revision 1
-1.2      revision 2 (ECO) revision 1
-1.3      revision 3       revision 1
-1.4      revision 3, gated revision 1
-======== ================ ================
+======== ================== ================
+release  1.06 GHz grade     1.3 GHz grade
+======== ================== ================
+1.1      revision 1         revision 1
+1.2      revision 2 (ECO)   revision 1
+1.3      revision 3         revision 1
+1.4      revision 3, gated  revision 1
+1.5      revision 4 (ECO)   revision 1
+======== ================== ================

@@ -1055,3 +1055,210 @@ Verification
   whose response registers are gated by their load condition.
 * The four-state reset check starts every gate's latch unknown and finds no
   control output unknown after reset.
+
+Revision 4
+----------
+
+Revision 4 makes one safety fix in the register bank and sets IDCODE VERSION
+4. It is a metal-only change of revision 3's routed layout, made with the
+spare cells and version ties that revision 3 placed for it (the layout records
+describe it). Release 1.5 carries it. Function is revision 3's, cycle for
+cycle, except for the configuration fault below and the IDCODE.
+
+The fix. While the interface is locked a write to CFG, CTRL or a store window
+ends in ERROR without effect, and in revision 3 nothing else records it. The
+ERROR response reaches only the master that made the write, and a runaway
+master ignores it. In revision 4 such a write also raises the configuration
+fault, as a watchdog expiry does, and the fault outputs reach the chip's fault
+collection whatever that master does.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - requirement
+   * - refused write
+     - A write that the register bank executes and refuses for the key raises
+       the configuration fault (``STATUS.CFG_FAULT``, ``sys_fault[2]``) and
+       still ends in ERROR without effect. Refused means a write that reaches
+       the bank's execute step to CFG, CTRL or a store window while the
+       interface is not writable: locked, or in the watchdog's expiry cycle.
+   * - order of the checks
+     - The key check comes before the owner check, so a store write while
+       locked raises the fault whether or not the owner register is busy.
+       Writes to KEY are never refused.
+   * - no fault
+     - A transfer that ends in ERROR without the bank refusing it for the key
+       raises nothing: the bridge's own answers (core in reset or settling, a
+       transfer that is not a word), a read-only register, an unmapped offset,
+       and, while the interface is writable, a store write while the owner is
+       busy or a window access that the owner register refuses. Reads raise
+       nothing.
+   * - clearing
+     - ``CTRL.CLEAR_FAULTS`` and core reset clear the fault, as in revision 3.
+   * - IDCODE
+     - VERSION 4 (``0x4047B001``) in the RTL and in the TAP description, set
+       by moving bits 0 and 1 to their tie-low spares and bit 2 to its tie-high
+       spare. Bit 3 stays.
+   * - RTL
+     - One term in the register bank's key and watchdog block and the four
+       VERSION connections, nothing else, so that the change maps onto spare
+       gates of revision 3's routed layout and proves equivalent.
+   * - layout
+     - Revision 3's routed layout with every base layer kept. The locked
+       limits of the 1.06 GHz grade, unchanged, and every other target of
+       revision 3.
+
+The release's RTL and revisions 2 and 3's patches stay as they are. The RTL
+change, the model, the testbench and the TAP description are patches in
+``eco/rev4/``, applied on top of revision 2's and revision 3's to a copy in the
+build folder (``make rev4-src``).
+
+Refused-write fault
+~~~~~~~~~~~~~~~~~~~
+
+Only the core domain knows the lock state, so the fault is raised where the
+bank refuses the write, in its execute step. The register bank gains one term
+in the block that holds the key, the watchdog and ``cfg_fault``, inside the
+branch that core reset does not take, so that reset keeps its priority::
+
+  refused = state == BANK_EXECUTE && request_write &&
+            (kind == KIND_CFG || kind == KIND_CTRL || kind == KIND_STORE) && !writable
+  if (refused) cfg_fault <= 1'b1;
+
+This is exactly the case in which the execute step answers ERROR for the key
+(``kind != KIND_KEY && !writable`` after the checks for an unmapped or
+read-only offset and for a window read). ``cfg_fault`` is on the free core
+clock, so no clock gate's enable changes. The term is gated by the execute
+state, so it adds nothing unknown after reset.
+
+Cycle of the fault. A transfer's address phase is taken at fabric edge A0, and
+the bridge raises its request at the next fabric edge, A1, when it sees the
+core alive and no earlier answer still up. Core edges are counted from the
+first one that samples the request high, and fabric edges from core edge 6:
+
+=============== ==============================================================
+edge            event
+=============== ==============================================================
+core 1 and 2    the request passes the bank's two-flop synchronizer
+core 3          the bank takes the request (idle to decode)
+core 4          decode to execute
+core 5          the execute step: ``cfg_fault`` set, so ``STATUS.CFG_FAULT``
+                reads 1 from here; the write is not made; the error flag set
+core 6          ``sys_fault[2]`` high (its pin register samples
+                ``cfg_fault``), and the answer raised to the bridge
+fabric 1 and 2  the answer crosses the bridge's two-flop synchronizer
+fabric 3        ``ahb_hresp`` high with ``ahb_hreadyout`` low, the first
+                ERROR cycle
+fabric 4        ``ahb_hreadyout`` high, the second ERROR cycle
+fabric 5        the master samples the end of the transfer
+=============== ==============================================================
+
+So ``sys_fault[2]`` rises one core cycle after the fault register and two to
+three fabric cycles (5.0 to 7.5 ns) before ``ahb_hresp``, and the master
+samples the end of its ERROR answer four to five fabric cycles (10.0 to
+12.5 ns) after ``sys_fault[2]``. With the request raised at A1, the fault is
+set four to five core cycles (3.8 to 4.7 ns) after A1. In the
+bench's ``resets`` run, for example, the first write executed after a core
+reset has its request raised at 32,639.3 ns, the fault register set at
+32,643.8 ns, ``sys_fault[2]`` at 32,644.8 ns and ``ahb_hresp`` at 32,651.8 ns.
+A later read of STATUS always sees the fault, since the bank executes one
+request at a time.
+
+Watchdog expiry cycle. In the cycle in which the watchdog reaches zero the
+interface is not writable, and the expiry raises the fault in the same edge.
+A write executed in that cycle is refused and raises the fault as well, so the
+two causes set it together and no test can tell them apart there. The tests
+rest on the other cases.
+
+Core reset. The interface is locked after core reset, so the first write to
+CFG, CTRL or a store window that the bank executes after it is refused and
+raises the fault. A transfer that the bridge answers while the core settles is
+not executed and raises nothing: the bridge sees the core alive through two
+fabric flops, and the bank raises its alive level in the third core edge after
+``rst_core_n`` is released, so a transfer whose address phase is taken before
+the release ends in ERROR from the bridge, and so may one taken in the next few
+nanoseconds, depending on the phase of the clocks. A request that the bank finds
+high when it leaves its settle steps is answered as aborted and not executed,
+and raises nothing either. A core reset during a refused transfer ends the
+transfer in ERROR. If it begins before the execute step the write is never
+executed, since the bank's synchronizer is reset with it and a request still
+high afterwards is aborted. If it begins after, the fault was set and
+``sys_fault[2]`` may have been high for a cycle, and the reset clears both in
+its first core edge. After a core reset the fault is clear either way.
+
+Fabric reset. The bridge drops its request and answers idle while it is in
+reset, so the master gets no answer to a transfer that the reset cuts. If the
+reset comes before the request is raised (before A1), the write is not
+executed and nothing is raised. Once raised, the request is at least a fabric
+cycle long, two core cycles, so the bank takes it and executes it whatever the
+bridge does next: the write may have been refused and the fault raised while
+the master gets no answer. The fault stays set through the fabric reset, until
+``CTRL.CLEAR_FAULTS`` or a core reset. Software that sees a fabric reset cut a
+write reads STATUS to learn whether it was refused.
+
+Bridge answers. The bridge answers a transfer that is not a word, and every
+transfer while it sees the core in reset or settling, without a request to the
+bank. These never reach the execute step and raise nothing. Raising the fault
+for them would need the lock state in the fabric domain, a new crossing.
+
+Version ties of revision 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ties keep their names and masters. In revision 4 the capture inputs of
+bits 0 to 2 are connected to the spares, and the cells that drove them in
+revision 3 have their outputs open:
+
+=== ================================ ================================ =====
+bit in use in revision 4             open                             value
+=== ================================ ================================ =====
+0   ``u_spare_0``, tie-low           ``u_version_0``, tie-high        0
+1   ``u_spare_1``, tie-low           ``u_version_1``, tie-high        0
+2   ``u_spare_2``, tie-high          ``u_version_2``, tie-low         1
+3   ``u_version_3``, tie-low         ``u_spare_3``, tie-high          0
+=== ================================ ================================ =====
+
+VERSION reads 4, and IDCODE ``0x4047B001``. The register bank's ID register
+(offset 0) reads ``0x47425354`` and carries no version, so nothing else in the
+RTL changes. A later metal-only change can set another version from the same
+eight cells, as long as a bit's two cells still give the value it needs.
+
+Verification
+~~~~~~~~~~~~
+
+* The model (``model/gb_model.py``) has the register interface with the
+  refused-write rule and IDCODE ``0x4047B001``, and its tests cover every case
+  below, the watchdog's expiry cycle included.
+* The patched testbench reads IDCODE ``0x4047B001``. Its ``regs`` run checks
+  ``STATUS.CFG_FAULT`` and ``sys_fault[2]`` after each refused write to CFG,
+  CTRL (START and CLEAR_FAULTS) and the boot-list, run-time-list and seed-store
+  windows, locked after a core reset and after a wrong key word, that
+  ``sys_fault[2]`` rises before the ERROR answer, that a store write raises the
+  fault while locked with the owner busy and nothing while unlocked with the
+  owner busy, that reads, a halfword and a byte write, misaligned writes and
+  writes to read-only and unmapped offsets raise nothing, locked and unlocked,
+  and that CLEAR_FAULTS after the fault clears it and ``sys_fault[2]``.
+* Its ``resets`` run, at three clock phases, checks a write answered by the
+  bridge while the core settles (ERROR, no fault), the first write the bank
+  executes after core reset (fault), a core reset just after a refused write's
+  address phase, a short core reset during one and a core reset after its
+  fault rose (ERROR, fault clear after the reset), and a fabric reset before a
+  refused write's request (no fault) and after its fault rose (no answer,
+  fault kept until CLEAR_FAULTS).
+* The register bank's unit testbench expects the fault after its locked writes
+  in its STATUS reads, clears it before its watchdog steps, checks that the
+  execute step sets it, and cuts locked writes with short core resets at 32
+  phases: each answered as aborted or by the bridge raises nothing, and each
+  that the bank executes after the reset raises the fault.
+* The TAP unit testbench and the TAP-run macro-BIST simulation read IDCODE
+  ``0x4047B001``.
+* Sign-off's bench, coverage and mutant checks run on the patched copy, and the
+  bound assertions hold in every run (``make mutant-asserts REVISION=rev4``).
+* For the layout: the scan shift simulation runs every chain, the TAP-run macro
+  BIST passes on the routed ECO netlist, the four-state reset check passes,
+  and equivalence holds between revision 4's RTL, its synthesis and its ECO
+  netlist.
