@@ -29,18 +29,21 @@ export FLOW_DIR    = flow
 # REVISION
 # Revision 2 (REVISION=rev2) is an ECO of the 1.06 GHz grade's routed database. Revision 3
 # (REVISION=rev3) is a new layout of revision 2's function with IDCODE version 3, spare cells and
-# the power measures of flow/settings_rev3.mk. Each builds in build/REVISION from copies of the
-# RTL, bench, model, cases and TAP description with its patches applied (make revision-src), and
-# its design description reads those copies. Revision 3's patches apply on top of revision 2's.
+# the power measures of flow/settings_rev3.mk. Revision 4 (REVISION=rev4) is a metal-only ECO of
+# revision 3's routed database. Each builds in build/REVISION from copies of the RTL, bench,
+# model, cases and TAP description with its patches applied (make revision-src), and its design
+# description reads those copies. Each revision's patches apply on top of the previous ones.
 REVISION          ?=
-REVISIONS_KNOWN    = rev2 rev3
+REVISIONS_KNOWN    = rev2 rev3 rev4
 REV_DIR            = build/$(REVISION)
 REV_SRC            = $(REV_DIR)/src
 REV_PATCHES_rev2   = $(wildcard eco/*.patch)
 REV_PATCHES_rev3   = $(REV_PATCHES_rev2) $(wildcard eco/rev3/*.patch)
+REV_PATCHES_rev4   = $(REV_PATCHES_rev3) $(wildcard eco/rev4/*.patch)
 REV_PATCHES        = $(REV_PATCHES_$(REVISION))
 # RTL files that a revision's patches add.
 REV_FILES_rev3     = rtl/gb_version_ties.sv
+REV_FILES_rev4     = $(REV_FILES_rev3)
 # Sign-off takes twelve bench runs, and the logic run of the patched bench reads the signatures
 # too, so revision 2 adds none (+test=signature runs them alone).
 REV_RUNS           =
@@ -56,8 +59,9 @@ TB_DIR            ?= tb
 TAP_DIR           ?= tap
 SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
 # An ECO keeps the release's floorplan, and its routed layout and chain table are checked.
-ECO_REVISION       = $(filter rev2,$(REVISION))
-CHECK_PLAN_DIR     = $(if $(ECO_REVISION),build/floorplan,$(BUILD)/floorplan)
+ECO_REVISION       = $(filter rev2 rev4,$(REVISION))
+ECO_BASE_BUILD    ?= build
+CHECK_PLAN_DIR     = $(if $(ECO_REVISION),$(ECO_BASE_BUILD)/floorplan,$(BUILD)/floorplan)
 CHECK_LAYOUT       = $(if $(ECO_REVISION),$(BUILD)/final/grackle_bist,$(BUILD)/place/3_place)
 
 # RTL
@@ -275,6 +279,39 @@ $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
 
 $(CHAIN_TABLE): $(FINAL_DIR)/$(DESIGN_NAME).odb
 	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
+else ifeq ($(REVISION),rev4)
+# METAL-ONLY ECO OF REVISION 4
+# A scripted stage on revision 3's routed database: the spare gates and ties are connected,
+# the nets whose pins changed are routed on M2 to M4 in a session that holds every other net's
+# wiring, and their wires are spliced into the edited layout. No cell is added or moved, and
+# the scan chains are revision 3's.
+RELEASE_BUILD      = $(ECO_BASE_BUILD)
+RELEASE_DIR        = $(RELEASE_BUILD)/final
+CHAIN_TABLE        = $(RELEASE_BUILD)/place/scan_chains.json
+FINAL_INPUTS       = $(RELEASE_DIR)/$(DESIGN_NAME).def $(RELEASE_DIR)/$(DESIGN_NAME).spef $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/eco_spares.tcl \
+                     flow/eco_route.tcl flow/eco_final.tcl scripts/def_splice.py
+FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) RCX_RULES RCX_MAX_RES SPARE_PREFIX ECO_TOP_LAYER)
+ECO_RUN            = FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) ECO_NETS=$(FINAL_DIR)/eco_nets.txt \
+                     ECO_EDIT_DEF=$(FINAL_DIR)/eco_edit.def ECO_ROUTED_DEF=$(FINAL_DIR)/eco_routed.def
+
+$(RELEASE_DIR)/$(DESIGN_NAME).odb: FORCE
+	@$(MAKE) --no-print-directory final REVISION=rev3
+
+$(FINAL_DIR)/inputs.sha: $(RELEASE_DIR)/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
+	@rm -f $@
+	$(ECO_RUN) BASE_ODB=$(RELEASE_DIR)/$(DESIGN_NAME).odb BASE_SPEF=$(RELEASE_DIR)/$(DESIGN_NAME).spef $(PNR_RUN) flow/eco_spares.tcl > $(FINAL_DIR)/eco_spares.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/eco_spares.log; exit 1; }
+	@grep "^eco:" $(FINAL_DIR)/eco_spares.log
+	$(ECO_RUN) ECO_ROUTED_DEF=$(FINAL_DIR)/eco_session.def $(PNR_RUN) flow/eco_route.tcl > $(FINAL_DIR)/eco_route.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/eco_route.log; exit 1; }
+	@grep -E "^eco route:|GRT-9038|DRT-0199" $(FINAL_DIR)/eco_route.log | tail -3
+	python3 -B scripts/def_splice.py --edited $(FINAL_DIR)/eco_edit.def --routed $(FINAL_DIR)/eco_session.def \
+	  --nets $(FINAL_DIR)/eco_nets.txt --out $(FINAL_DIR)/eco_routed.def
+	$(ECO_RUN) $(PNR_RUN) flow/eco_final.tcl > $(FINAL_DIR)/final.log 2>&1 || { rm -f $@; tail -30 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -E "^eco paths:|^clock:|^worst slack|^tns|^Design area|^slvt" $(FINAL_DIR)/final.log || true
 else
 FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/final.tcl
 
@@ -306,11 +343,16 @@ $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/power_s
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch $(BUMP_PITCH) \
 	  --footprint $(BUMP_FOOTPRINT) --rows $(BUMP_ROWS) --out $@
 
-# A revision's second picture shows the macros and the ECO's cells alone.
+# A revision's second picture shows the macros and the ECO's cells alone. Revision 4's shows
+# every spare and tie, and the wires of the nets that the change routed.
+ECO_PICTURE_ARGS   = $(if $(filter rev4,$(REVISION)),--keep "$(SPARE_PREFIX)*" "$(VERSION_TIES)" \
+                     --wired $(FINAL_DIR)/eco_nets.txt,--keep "eco_rev2_*" "*signature_read_q*")
+ECO_PICTURE_IMAGE  = $(if $(filter rev4,$(REVISION)),IMAGE_WIRES=1 IMAGE_AREA="0 0 80 63.18" IMAGE_RESOLUTION=0.08,IMAGE_RESOLUTION=$(IMAGE_RESOLUTION))
+
 $(FINAL_DIR)/layout_eco.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl scripts/eco_cells_def.py
-	python3 -B scripts/eco_cells_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --keep "eco_rev2_*" "*signature_read_q*" \
+	python3 -B scripts/eco_cells_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_PICTURE_ARGS) \
 	  --macros $(MACRO_NAMES) --out $(FINAL_DIR)/eco_cells.def
-	DEF=$(FINAL_DIR)/eco_cells.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	DEF=$(FINAL_DIR)/eco_cells.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(ECO_PICTURE_IMAGE) \
 	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/image_eco.log 2>&1 || { tail -20 $(FINAL_DIR)/image_eco.log; exit 1; }
 
 # A layout with spare cells gets a picture of the macros, the spares and the version ties alone.
@@ -620,6 +662,7 @@ check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --start-tolerance $(START_UTILIZATION_TOLERANCE) \
 	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX) --spare-reach $(SPARE_REACH) --spare-table $(SPARE_TABLE) \
 	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT)) \
+	  $(if $(filter rev4,$(REVISION)),--spares-used $(FINAL_DIR)/eco_spares.txt) \
 	  $(if $(filter 1,$(MACRO_CLOCK_GATES)),--macro-gates)
 
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
@@ -631,7 +674,7 @@ BAD_FLOORPLAN_HITS = "starting utilization" "R0 or MY" "flush with north" "each 
 # The spares case lacks cluster spare_c01, one cell of another, a fixed status, keeps a spare flop on
 # a chain and one VERSION tie short.
 BAD_SPARES         = tests/cases/bad_spares
-BAD_SPARES_HITS    = "cluster spare_c01 missing" "every site within 25 um of a cluster" "every spare_ cell in the table" \
+BAD_SPARES_HITS    = "cluster spare_c01 missing" "used by the ECO, each a spare of the table" "every site within 25 um of a cluster" "every spare_ cell in the table" \
                      "spares: fixed" "no spare flop on a scan chain" "8 VERSION ties by name"
 
 # The macro gate case clocks tile 0's macro through its own gate, tile 1's straight from a trunk
@@ -656,6 +699,7 @@ check-floorplan-fails:
 	    --floorplan-def $(BAD_SPARES)/floorplan.def --def $(BAD_SPARES)/place.def \
 	    --chains $(BAD_SPARES)/scan_chains.json --config $(BAD_SPARES)/config.mk --lef $(BAD_SPARES)/cells.lef \
 	    --spares spare_ --spare-table $(BAD_SPARES)/spare_clusters.json --spare-reach 25 \
+	    --spares-used $(BAD_SPARES)/spares_used.txt \
 	    --version-ties '*u_version.u_*' --version-count 8 > $(BUILD)/check_spares_bad.log 2>&1 \
 	  || { cat $(BUILD)/check_spares_bad.log; echo "check-floorplan-fails: the bad spares case passed"; exit 1; }
 	@for hit in $(BAD_SPARES_HITS); do \
@@ -827,6 +871,7 @@ MBIST_SIM_ARGS     =
 MBIST_TAP_DIR      = $(TAP_DIR)
 MBIST_IDCODE_rev2  = 2047b001
 MBIST_IDCODE_rev3  = 3047b001
+MBIST_IDCODE_rev4  = 4047b001
 MBIST_IDCODE       = $(if $(REVISION),$(MBIST_IDCODE_$(REVISION)),1047b001)
 TAP_DESCRIPTION    = $(foreach kind,bsdl icl pdl,$(MBIST_TAP_DIR)/$(DESIGN_NAME).$(kind))
 
@@ -1059,7 +1104,7 @@ equiv-eco: $(SYNTH_NETLIST)
 
 # The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag is
 # replaced by its inverted twin, and fail by finding the difference.
-EQUIV_ECO_FAULT_REGISTER = g_tile?1?.u_seed.signature_read_q*
+EQUIV_ECO_FAULT_REGISTER = $(if $(filter rev4,$(REVISION)),u_regs.cfg_fault*,g_tile?1?.u_seed.signature_read_q*)
 EQUIV_ECO_FAULT_DIR      = $(EQUIV_DIR)/eco_fault
 
 equiv-eco-fails:
@@ -1271,7 +1316,10 @@ rev2-src:
 rev3-src:
 	@$(MAKE) --no-print-directory revision-src SRC_REVISION=rev3 REVISION=
 
-.PHONY: revision-src rev2-src rev3-src
+rev4-src:
+	@$(MAKE) --no-print-directory revision-src SRC_REVISION=rev4 REVISION=
+
+.PHONY: revision-src rev2-src rev3-src rev4-src
 
 # With REVISION set the copy is made first, and make reads the design description it names.
 ifneq ($(REVISION),)

@@ -16,5 +16,10 @@ foreach option $hidden {
   }
   lappend options -display_option $option
 }
+# An ECO's picture shows its wires too, over the area that it names.
+if {[info exists ::env(IMAGE_WIRES)]} {
+  set options [lreplace $options [lsearch -exact $options {Nets/Signal false}] [lsearch -exact $options {Nets/Signal false}] {Nets/Signal true}]
+}
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
-save_image -resolution $resolution {*}$options $::env(IMAGE)
+set area [expr {[info exists ::env(IMAGE_AREA)] ? [list -area $::env(IMAGE_AREA)] : {}}]
+save_image -resolution $resolution {*}$area {*}$options $::env(IMAGE)

@@ -188,6 +188,7 @@ def check_spares(args, placed, sizes, chains, traced):
     spares = {n: c for n, c in components.items() if n.startswith(args.spares)}
     listed = set()
     missing, incomplete, centres = [], [], []
+    centre_of = {}
     for cluster in table["clusters"]:
         cells = cluster["cells"]
         listed.update(cells)
@@ -207,6 +208,7 @@ def check_spares(args, placed, sizes, chains, traced):
             boxes.append((x, y, x + width, y + height))
         centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                         (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+        centre_of[cluster["name"]] = centres[-1]
     check("spares: every cluster of the table present with all its cells", not missing and not incomplete,
           "; ".join((missing + incomplete)[:5]) or "%d clusters, %d cells" % (len(table["clusters"]), len(listed)))
     unlisted = sorted(set(spares) - listed)
@@ -228,6 +230,33 @@ def check_spares(args, placed, sizes, chains, traced):
     check("spares: every site within %g um of a cluster" % args.spare_reach, worst <= args.spare_reach,
           "farthest %.1f um at (%.1f, %.1f); %d clusters, %d cells, %.2f%% of placed cells" % (
               worst, where[0], where[1], len(centres), len(spares), 100.0 * len(spares) / max(1, cells - len(spares))))
+
+    if args.spares_used:
+        check_spares_used(args, placed, table, centre_of)
+
+
+def check_spares_used(args, placed, table, centre_of):
+    """After an ECO: the spares it used, and how far each kind still reaches."""
+    used = [line.split()[0] for line in open(args.spares_used) if line.strip() and line.startswith(args.spares)]
+    listed = {name: cluster for cluster in table["clusters"] for name in cluster["cells"]}
+    strangers = [name for name in used if name not in listed]
+    check("spares: %d used by the ECO, each a spare of the table" % len(used), used and not strangers,
+          ", ".join(strangers[:5]) or ", ".join(used))
+    kinds = {}
+    for cluster in table["clusters"]:
+        for name in cluster["cells"]:
+            kind = name[len(cluster["name"]) + 1:].rsplit("_", 1)[0]
+            if name not in used and cluster["name"] in centre_of:
+                kinds.setdefault(kind, set()).add(cluster["name"])
+    free = sorted({name for clusters in kinds.values() for name in clusters})
+    worst, where = farthest_site(placed["rows"], [centre_of[name] for name in free], placed["dbu"])
+    check("spares: every site within %g um of a cluster with free spares" % args.spare_reach, worst <= args.spare_reach,
+          "farthest %.1f um at (%.1f, %.1f), %d clusters" % (worst, where[0], where[1], len(free)))
+    reach = []
+    for kind in sorted(kinds):
+        distance, _ = farthest_site(placed["rows"], [centre_of[name] for name in sorted(kinds[kind])], placed["dbu"])
+        reach.append("%s %.1f" % (kind, distance))
+    print("INFO spares: reach of the free spares of each kind in um: " + ", ".join(reach))
 
 
 def check_macro_gates(placed, settings, lef_pins):
@@ -273,6 +302,7 @@ def main():
     parser.add_argument("--spares", metavar="PREFIX", help="name prefix of the spare cells")
     parser.add_argument("--spare-table", metavar="JSON", help="cluster table of the placement stage")
     parser.add_argument("--spare-reach", type=float, metavar="UM", help="largest distance from a site to a cluster")
+    parser.add_argument("--spares-used", metavar="FILE", help="spares that an ECO used, one a line with its cluster")
     parser.add_argument("--version-ties", metavar="PATTERN", help="names of the VERSION ties and their spares")
     parser.add_argument("--version-count", type=int, metavar="N")
     parser.add_argument("--macro-gates", action="store_true", help="each macro clocked through a gate in its wrapper")
