@@ -328,11 +328,16 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
 # GDS AND PICTURE
 # KLayout streams the final DEF with each cell's own layout; the SRAMs have none in the kit.
-$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd gds_file=$@ \
+# Arguments: DEF, GDS, log.
+define gds_stream
+	klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) \
 	  -rd tech_file=$(KLAYOUT_TECH_FILE) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  -rd gds_files="$(CELL_GDS_FILES)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FINAL_DIR)/gds.log 2>&1 \
-	  || { rm -f $@; tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	  -rd gds_files="$(CELL_GDS_FILES)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(3) 2>&1 \
+	  || { rm -f $(2); tail -20 $(3); exit 1; }
+endef
+
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
+	$(call gds_stream,$(FINAL_DIR)/$(DESIGN_NAME).def,$@,$(FINAL_DIR)/gds.log)
 	@grep "^gds:" $(FINAL_DIR)/gds.log
 
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl
@@ -1102,8 +1107,9 @@ equiv-eco: $(SYNTH_NETLIST)
 	  || { echo "equiv: FAIL, the netlists could not be prepared"; exit 1; }
 	$(call equiv_proof,$(EQUIV_ECO_DIR),$(EQUIV_ECO_JOB),$(NETLIST) against $(SYNTH_NETLIST))
 
-# The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag is
-# replaced by its inverted twin, and fail by finding the difference.
+# The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag
+# (revision 4: before the configuration fault) is replaced by its inverted twin, and fail by
+# finding the difference.
 EQUIV_ECO_FAULT_REGISTER = $(if $(filter rev4,$(REVISION)),u_regs.cfg_fault*,g_tile?1?.u_seed.signature_read_q*)
 EQUIV_ECO_FAULT_DIR      = $(EQUIV_DIR)/eco_fault
 
@@ -1202,6 +1208,56 @@ response-bus-fails:
 endif
 
 .PHONY: response-bus-fails
+
+# MASK LIST
+# Revision 4 is cut again on M2 to M4 and V1 to V3 alone, so every other layer of its GDS, and
+# every cell and macro placement, must equal revision 3's.
+MASK_ALLOWED       = M2 M3 M4 V1 V2 V3
+MASK_OLD           = build/rev3/final/$(DESIGN_NAME).gds
+
+ifeq ($(REVISION),rev4)
+$(MASK_OLD): FORCE
+	@$(MAKE) --no-print-directory $@ REVISION=rev3
+
+mask-list: $(MASK_OLD) $(FINAL_DIR)/$(DESIGN_NAME).gds scripts/mask_list.py
+	python3 -B scripts/mask_list.py --old $(MASK_OLD) --new $(FINAL_DIR)/$(DESIGN_NAME).gds --allowed $(MASK_ALLOWED) \
+	  --tech $(KLAYOUT_TECH_FILE) --out $(FINAL_DIR)/mask_list.rst
+else
+mask-list:
+	@$(MAKE) --no-print-directory mask-list REVISION=rev4
+endif
+
+# The check must fail on a copy of revision 3's GDS in which the first M1 shape of the top cell
+# lies 0.1 um higher, and on M1 alone. CI routes no layout, so there it takes the GDS of revision
+# 3's placed DEF (MASK_BAD_STAGE=place).
+MASK_BAD_STAGE    ?= final
+MASK_BAD_DIR       = build/rev3/mask_bad
+MASK_BAD_SOURCE    = $(if $(filter place,$(MASK_BAD_STAGE)),$(MASK_BAD_DIR)/3_place.gds,$(MASK_OLD))
+
+ifeq ($(REVISION),rev3)
+$(MASK_BAD_DIR)/3_place.gds: $(PLACE_DIR)/3_place.odb flow/gds.py
+	@mkdir -p $(@D)
+	$(call gds_stream,$(PLACE_DIR)/3_place.def,$@,$(@D)/gds.log)
+
+mask-list-fails: $(MASK_BAD_SOURCE) scripts/mask_list.py scripts/gds_move_shape.py
+	@mkdir -p $(MASK_BAD_DIR)
+	@python3 -B scripts/gds_move_shape.py --gds $(MASK_BAD_SOURCE) --layer 19/0 --offset 0 0.1 \
+	  --out $(MASK_BAD_DIR)/m1_moved.gds > $(MASK_BAD_DIR)/move.log 2>&1 \
+	  || { cat $(MASK_BAD_DIR)/move.log; echo "mask-list-fails: FAIL, no M1 shape could be moved"; exit 1; }
+	@status=0; python3 -B scripts/mask_list.py --old $(MASK_BAD_SOURCE) --new $(MASK_BAD_DIR)/m1_moved.gds \
+	    --allowed $(MASK_ALLOWED) --tech $(KLAYOUT_TECH_FILE) --out $(MASK_BAD_DIR)/mask_list.rst \
+	    > $(MASK_BAD_DIR)/mask_list.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { cat $(MASK_BAD_DIR)/mask_list.log; echo "mask-list-fails: FAIL, a moved M1 shape passed"; exit 1; }; \
+	  test $$status -eq 1 && test "$$(grep -c '^mask list: FAIL' $(MASK_BAD_DIR)/mask_list.log)" = 1 \
+	    && grep -q "^mask list: FAIL base layer M1 differs" $(MASK_BAD_DIR)/mask_list.log \
+	    || { cat $(MASK_BAD_DIR)/mask_list.log; echo "mask-list-fails: FAIL, the check failed for another reason (exit $$status)"; exit 1; }
+	@echo "mask-list-fails: PASS, $$(grep '^mask list: FAIL' $(MASK_BAD_DIR)/mask_list.log | sed 's/^mask list: //')"
+else
+mask-list-fails:
+	@$(MAKE) --no-print-directory mask-list-fails REVISION=rev3
+endif
+
+.PHONY: mask-list mask-list-fails
 
 # FLOW AGAINST SIGN-OFF
 # The worst setup endpoints of a sign-off run, timed again on the final database with the flow's
@@ -1364,14 +1420,17 @@ ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=
 OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
 
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
-# Revision 3 also times the ten worst setup paths of each mode again in the flow.
+# Revisions 3 and 4 also time the ten worst setup paths of each mode again in the flow, and
+# revision 4 lists the masks in which its GDS differs from revision 3's.
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(if $(filter rev3,$(REVISION)),$(MAKE) --no-print-directory correlation \
+	$(if $(filter rev3 rev4,$(REVISION)),$(MAKE) --no-print-directory correlation \
 	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
+	$(if $(filter rev4,$(REVISION)),$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
+	  $(MAKE) --no-print-directory mask-list-fails || failed="$$failed mask-list-fails";) \
 	$(if $(ECO_REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
 	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco"; \
 	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
@@ -1379,10 +1438,10 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
-# Both grades and revisions 2 and 3, the 1.06 GHz grade first, since the other levels' pins are
-# compared with its layout and revision 2 is an ECO of it.
+# Both grades and revisions 2 to 4, the 1.06 GHz grade first, since the other levels' pins are
+# compared with its layout and revision 2 is an ECO of it. Revision 4 is an ECO of revision 3.
 GRADES             = 1g3
-REVISIONS          = rev2 rev3
+REVISIONS          = rev2 rev3 rev4
 
 signoff:
 	@failed=""; start=$$(date +%s); \
@@ -1391,18 +1450,42 @@ signoff:
 	for revision in $(REVISIONS); do $(MAKE) --no-print-directory signoff-grade REVISION=$$revision || failed="$$failed $$revision"; done; \
 	echo "signoff: $$(( $$(date +%s) - start )) s on $$(nproc) cores, layout $(THREADS) threads, sign-off -j $(SIGNOFF_JOBS), simulator $(SIM_THREADS) threads"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
-	echo "signoff: both grades and revisions 2 and 3 passed the sign-off command and every own check"
+	echo "signoff: both grades and revisions 2 to 4 passed the sign-off command and every own check"
 
-# The checks that CI runs on every landing, in order of cost. Revision 3 holds revision 2's
-# function and bench but for the IDCODE, so its checks on the patched copy stand for both.
-ci: tools-versions model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
-    check-floorplan-fails check-scan-clocks check-scan-clocks-fails equiv equiv-fails scan-sim scan-sim-fails \
-    mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
-	@$(MAKE) --no-print-directory scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
-	@$(MAKE) --no-print-directory place check-floorplan early GRADE=1g3
-	@$(MAKE) --no-print-directory eco-scripts-fails
-	@$(MAKE) --no-print-directory model-test unit bench mutant-asserts response-bus-fails place check-floorplan early REVISION=rev3
+# Python writes no byte code into the source tree, because the revision copies depend on every
+# file under rtl, tb, model, tap and tests, and a lane copying them while another writes there
+# could copy a file half written.
+export PYTHONDONTWRITEBYTECODE = 1
+
+# The checks that CI runs on every landing, in three lanes side by side. Each lane keeps to its own
+# build folders and runs its steps in order: the 1.06 GHz grade; the 1.3 GHz grade and then
+# revision 4; revision 3, ending with the mask list's failing case on its own placement. Revision
+# 3 holds revision 2's function and bench but for the IDCODE, so its checks on the patched copy
+# stand for both. Sign-off's jobs are capped so that three lanes fit the machine's cores. The
+# layout keeps its thread count, with which placement repeats exactly.
+CI_LANES           = ci-release ci-grade ci-revision
+CI_ARGS            = SIGNOFF_JOBS=6
+
+ci: tools-versions
+	@$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(CI_LANES) $(CI_ARGS)
 	@echo "ci: every check passed"
+
+ci-release:
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
+	  check-floorplan-fails check-scan-clocks check-scan-clocks-fails equiv equiv-fails scan-sim scan-sim-fails \
+	  mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
+	@$(MAKE) --no-print-directory -j 1 scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
+	@$(MAKE) --no-print-directory -j 1 eco-scripts-fails
+
+ci-grade:
+	@$(MAKE) --no-print-directory -j 1 place check-floorplan early GRADE=1g3
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts REVISION=rev4
+
+ci-revision:
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts response-bus-fails place check-floorplan \
+	  early mask-list-fails REVISION=rev3 MASK_BAD_STAGE=place
+
+.PHONY: ci-release ci-grade ci-revision
 
 FORCE:
 

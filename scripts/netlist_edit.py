@@ -14,7 +14,7 @@ BUFFER_CELL = re.compile(r"^(HB\d|BUFx)")
 TWINS = [
     ("AND2x2", "NAND2x1"), ("OR2x2", "NOR2x1"), ("AND3x1", "NAND3x1"), ("OR3x1", "NOR3x1"),
     ("AO21x1", "AOI21x1"), ("OA21x2", "OAI21x1"), ("AO22x1", "AOI22x1"), ("OA22x2", "OAI22x1"),
-    ("XOR2x2", "XNOR2x2"),
+    ("XOR2x2", "XNOR2x2"), ("BUFx2", "INVx2"),
 ]
 TWIN = {**dict(TWINS), **{inverted: plain for plain, inverted in TWINS}}
 
