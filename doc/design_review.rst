@@ -14,7 +14,9 @@ configuration. Rows R26 to R30 come from the review of revision 3, and their
 fixes are in revision 3's layout flow, its floorplan check and the
 integration notes. Rows R31 to R34 come from the review of revision 3's clock
 gating, and their fixes are in revision 3's RTL patch, its clock stage, its
-power estimates and a testbench of the response buses. The Grackle-BIST specification carries
+power estimates and a testbench of the response buses. Rows R35 to R38 come
+from the review of revision 4, a metal-only ECO of revision 3, and their fixes
+are in revision 4's patches, its ECO stage and its sign-off configuration. The Grackle-BIST specification carries
 the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
@@ -383,6 +385,59 @@ at the commit that the README names and passed.
        and revision 3's estimates read that activity.
      - power record of the gated revision 3, which names the activity of each
        figure
+   * - R35
+     - Core reset ends and the master writes CFG while locked in the first
+       fabric cycle after it. The bridge answers ERROR itself while the core
+       settles, or the bank answers the request as aborted, so the write never
+       reaches the bank's execute step, and a bench that expects the fault
+       fails. A halfword write to CFG is refused by the bridge in the same way.
+     - serious
+     - Refused means a write that reaches the bank's execute step to CFG, CTRL
+       or a store window while not writable. The bridge's own answers raise
+       nothing, and the first write that the bank executes after core reset
+       raises the fault when refused.
+     - revision 4's ``resets`` run (a write answered while the core settles,
+       the first executed write after core reset) and ``regs`` run (halfword
+       and byte writes), and the register bank's unit testbench, which cuts
+       locked writes with core resets at 32 phases (pass)
+   * - R36
+     - Software unlocks, writes CFG and CTRL.START, which locks the interface
+       and makes the owner busy. A store write then fails the key check,
+       which comes first in the execute step, while the first list of
+       exemptions said that an owner-busy store write raises nothing.
+     - medium
+     - The key check takes precedence. A store write while locked raises the
+       fault whether or not the owner is busy, and the owner-busy exemption
+       holds only while the interface is writable.
+     - revision 4's ``regs`` run: a store write while locked with the owner
+       busy (fault) and while unlocked with the owner busy (no fault) (pass)
+   * - R37
+     - The trunk and upper leaf levels route on M4 to M7 and the grid's via
+       stacks land on M3 and M4. An ECO's router moves an M4 segment of a
+       clock net next to a new net. Frozen layers from V4 up and the clock
+       tree's cells and sinks both pass, and one extra net fits in a bound
+       with 10% of room, while the arrival at the AHB registers moves.
+     - medium
+     - The ECO stage holds every unchanged net's wiring as special wiring,
+       routes the changed nets alone and splices their wires into the edited
+       layout. The goal on nets rerouted is the number of nets whose pins
+       changed (35), with no room.
+     - sign-off ``frozen`` and ``goals`` of ``grackle_bist_rev4`` (see the
+       README for the recorded run)
+   * - R38
+     - A write in the watchdog's expiry cycle raises the fault through the
+       expiry too. The register bank's unit testbench leaves the fault set
+       after its locked writes, so its later STATUS read and expiry wait
+       fail. V0 is a cut inside the cells and signal routing starts at M2.
+     - minor
+     - The specification says that no test tells the two causes apart in the
+       expiry cycle. The unit testbench is patched with the top testbench. The
+       change cuts at most M2 to M4 and V1 to V3, and the mask list treats V0
+       and M1 as kept. Every new V1 via lands inside its cell's M1 pin, which
+       sign-off's layers check counts as an M1 change, so M1 is held by
+       ``base_layers`` and the mask list rather than by that check.
+     - ``make unit REVISION=rev4`` (pass); ``make mask-list REVISION=rev4``
+       and ``mask-list-fails``
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps

@@ -299,3 +299,71 @@ capacitance is 15% lower in the median, but higher on some nets (``tck``
 this path's figure unchanged, so that was not the cause, and it was taken out
 again. The check stays as it is and fails on this layout. Sign-off gives the
 path 92.6 ps of slack.
+
+Cause of the gated layout's miss
+--------------------------------
+
+We then compared the two extractions net by net on the five nets of that path
+(``net6071``, ``net8169``, ``net8172``, ``net15961``, ``net15962``, mostly long
+M6 wires with M7 jogs, none with a non-default rule). Timed in the flow's own
+session with sign-off's ``SS.spef`` in place of the flow's, the path reads
+92.6 ps, sign-off's figure, so the timer is not the cause and the whole gap lies
+in the parasitics.
+
+========  ======  ==========  ======  ==========  ==============  ===========  ===============
+net       C flow  C sign-off  R flow  R sign-off  resistors       Elmore flow  Elmore sign-off
+          fF      fF          ohm     ohm         flow, sign-off  ps           ps
+========  ======  ==========  ======  ==========  ==============  ===========  ===============
+net6071     9.62        9.70    1042        1052          27, 13         5.13             5.49
+net8169    16.16       16.22    1325        1341          32, 23        11.81            12.75
+net8172    12.17       11.98     926         936          23, 12         5.52             6.55
+net15961    8.38        8.22     763         770          19, 10         2.89             3.46
+net15962    9.67       10.12    1021        1029          24, 13         4.59             5.48
+total      56.00       56.24                                            29.95            33.72
+========  ======  ==========  ======  ==========  ==============  ===========  ===============
+
+The totals agree, and so does the resistance per length (11.9 ohm/um on a
+straight M6 stretch in both, 8.14 and 8.2 ohm for a V6 cut). What differs is
+where the load sits along the resistance:
+
+- Sign-off keeps each routed wire as one resistor and puts the wire's whole
+  load on its far node. On this path those resistors are 234 to 362 ohm (28 um
+  of M6 on ``net15962`` is one 337 ohm resistor with 3.69 fF at its end).
+- The flow's extractor cuts each wire into pieces of at most 50 ohm and
+  spreads the load along them. It has no setting that lumps the load at the
+  far end.
+
+Lumping adds up to half of each wire's RC, 0.65 to 1.38 ps a net here. Moving
+half of each resistor's far-node load to its near node in sign-off's own SPEF,
+on those five nets alone, makes the flow's timer read +3.8 ps above sign-off,
+which accounts for the whole gap. The rules, the corner, via resistance,
+coupling (44% of the load in the flow's SPEF, 51% in sign-off's, grounded by
+both timers), wire widths and the router's patches are not the cause. Sign-off's
+model is the pessimistic one, and the gap shows only where long single wires on
+M6 and M7 carry a path.
+
+Trials with the flow's extractor on revision 3's routed database:
+
+===========================  ==============  =============  =============
+flow extraction              scan_in to tdo  worst of 100,  worst of 100,
+                                             func           shift
+===========================  ==============  =============  =============
+final stage (50 ohm pieces)         +3.3 ps        -3.9 ps        +3.3 ps
+pieces of 200 / 400 ohm        +3.2 / +3.0 ps
+pieces of 1 kohm                    +1.7 ps        -3.6 ps        +1.7 ps
+nets left whole (1 Mohm)            +1.2 ps        -2.2 ps        +1.2 ps
+===========================  ==============  =============  =============
+
+Nets left whole come within the bound. They do so because the driver then sees
+the net as one resistor with less shielding, not by sign-off's model, so the
+gap is narrowed rather than reproduced. Over the hundred worst endpoints this
+moves shift paths by -5.1 to -0.4 ps and func paths by -4.6 to +3.0 ps.
+
+Changing revision 3's final extraction would change its released SPEF, so
+revision 3 keeps its extraction and its miss (+3.3 ps), with the cause above.
+Revision 4's ECO stage extracts its own database with nets left whole
+(``RCX_MAX_RES`` in ``flow/settings_rev4.mk``), so its final reports and the
+check read the same parasitics, and the check compares them with sign-off's run
+of revision 4 (``runs/eco_rev4.rst``). Re-extracting inside the check alone was
+tried and also passes on revision 3, but the final stage's own reports would
+still read the path 3.3 ps fast, so it was not kept.
