@@ -727,9 +727,11 @@ check-floorplan-fails:
 	@echo "check-floorplan-fails: the macro gate case failed on tiles 1 to 3 alone"
 
 # The spare cells by region, for the integration notes, from the cluster table of placement.
-spare-table: $(PLACE_DIR)/3_place.odb scripts/spare_table.py
+# After revision 4's ECO the table counts the spares left.
+spare-table: $(if $(filter rev4,$(REVISION)),$(FINAL_DIR)/$(DESIGN_NAME).odb,$(PLACE_DIR)/3_place.odb) scripts/spare_table.py
 	@test -n "$(SPARE_TABLE)" || { echo "spare-table: this level places no spare cells"; exit 1; }
-	python3 -B scripts/spare_table.py --table $(SPARE_TABLE) --out $(BUILD)/spare_table.rst
+	python3 -B scripts/spare_table.py --table $(SPARE_TABLE) --out $(BUILD)/spare_table.rst \
+	  $(if $(filter rev4,$(REVISION)),--used $(FINAL_DIR)/eco_spares.txt)
 	@cat $(BUILD)/spare_table.rst
 
 .PHONY: spare-table

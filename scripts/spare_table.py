@@ -34,6 +34,7 @@ def list_table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="cluster table of the placement stage")
+    parser.add_argument("--used", help="spares that an ECO used, one a line: name, cluster, master, function, x, y")
     parser.add_argument("--out", help="reStructuredText file, else standard output")
     args = parser.parse_args()
 
@@ -42,6 +43,18 @@ def main():
     clusters = table["clusters"]
     if not clusters:
         sys.exit("spare table: no clusters in %s" % args.table)
+
+    # USED BY AN ECO
+    # Counts below are of the spares left. The ties of the VERSION field are not in the table.
+    used = []
+    if args.used:
+        used = [line.split() for line in open(args.used) if line.startswith(table["prefix"])]
+        owner = {name: cluster for cluster in clusters for name in cluster["cells"]}
+        for name, cluster_name, *_ in used:
+            if name not in owner or owner[name]["name"] != cluster_name:
+                sys.exit("spare table: %s is not a spare of cluster %s" % (name, cluster_name))
+            kind = name[len(cluster_name) + 1:].rsplit("_", 1)[0]
+            owner[name]["counts"][kind] -= 1
 
     # BY REGION
     totals = defaultdict(lambda: defaultdict(int))
@@ -67,11 +80,18 @@ def main():
         "placed cells. Every standard-cell site lies within %g um of a cluster centre (the farthest "
         "%.1f um). The spares serve a fix of a few gates, or one or two flops, at one place. A change "
         "the size of revision 2, a 64-bit mux in each tile, needs all layers."
-        % (cells, table["prefix"], len(clusters), 100.0 * cells / table["placed_cells"], table["reach_um"],
+        % (cells + len(used), table["prefix"], len(clusters), 100.0 * (cells + len(used)) / table["placed_cells"],
+           table["reach_um"],
            table["farthest_um"]),
         "",
     ]
-    lines += list_table("Spare cells by region", ["Region", "Clusters"] + group_names, region_rows)
+    if used:
+        lines += ["%d of them are used by the ECO, so %d remain." % (len(used), cells), ""]
+        lines += list_table("Spares used by the ECO", ["Spare", "Cluster", "Master", "Function", "x (um)", "y (um)"],
+                            [[name, cluster, master, function.replace("_", " "), x, y]
+                             for name, cluster, master, function, x, y in used])
+    lines += list_table("Spare cells %sby region" % ("left " if used else ""), ["Region", "Clusters"] + group_names,
+                        region_rows)
 
     # CLUSTERS
     cluster_rows = [[c["name"], c["region"], c["half"], "%.1f" % c["x"], "%.1f" % c["y"], str(sum(c["counts"].values()))]
