@@ -16,7 +16,9 @@ and 1.3 GHz (769 ps), which differ only where section Speed grades says.
 Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
 revision 2 covers, and release 1.3 to revision 3, a new layout of the same
 function with spare cells (section Taking revision 3). Release 1.4 completes
-revision 3 with clock gating in its RTL and a new layout.
+revision 3 with clock gating in its RTL and a new layout, and release 1.5 moves
+the 1.06 GHz grade to revision 4, a metal-only change of it (section Taking
+revision 4).
 
 Hand-off
 --------
@@ -328,6 +330,63 @@ The IDCODE version comes from four tie cells beside the capture flops
 (``u_tap.u_version.u_version_k`` and ``u_spare_k``, Grackle-BIST
 specification, section Revision 3). A metal-only change of the version moves
 the capture input of a bit from its tie to the spare beside it.
+
+Taking revision 4
+-----------------
+
+Revision 4 raises the configuration fault on a write that the register bank
+refuses for the key, and carries IDCODE ``0x4047B001`` (interface
+specification, sections "Key and watchdog" and "Revisions"). It is a
+metal-only change of revision 3's routed layout and a drop-in for it: ports,
+pins, pin order, outline, placement, fill, clock tree, scan chains and every
+base layer are revision 3's, and sign-off checks them against revision 3's
+routed DEF.
+
+A chip that took revision 3 of release 1.4 keeps its floorplan, its routes to
+the block, the bump plan, the port budgets and its scan patterns for the block.
+These change, and must be taken from the new package (``make handoff
+REVISION=rev4``, written into ``build/rev4/handoff/``):
+
+- GDS, netlist, SPEF and Liberty views. The netlist has the same cells and
+  names as revision 3's, with 14 spare gates and three spare ties connected and
+  35 nets with new pins. The SPEF and the Liberty views are written again from
+  the new layout, whose extraction leaves each net whole (``runs/eco_rev4.rst``).
+- TAP description. The BSDL, ICL and PDL carry IDCODE ``0x4047B001``.
+- Software. A refused write now leaves ``STATUS.CFG_FAULT`` set and raises
+  ``sys_fault[2]``. Software that writes key-protected registers while locked
+  on purpose must clear the fault afterwards (``CTRL.CLEAR_FAULTS``).
+
+The scan DEF and test protocol are revision 3's, since no flop was added and no
+chain changed (the spare flops stay unused), so patterns made for revision 3
+apply unchanged, apart from the three IDCODE bits that a test of the TAP reads.
+
+Masks. Revision 4 differs from revision 3 in M2, V1, V2, M3, V3 and M4 only
+(``make mask-list REVISION=rev4``, which writes ``build/rev4/final/mask_list.rst``
+and fails if any other layer or any cell placement differs). Every other mask,
+M1 and V0 among them, is reused.
+
+Spares after the change. 14 spare gates and three ties are used, and 480
+spares remain. ``make spare-table REVISION=rev4`` gives the table of the spares
+used and of those left by region:
+
+======== ======== =============== ======== ======== ========== ======
+region   clusters NAND, NOR, XOR  INV, BUF AOI, OAI scan flops ties
+======== ======== =============== ======== ======== ========== ======
+west     2        12              5        4        4          4
+tile 0   6        51              23       11       12         12
+tile 1   3        27              12       6        6          6
+centre   4        36              16       8        8          8
+tile 2   5        45              20       10       10         10
+tile 3   4        36              16       8        8          8
+east     2        18              8        4        4          4
+======== ======== =============== ======== ======== ========== ======
+
+Every site still lies within 21.0 um of a cluster with free spares. The west
+cluster of the south half has used all its NAND2, BUFx2 and its XOR2, so those
+kinds now reach every site within 42.7 um, and AOI21, whose spare at x 60 um is
+used, within 30.8 um. Every other kind still reaches every site within 21.0 um.
+A later change near the register bank can still draw on the west column's north
+cluster and on the clusters at x 36 um.
 
 Keep-outs
 ---------

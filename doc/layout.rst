@@ -273,3 +273,33 @@ the west end beside the TAP.
 .. image:: layout_rev3_spares.png
    :alt: Revision 3, the SRAM macros in green with the spare-cell clusters and version ties in grey
    :width: 100%
+
+Revision 4
+----------
+
+Revision 4 is a metal-only ECO of revision 3's routed database (``make final
+REVISION=rev4``, recorded in ``runs/eco_rev4.rst``). Every cell and filler stays
+where revision 3 placed it, and only M2 to M4 and the cuts V1 to V3 are cut
+again. The stage has three sessions:
+
+- The edit session connects 14 spare gates near the register bank to build the
+  refused-write term, and moves VERSION bits 0 to 2 to their spare ties. Taps
+  are chosen by slack, and the two kind bits with the least slack enter through
+  spare buffers. The nets whose pins changed lose their wires, and one wired
+  above M4 would stop the stage.
+- The routing session holds every other net as special wiring, which the
+  router cannot move, and routes the 35 changed nets alone on M2 to M4.
+- The final session reads the edited layout with the new wires spliced in, and
+  extracts it with nets left whole, which reads long wires closer to sign-off's
+  extraction than the 50 ohm pieces of the earlier levels.
+
+The picture shows the west 80 um of the strip with every spare cluster and tie
+there, and the wires of the nets that the change routed
+(``build/rev4/final/layout_eco.png``, drawn by ``make gds REVISION=rev4``). The
+clusters used are the one at x 12 um in the south half, beside the kind and
+lock flops, and the one at x 60 um beside the state flops, and one NAND2 of the
+cluster at x 36 um.
+
+.. image:: layout_rev4_eco.png
+   :alt: Revision 4, the west 80 um of the strip with its SRAM macros in green, the spare clusters, and the wires that the ECO routed
+   :width: 100%

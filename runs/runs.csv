@@ -80,3 +80,6 @@ signoff_record_rev3_gated,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff-grad
 power_breakdown_rev3_gated,2026-12-21,sign-off,,,,,,,"make power-breakdown on signoff_record_rev3_gated against release 1.3's revision 3: macros 46.82 to 18.30 mW, cells 32.06 to 29.66 mW, flop clock pins 13.81 to 11.48 mW"
 ci_rev3_gated,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 63697cf with an empty HOME: passed in 1235 s at low priority beside the recorded run"
 signoff_release14_clean,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff SIGNOFF_ARGS=--release on a clean checkout of c9e224d (release 1.4): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2 and grackle_bist_rev3 (29, 30, 30, 30 checks); the first three's databases equal release 1.3's and revision 3's the recorded run's; every own check passed but revision 3's correlation (scan_in[0] to u_tap.tdo, flow 3.3 ps above sign-off); hand-off packages equal the working build's; 7999 s on 15 cores; figures of revision 3"
+eco_rev4_final,2026-12-21,eco,1,0,7,0,0,7623,"make final REVISION=rev4 on revision 3's routed database: 14 spare gates and 3 spare ties connected, 35 nets with new pins, 32 routed on M2 to M4 with every other net held (no overflow, 0 router violations, 523 um, 538 vias); flow setup +1.0 ps (kind[1] to bus_rdata[25]), fault flop D +171.5 ps setup, +88.7 ps hold; runs/eco_rev4.rst"
+release14_rebuild,2026-12-21,final,,,,,,,"make final for both grades, revision 2 and revision 3 on a clean checkout of c9e224d (release 1.4) on this machine, 13 minutes: the reference of the released databases for the runs below, release 1.4's own clean run folder being gone"
+signoff_record_rev4,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, 16 figures recorded; frozen 19 of 19, nets rerouted 32 (goal 35), cells added, removed, moved, resized 0; setup +17.0 ps, shift +92.6, hold SS +26.6, FF +6.5 ps; power 47.960 mW; IR VDD 1.34%, VSS 0.93%; port skew 19.9 ps; every own check passed, the correlation among them (shift path +1.1 ps); revision 3's rebuilt databases equal release14_rebuild's"

@@ -63,3 +63,19 @@ grackle_bist_rev3,setup_slack_ns,0.06319
 grackle_bist_rev3,synth_cells,35732
 grackle_bist_rev3,timed_endpoints,100080
 grackle_bist_rev3,wire_length_um,374622
+grackle_bist_rev4,bench_march_cycles,40960
+grackle_bist_rev4,bench_workload_end_ns,38863
+grackle_bist_rev4,bench_workload_start_ns,230
+grackle_bist_rev4,cell_area_um2,7623.15
+grackle_bist_rev4,core_area_um2,19339.1
+grackle_bist_rev4,die_area_um2,19743.6
+grackle_bist_rev4,excepted_endpoints,13774
+grackle_bist_rev4,exceptions,33
+grackle_bist_rev4,hold_slack_ns,0.006502
+grackle_bist_rev4,max_delays_ns,0.943
+grackle_bist_rev4,period_ns,0.943
+grackle_bist_rev4,power_mw,47.9604
+grackle_bist_rev4,setup_slack_ns,0.017001
+grackle_bist_rev4,synth_cells,35672
+grackle_bist_rev4,timed_endpoints,100080
+grackle_bist_rev4,wire_length_um,375068
