@@ -83,3 +83,4 @@ signoff_release14_clean,2026-12-21,sign-off,63,0,7,1,0,7623,"make signoff SIGNOF
 eco_rev4_final,2026-12-21,eco,1,0,7,0,0,7623,"make final REVISION=rev4 on revision 3's routed database: 14 spare gates and 3 spare ties connected, 35 nets with new pins, 32 routed on M2 to M4 with every other net held (no overflow, 0 router violations, 523 um, 538 vias); flow setup +1.0 ps (kind[1] to bus_rdata[25]), fault flop D +171.5 ps setup, +88.7 ps hold; runs/eco_rev4.rst"
 release14_rebuild,2026-12-21,final,,,,,,,"make final for both grades, revision 2 and revision 3 on a clean checkout of c9e224d (release 1.4) on this machine, 13 minutes: the reference of the released databases for the runs below, release 1.4's own clean run folder being gone"
 signoff_record_rev4,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, 16 figures recorded; frozen 19 of 19, nets rerouted 32 (goal 35), cells added, removed, moved, resized 0; setup +17.0 ps, shift +92.6, hold SS +26.6, FF +6.5 ps; power 47.960 mW; IR VDD 1.34%, VSS 0.93%; port skew 19.9 ps; every own check passed, the correlation among them (shift path +1.1 ps); revision 3's rebuilt databases equal release14_rebuild's"
+ci_rev4_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 1b762ed with an empty HOME, alone on the machine: passed in 851 s on 15 cores (three lanes, make -j 3); release 1.4 took 1235 s beside a sign-off run"

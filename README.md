@@ -1,219 +1,157 @@
 # Grackle-BIST
 
 Grackle-BIST is the built-in self-test controller of an automotive safety
-microcontroller. At cold boot it takes a one-time-programmed record from the
-system controller, loads its sequence lists and seeds, and walks a linked list of
-test entries, sending memory tests to ten March engines (remote memory collars on
-the north edge) and logic tests to four logic-test controllers (128 scan channels
-each on the south edge) that run in parallel. Software starts run-time tests over
-AHB-Lite behind a two-word key and a configuration watchdog. Its own ten SRAM
-macros are tested through an IEEE 1149.1 TAP. The block is one flat level in
-ASAP7, 312.5 x 63.2 um, with full scan (32 chains). It comes in two speed
-grades with the same pins and outline, a core clock of 943 ps (1.06 GHz) and
-of 769 ps (1.3 GHz) at the slow corner. Revision 2 of the 1.06 GHz grade, an
-ECO of its routed layout, lets software read each logic-test signature
-(`LT_SIGNATURE`) and carries IDCODE `0x2047B001`. Revision 3 is a new layout
-of revision 2's function with IDCODE `0x3047B001`, spare cells and clock gating
-in its RTL, which takes the workload's power from 82.0 to 48.0 mW.
+microcontroller. At cold boot it loads sequence lists and seeds from a
+one-time-programmed record and runs memory tests on ten March engines (north
+edge) and logic tests on four logic-test controllers of 128 scan channels each
+(south edge). Software starts run-time tests over AHB-Lite behind a two-word
+key and a configuration watchdog. Its own ten SRAM macros are tested through an
+IEEE 1149.1 TAP. One flat level in ASAP7, 312.5 x 63.2 um, full scan in 32
+chains.
 
-![Layout](doc/layout_rev3.png)
+Five levels share the pins and outline: the 1.06 GHz grade (core clock 943 ps
+at SS) and the 1.3 GHz grade (769 ps) of revision 1; revision 2, an ECO of the
+1.06 GHz layout that reads back each logic-test signature; revision 3, a new
+layout of revision 2 with spare cells and clock gating (workload power 82.0 to
+48.0 mW); and revision 4, a metal-only ECO of revision 3 built from its spare
+cells, in which a write that the key refuses raises the configuration fault
+(IDCODE `0x4047B001`). Revision 4 re-cuts M2 to M4 and V1 to V3 only.
 
-Revision 3 (release 1.4): ten SRAM macros in green, standard cells in grey.
-The other levels and revision 3's spare cells are pictured in `doc/layout.rst`.
+![Revision 4's ECO](doc/layout_rev4_eco.png)
 
-The design is described in `doc/spec.rst` (the specification, with floorplan,
-clocking, the derived budgets of both grades and revisions 2 and 3) and
-`doc/interface.rst` (ports, registers, formats, the TAP and the outcome of every
-collision, for all revisions). `doc/design_review.rst` holds the review table,
-`doc/integration.rst` the notes for chip integration with the hand-off table,
-`doc/constraints.rst` the constraints by mode and grade, `doc/layout.rst` the
-floorplan and back end, `doc/test_protocol.rst` the scan test protocol, and
-`doc/netlist_simulation.rst` the project's own netlist checks. Releases and
-runs are recorded in `runs/`.
+Revision 4, west end: SRAM macros in green, spare clusters in grey, the wires
+that the ECO routed (`doc/layout.rst` pictures every level).
+
+Documents: `doc/spec.rst` (specification, with every revision),
+`doc/interface.rst` (ports, registers, TAP), `doc/design_review.rst` (review
+table), `doc/integration.rst` (hand-off and taking each revision),
+`doc/constraints.rst`, `doc/layout.rst`, `doc/test_protocol.rst`,
+`doc/netlist_simulation.rst`. Runs and releases are in `runs/`.
 
 ## Status
 
-**Release 1.4 is commit `c9e224d`.** `make signoff SIGNOFF_ARGS=--release`
-on a clean checkout of it (`signoff_release14_clean`, 7,999 s on 15 cores)
-rebuilt both speed grades, revision 2 and the gated revision 3. All four gave
-**SIGNOFF PASS** with the release bars (29, 30, 30 and 30 checks, `record`
-among them). The routed databases of the first three are byte for byte those
-of release 1.3, and revision 3's those of its recorded run. Every own check
-passed on every routed netlist but one: revision 3's flow-to-sign-off
-correlation, which fails on one shift path, so the run ends with `failed in:
-rev3` (`runs/release_1_4.rst`). Later commits change records and documents
-only.
+**Release 1.5 (revision 4)**: its recorded whole run passed, and the clean
+release run of all five levels on this commit is not yet recorded
+(`runs/release_1_5.rst` will hold it). Release 1.4 is commit `c9e224d`.
 
-Closed: both speed grades at revision 1 (release 1.1), revision 2 of the
-1.06 GHz grade (release 1.2, an ECO of release 1.1's routed layout), and
-revision 3 with its clock gating (release 1.4). Release 1.3's layout of
-revision 3 missed its power goal and was never signed off. Revision 3 now
-gates each SRAM's clock with its chip enable and 1,819 static flops with their
-load conditions (61 gates in its RTL patch), and its recorded run
-`signoff_record_rev3_gated` gives **SIGNOFF PASS** with 47.96 mW against the
-goal of 55.0 mW and an empty pending list (`runs/power_rev3_gated.rst`).
-`make` still rebuilds the routed databases of both grades and of revision 2
-byte for byte as released. Open: one miss of the project's own checks on
-revision 3 (the flow-to-sign-off correlation), one track of global-route
-overflow on revision 3 before detailed routing, and the items listed below.
-Release records are in `runs/release_1_1.rst` to `runs/release_1_4.rst`.
+Closed: both grades at revision 1 (release 1.1), revision 2 (release 1.2),
+revision 3 with clock gating (release 1.4), and revision 4 by its recorded run
+`signoff_record_rev4` on the tree of `30f0197` (documents only changed since):
+**SIGNOFF PASS**, 29 checks, `signoff/pending` empty, with no cell added,
+removed, moved or resized and 32 nets rerouted against the goal of 35, and
+every own check passed on its routed netlist (`runs/eco_rev4.rst`).
+Revision 3's routed databases, rebuilt by `make` for that run, equal those of
+release 1.4 rebuilt from `c9e224d`.
 
-Figures are sign-off's unless the last column names a project check. Each
-level's sign-off figures come from its recorded whole run (`signoff_record_1g06`,
-`signoff_record_1g3`, `signoff_record_rev2`, `signoff_record_rev3_gated`), and
-the project checks' from the same layouts (`final_1g06_release11`,
-`final_1g3_release11`, `eco_rev2_final` and `signoff_record_rev3_gated` in
-`runs/runs.csv`).
+Open: revision 3's flow-to-sign-off correlation miss and its global-route
+overflow of one track, and the items under Open items.
 
-| target (specification) | limit | 1.06 GHz grade | 1.3 GHz grade | revision 2 (1.06 GHz) | revision 3 (1.06 GHz) | from |
-|---|---|---|---|---|---|---|
-| setup at SS, func, capture, mbist | >= 0 | +117.3 ps | +10.7 ps | +117.3 ps | +63.2 ps (a controller's pattern count) | sign-off `slack` |
-| setup at SS, shift | >= 0 | +147.4 ps (`tdo`) | +120.4 ps (`tdo`) | +145.7 ps (`tdo`) | +92.6 ps (`scan_in[0]`) | sign-off `slack` |
-| hold, every mode, SS and FF | >= 0 | SS +27.8 ps, FF +8.1 ps | SS +26.9 ps, FF +6.8 ps | SS +27.8 ps, FF +7.9 ps | SS +26.6 ps, FF +6.5 ps (`ahb_hwdata[1]`) | sign-off `slack` |
-| port registers from the mean clock arrival | 30 ps | 14.4 ps | 18.6 ps | 14.0 ps | 19.8 ps | sign-off `clocks` |
-| ten-operation March pass, 4,096 words | <= 41,000 cycles | 40,960 | 40,960 | 40,960 | 40,960 | bench `workload` |
-| cells | bar 150,000 (1.3 GHz: 111,000) | 37,063 synthesized, 49,826 placed | 37,517, 50,823 | 37,181, 50,397 | 35,732, 50,709 | sign-off `size`, `placement` |
-| ECO: cells added, moved, removed, resized; nets rerouted | goals 600, 0, 0, 0; 1,400 | | | 571, 0, 0, 0; 1,303 | | sign-off `frozen`, `goals` |
-| outline, ports, pins, pin order | die area <= 19,744 um2 | 312.498 x 63.18 um | frozen against the 1.06 GHz layout | frozen against release 1.1 | frozen against release 1.1 | sign-off `goals`, `frozen` |
-| global-route overflow before detailed routing | none | 0 | 0 | 0 | 1 track over the adjusted M4 capacity, with free tracks (missed) | flow |
-| SLVT share | <= 28% of cells | 0 cells | 26 (0.1%) | 0 cells | 16 (0.03%), none above 100 ps of slack | `make check-targets`, flow |
-| hold buffers | < 8% of cell area | 6.0% | 6.5% | 6.0% | 6.6% (7,116) | `make check-targets` |
-| scan chains | longest within 1% of shortest | 355 to 356 flops | the same | 355 to 357 | 356 to 357, spares out | `make check-floorplan` |
-| spare cells | about 1%, every site within 25 um | | | | 494 in 26 clusters (1.19%), 21.0 um; 8 version ties | `make check-floorplan` |
-| clock gates | one level, every macro by its own | 15 in the RTL | 15 | 15 | 76 in the RTL, each macro by its own, 110 in the netlist | `make check-floorplan` |
-| scan shift under the protocol's waveform | every chain | 32 of 32 | 32 of 32 | 32 of 32 | 32 of 32 | `make scan-sim` |
-| TAP-run macro BIST, IDCODE | passes | `1047b001` | `1047b001` | `2047b001` | `3047b001` | `make mbist-sim` |
-| static IR drop at peak load | <= 2.4% per rail | VDD 1.89%, VSS 1.32% | 2.10%, 1.56% | 1.89%, 1.32% | 1.34%, 0.93% | sign-off `ir` |
-| power of the workload (estimate) | revision 3: goal 55.0 mW | 81.9 mW at TT | 100.2 mW | 82.0 mW | 47.96 mW | sign-off `power`, `goals` |
-| coverage | 90% lines and branches | 99.3%, 98.9% | 99.3%, 98.9% | 99.3%, 98.9% | 99.3%, 98.9% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | the same | the same | sign-off `mutants` |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| equivalence | proved | placed and routed netlists | the same | synthesis against RTL, ECO netlist against synthesis | RTL, synthesis, placed and routed netlists | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco` |
-| flow against sign-off, ten worst setup paths | reference within 1 ps, flow at most 2 ps above | | | | 0.1 ps; one shift path 3.3 ps above (missed) | `make correlation` |
-| Liberty views against the block | our tolerance: 2 ps | within 0.7 ps | within 0.7 ps | within 0.7 ps | within 1.1 ps | `make view-check` |
+## Targets
 
-The SRAMs have a typical timing view only, so every figure that rests on them
-(macro paths, power and IR drop) is an estimate. RTL freeze is declared at
-commit `b08a066`, and `rtl/` has not changed since. The revisions' RTL changes
-are the patches in `eco/` and `eco/rev3/`, applied to a copy in the build
+Figures are sign-off's unless the last column names a project check, each from
+its level's recorded whole run (`signoff_record_1g06`, `signoff_record_1g3`,
+`signoff_record_rev2`, `signoff_record_rev3_gated`, `signoff_record_rev4`) and
+the project checks on the same layouts (`runs/runs.csv`).
+
+| target (specification) | limit | 1.06 GHz | 1.3 GHz | rev 2 | rev 3 | rev 4 | from |
+|---|---|---|---|---|---|---|---|
+| setup at SS, func, capture, mbist | >= 0 | +117.3 ps | +10.7 ps | +117.3 ps | +63.2 ps | +17.0 ps | `slack` |
+| setup at SS, shift | >= 0 | +147.4 ps | +120.4 ps | +145.7 ps | +92.6 ps | +92.6 ps | `slack` |
+| hold, every mode, SS / FF | >= 0 | +27.8 / +8.1 ps | +26.9 / +6.8 ps | +27.8 / +7.9 ps | +26.6 / +6.5 ps | +26.6 / +6.5 ps | `slack` |
+| port registers from the mean clock arrival | 30 ps | 14.4 ps | 18.6 ps | 14.0 ps | 19.8 ps | 19.9 ps | `clocks` |
+| March pass, 4,096 words | <= 41,000 cycles | 40,960 | 40,960 | 40,960 | 40,960 | 40,960 | bench |
+| cells, synthesized / placed | bar 150,000 | 37,063 / 49,826 | 37,517 / 50,823 | 37,181 / 50,397 | 35,732 / 50,709 | 35,672 / 50,709 | `size`, `placement` |
+| ECO: cells added, moved, removed, resized; nets rerouted | rev 2: 600, 0, 0, 0; 1,400. rev 4: 0, 0, 0, 0; 35 | | | 571, 0, 0, 0; 1,303 | | 0, 0, 0, 0; 32 | `frozen`, `goals` |
+| masks changed against the level before | rev 4: M2 to M4, V1 to V3 | | | | | M2, V1, V2, M3, V3, M4 | `make mask-list` |
+| outline, ports, pins, pin order | die <= 19,744 um2 | 312.498 x 63.18 um | frozen | frozen | frozen | frozen against rev 3 | `goals`, `frozen` |
+| global-route overflow | none | 0 | 0 | 0 | 1 track over M4 (missed) | 0 | flow |
+| SLVT share; hold buffers | <= 28%; < 8% of area | 0; 6.0% | 0.1%; 6.5% | 0; 6.0% | 0.03%; 6.6% | 0.03%; 6.6% | `make check-targets` |
+| scan chains, longest to shortest | within 1% | 355 to 356 | 355 to 356 | 355 to 357 | 356 to 357 | 356 to 357 | `make check-floorplan` |
+| spare cells | about 1%, every site within 25 um | | | | 494 (1.19%), 21.0 um | 14 used; free spares within 21.0 um | `make check-floorplan` |
+| scan shift; TAP-run macro BIST | every chain; IDCODE | 32/32; `1047b001` | 32/32; `1047b001` | 32/32; `2047b001` | 32/32; `3047b001` | 32/32; `4047b001` | `make scan-sim`, `mbist-sim` |
+| static IR drop at peak, VDD / VSS | <= 2.4% | 1.89 / 1.32% | 2.10 / 1.56% | 1.89 / 1.32% | 1.34 / 0.93% | 1.34 / 0.93% | `ir` |
+| power of the workload (estimate) | rev 3 and 4: goal 55.0 mW | 81.9 mW | 100.2 mW | 82.0 mW | 47.96 mW | 47.96 mW | `power`, `goals` |
+| coverage, lines / branches; mutants | 90%; 26/30, 14/20 | 99.3 / 98.9%; 29/30, 19/20 | the same | the same | the same | 99.5 / 99.1%; 29/30, 19/20 | `coverage`, `mutants` |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | `drc`, `lvs`, `routing` |
+| equivalence | proved | placed, routed | the same | synthesis, ECO netlist | RTL, synthesis, routed | RTL, synthesis, ECO netlist | `equiv`, `rtl`, `make equiv*` |
+| flow against sign-off, worst paths | ref. within 1 ps, flow <= 2 ps above | | | | one path 3.3 ps above (missed) | passes (+1.1 ps worst) | `make correlation` |
+
+The SRAMs have a typical timing view only, so macro paths, power and IR drop
+are estimates. `rtl/` is frozen at `b08a066`; each revision's changes are the
+patches in `eco/`, `eco/rev3/` and `eco/rev4/`, applied to a copy in the build
 folder.
 
 ## Open items
 
-- The flow-to-sign-off correlation fails on revision 3's gated layout: the
-  flow reads the shift path from `scan_in[0]` to the TAP's `tdo` flop 3.3 ps
-  above sign-off (limit 2 ps), from differences between the two extractions
-  on its wires. Sign-off gives the path 92.6 ps of slack. The check stays and
-  fails (`runs/flow_signoff_correlation.rst`), so `make signoff` reports it.
-- Global routing of revision 3 ends one track over the adjusted capacity of
-  one M4 edge (the router reserves 10% of M4), where free tracks remain, and
-  detailed routing then finished with no violation. The target of no overflow
-  before detailed routing is missed by that track.
-- Revision 3's Vt recovery takes a setup tolerance of 1 ps, as the released
-  levels do. Without it the stages stopped 0.003 ps and 0.12 ps under their
-  floors on shifts that no watched pin shows.
-- The equivalence tool proves revision 3's gated RTL, synthesis and routed
-  netlist against each other, but gave no proof of the gated synthesis against
-  release 1.3's ungated revision 3 RTL (`tools/README.rst`). That revision 3's
-  function is unchanged cycle for cycle rests on the locked testbench, the
-  unit testbenches and the response-bus testbench.
-- The tiles' output registers, the status mirrors and the response registers
-  stay ungated (specification, section Clock gating of revision 3), so about
-  9,500 flop clock pins still toggle at full rate in the workload.
-- Two mutants of sign-off's draw survive on every revision: the seed window's
-  word-address bit 7 (the 128-word seed store ignores it) and fail log 2's busy
-  flag (it falls before its last engine's done event reaches the sequencer).
-  Both are equivalent at the ports. Assertions in `tb/gb_bound_checks.sv` guard
-  the invariants their arguments rest on and fire on broken copies
-  (`make mutant-asserts-fails`), but sign-off's bench may not reach inside the
-  design, so they run from `make mutant-asserts` and not in sign-off's score.
-  A hand-made mutant of revision 2 that drops the reset of `signature_read_q`
-  survives the patched bench, and is equivalent because DONE is cleared on the
-  first reset edge and a reset lasts two edges.
-- Sign-off lists the crossings of `rst_core_n` and `trst_n` in the test modes
-  as scheme `other`, taken on their reason and not verified.
-- The SRAM views are typical only, so macro paths, power and drop are
-  estimates. The macros' 17.0 mW is the configuration's estimate.
-- No ATPG was run, so the block's fault coverage is not known, and the
-  capture rules of the scan test protocol are not verified by a test tool.
-  No DEF reader other than the simulation's own has read the scan DEF, so the
-  `BITS 0` of chain 0's falling-edge head flop is untested with a test tool.
-- The TAP description (BSDL terms, ICL, PDL) has been read only by the
-  project's own reader and by the netlist simulation that plays it. No 1149.1
-  or 1687 tool is installed here, and a BSDL checker will refuse the file,
-  since the block has no boundary register.
-- The released levels (both grades at revision 1, revision 2) keep their flow:
-  the Vt recovery judges the functional constraints alone, and the repair
-  stages and hand-off views read the constraints before the parasitics, so
-  their port budgets count from a register up to 11.8 ps off the mean, and
-  single paths read up to 2.1 ps above sign-off
-  (`runs/flow_signoff_correlation.rst`).
-- Revision 3's spare cells are not yet used by any metal-only change, so the
-  reach and the class of fix in the integration notes are as designed, not as
-  tried.
-- Each level is a different netlist and GDS, so a chip takes the new views of
-  the level it uses (pins and outline unchanged, `doc/integration.rst`).
+- Revision 3 (release 1.4): the flow reads the shift path from `scan_in[0]`
+  to the TAP's `tdo` flop 3.3 ps above sign-off (limit 2 ps). The cause is the
+  extraction: sign-off lumps each wire's load at its far node, the flow's
+  extractor cuts it into 50-ohm pieces (0.65 to 1.38 ps a net on long M6 and
+  M7 wires). Fixing it in the flow would change a released database, so the
+  check stays and fails on revision 3; revision 4 extracts nets whole and
+  passes (`runs/flow_signoff_correlation.rst`).
+- Revision 3's global route ends one track over the adjusted capacity of one
+  M4 edge, with free tracks there; detailed routing finished clean.
+- Revision 4's ECO costs setup: +63.2 to +17.0 ps, from the spare inputs'
+  wires on the register bank's kind and state flops, which also drive the
+  read-data paths.
+- Sign-off's `layers` item of `[frozen]` counts a new V1 via whose M1
+  landing lies inside a cell's M1 pin as an M1 change, so revision 4 keeps M1
+  by `base_layers` and by the mask list over both GDS files (M1 unchanged),
+  not by that item (`doc/design_review.rst`, R38).
+- No equivalence proof of revision 3's gated synthesis against release 1.3's
+  ungated revision 3 RTL (`tools/README.rst`).
+- Two mutants survive on every level (the seed window's address bit 7, fail
+  log 2's busy flag), equivalent at the ports and guarded by bound assertions
+  outside sign-off's score; a hand-made mutant of revision 4 (`!writable` to
+  `!unlocked`) survives and is equivalent (R38).
+- The crossings of `rst_core_n` and `trst_n` in the test modes are scheme
+  `other`, taken on their reason.
+- No ATPG was run: fault coverage is unknown, and no outside tool has read the
+  scan DEF or the TAP description (no 1149.1 or 1687 tool here).
+- Revision 3 and 4 leave the tiles' outputs, the status mirrors and the
+  response registers ungated (about 9,500 flop clock pins at full rate).
+- The released levels of revision 1 and 2 keep their older flow: port budgets
+  count from a register up to 11.8 ps off the mean, and paths read up to
+  2.1 ps above sign-off.
 
 ## Build and test
 
-The test command, which CI runs through `.ci/run`, is
-
     make ci
 
-It runs the model's tests, the unit testbenches, sign-off's design, bench,
-coverage and mutant checks, the bench with the bound assertions, synthesis and
-the layout through global placement with the floorplan check, the scan-port
-clock check, the equivalence proof of the placed netlist against the RTL, the
-scan shift (from the scan DEF, under the protocol's waveform), TAP-run macro
-BIST (from the TAP description) and four-state reset checks, and sign-off's
-early run on the placed layout, for the 1.06 GHz grade. It then takes the
-1.3 GHz grade through placement with its floorplan check and early run, shows
-the ECO's chain-table and protocol scripts failing on bad inputs
-(`make eco-scripts-fails`), and runs revision 3's model tests, unit
-testbenches, sign-off lock, design, bench, coverage and mutant checks and
-bound assertions on its patched copy, shows the response-bus testbench failing
-on two copies with gated response registers (`make response-bus-fails`), then
-runs its placement with spare cells and macro gates, its floorplan check and
-its early run. Revision 3 holds revision 2's function and bench but for the
-IDCODE and the clock gates, so revision 2's runs of the same checks were
-dropped. Each of the project's own checks has a `-fails` target that shows it
-failing on a bad input. `.ci/run` on a clean clone of `63697cf`, with an empty
-`HOME`, passed in 1,235 s on 15 cores at low priority beside a whole sign-off
-run of revision 3.
+runs, in three lanes: the 1.06 GHz grade's model tests, unit testbenches,
+sign-off's design, bench, coverage and mutant checks, bound assertions,
+synthesis, placement with the floorplan check, scan-port clocks, equivalence,
+scan shift, TAP-run macro BIST, reset checks and sign-off's early run; the
+1.3 GHz grade's placement and early run with revision 4's model, unit, bench
+and assertion checks; and revision 3's checks on its patched copy, its
+placement and early run and the mask list's failing case. Each own check has a
+`-fails` target that shows it failing on a bad input. `.ci/run` on a clean
+clone of `1b762ed` with an empty `HOME` passed in 851 s on 15 cores,
+alone on the machine.
 
-`make signoff` builds both grades from the RTL to GDS and a hand-off package
-each, then revision 2 as an ECO of the 1.06 GHz grade and revision 3 as a new
-layout, each with its own package (`make handoff`, `make handoff GRADE=1g3`,
-`make handoff REVISION=rev2`, `make handoff REVISION=rev3`: views from the
-level's own constraints, the check of each Liberty view against the block, the
-scan DEF, the test protocol, the TAP description and a manifest). It runs the
-whole sign-off command on each level and then the project's own checks on each
-routed netlist: scan shift through every chain, TAP-run macro BIST, the
-four-state reset check, floorplan (with spares, version ties and macro gates for revision
-3), scan-port clocks, SLVT share and hold buffers, port skew, each mode's worst
-paths, equivalence (for revision 2, its synthesis against its RTL and the ECO
-netlist against that synthesis) and, for revision 3, the flow-to-sign-off
-correlation. `make signoff SIGNOFF_ARGS=--release` applies the release bars.
-A single level is `make signoff-grade` with `GRADE=1g3`, `REVISION=rev2` or
-`REVISION=rev3`, and any stage or check takes the same. A revision builds in
-`build/REVISION/` from a copy of `rtl/`, `tb/`, `model/`, `tap/` and `tests/`
-with its patches applied (`make rev2-src`, `make rev3-src`, run by any target
-with `REVISION` set). Stages rebuild when their inputs' content changes.
-`build/` may be a link to a cache folder. `make power-estimate`,
-`power-breakdown` and `power-vt-swap` give the power by category of a stage's
-database or of a sign-off run, and `make power-activity` the workload activity
-of a stage's own netlist, which revision 3's estimates read.
+`make signoff` builds every level from its RTL to GDS with its hand-off
+package (`make handoff`, with `GRADE=1g3` or `REVISION=rev2`, `rev3`,
+`rev4`), runs the whole sign-off command on each, then the own checks on each
+routed netlist; `SIGNOFF_ARGS=--release` applies the release bars, and
+`make signoff-grade` takes one level. Revision 4 is `make final REVISION=rev4`,
+a scripted metal-only ECO on revision 3's routed database, with `make
+mask-list REVISION=rev4` and `make spare-table REVISION=rev4`. A revision
+builds in `build/REVISION/` from a copy of `rtl/`, `tb/`, `model/`, `tap/` and
+`tests/` with its patches applied. Stages rebuild when their inputs' content
+changes; `build/` may be a link to a cache folder.
 
 The project needs the installed sign-off command `signoff`, the open tools
-(OpenROAD, Yosys, Verilator, KLayout) and the synthesis, layout, simulation and
-equivalence tools that `tools/README.rst` names with their versions and steps.
+(OpenROAD, Yosys, Verilator, KLayout) and the synthesis, layout, simulation
+and equivalence tools that `tools/README.rst` names with their versions and
+steps.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file (`grackle_bist` is the top) |
-| `eco/` | revision 2's patches of the RTL, model, testbench and TAP description; `eco/rev3/` revision 3's, applied on top |
+| `eco/` | revision 2's patches of the RTL, model, testbench and TAP description; `eco/rev3/` and `eco/rev4/` revisions 3 and 4's, applied on top in turn |
 | `tap/` | the TAP description: instruction register and IDCODE (BSDL terms), data registers (ICL), macro-BIST procedure (PDL) |
 | `tb/` | the top-level testbench and its port models; `tb/unit/` the unit testbenches |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
