@@ -84,3 +84,4 @@ eco_rev4_final,2026-12-21,eco,1,0,7,0,0,7623,"make final REVISION=rev4 on revisi
 release14_rebuild,2026-12-21,final,,,,,,,"make final for both grades, revision 2 and revision 3 on a clean checkout of c9e224d (release 1.4) on this machine, 13 minutes: the reference of the released databases for the runs below, release 1.4's own clean run folder being gone"
 signoff_record_rev4,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, 16 figures recorded; frozen 19 of 19, nets rerouted 32 (goal 35), cells added, removed, moved, resized 0; setup +17.0 ps, shift +92.6, hold SS +26.6, FF +6.5 ps; power 47.960 mW; IR VDD 1.34%, VSS 0.93%; port skew 19.9 ps; every own check passed, the correlation among them (shift path +1.1 ps); revision 3's rebuilt databases equal release14_rebuild's"
 ci_rev4_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 1b762ed with an empty HOME, alone on the machine: passed in 851 s on 15 cores (three lanes, make -j 3); release 1.4 took 1235 s beside a sign-off run"
+signoff_release15_clean,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff SIGNOFF_ARGS=--release on a clean checkout of c369000 (release 1.5): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2, grackle_bist_rev3 and grackle_bist_rev4 (29, 30, 30, 30, 30 checks); the four released levels' databases equal release14_rebuild's, revision 4's the recorded run's (GDS apart from time stamps) and its hand-off package too; every own check passed but revision 3's correlation (+3.3 ps); 15910 s on 15 cores; figures of revision 4"

@@ -30,9 +30,15 @@ table), `doc/integration.rst` (hand-off and taking each revision),
 
 ## Status
 
-**Release 1.5 (revision 4)**: its recorded whole run passed, and the clean
-release run of all five levels on this commit is not yet recorded
-(`runs/release_1_5.rst` will hold it). Release 1.4 is commit `c9e224d`.
+**Release 1.5 is commit `c369000`.** `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout of it (`signoff_release15_clean`, 15,910 s on 15 cores)
+rebuilt all five levels, and all five gave **SIGNOFF PASS** with the release
+bars (`record` among the checks). The four released levels' routed databases
+are byte for byte release 1.4's (rebuilt from `c9e224d` on the same machine),
+and revision 4's those of its recorded run. Every own check passed on every
+routed netlist but revision 3's flow-to-sign-off correlation, so the run ends
+with `failed in: rev3` (`runs/release_1_5.rst`). Later commits change records
+and documents only.
 
 Closed: both grades at revision 1 (release 1.1), revision 2 (release 1.2),
 revision 3 with clock gating (release 1.4), and revision 4 by its recorded run
@@ -40,8 +46,6 @@ revision 3 with clock gating (release 1.4), and revision 4 by its recorded run
 **SIGNOFF PASS**, 29 checks, `signoff/pending` empty, with no cell added,
 removed, moved or resized and 32 nets rerouted against the goal of 35, and
 every own check passed on its routed netlist (`runs/eco_rev4.rst`).
-Revision 3's routed databases, rebuilt by `make` for that run, equal those of
-release 1.4 rebuilt from `c9e224d`.
 
 Open: revision 3's flow-to-sign-off correlation miss and its global-route
 overflow of one track, and the items under Open items.
