@@ -84,6 +84,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
+# RELEASED VIEWS
+# The released levels' views (routed database, DEF, netlist, parasitics, GDS without its time
+# stamps, and the hand-off package) stay as release 1.5 built them: every build of such a level
+# compares what it wrote with the committed list, and fails on any difference.
+LEVEL_NAME         = $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
+RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3 grackle_bist_rev4
+RELEASED_LEVEL     = $(filter $(LEVEL_NAME),$(RELEASED_LEVELS))
+RELEASED_VIEWS     = signoff/released_views.txt
+define released_views
+$(if $(RELEASED_LEVEL),@python3 -B scripts/released_views.py check --list $(RELEASED_VIEWS) --level $(LEVEL_NAME) \
+	  --build $(BUILD) $(1))
+endef
+
 FLOW_SCRIPTS       = flow/settings.mk flow/load.tcl flow/timing_setup.tcl flow/read_constraints.tcl
 
 # SYNTHESIS
@@ -325,6 +338,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
 endif
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	$(call released_views,$(foreach kind,odb def v spef,--view final/$(DESIGN_NAME).$(kind)))
 
 # GDS AND PICTURE
 # KLayout streams the final DEF with each cell's own layout; the SRAMs have none in the kit.
@@ -370,6 +384,7 @@ $(FINAL_DIR)/layout_spares.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_imag
 
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/layout.png $(FINAL_DIR)/power_sources.toml $(if $(ECO_REVISION),$(FINAL_DIR)/layout_eco.png) \
      $(if $(filter 1,$(SPARE_CELLS)),$(FINAL_DIR)/layout_spares.png)
+	$(call released_views,--view final/$(DESIGN_NAME).gds)
 
 # ECO
 # A round of repairs on the routed block, with any edit scripts named in ECO_SCRIPTS, routed
@@ -521,6 +536,7 @@ handoff: gds views view-check $(SCAN_PROTOCOL)
 	  --item "$(DESIGN_NAME).icl=TAP data registers (IEEE 1687 ICL)" \
 	  --item "$(DESIGN_NAME).pdl=macro-BIST procedure (IEEE 1687 PDL)"
 	@cat $(HANDOFF_DIR)/MANIFEST.rst
+	$(call released_views,--stage handoff)
 
 .PHONY: view-check view-check-fails handoff
 
@@ -1388,6 +1404,45 @@ $(REV_DIR)/src.mk: $(REV_PATCHES) design.json scripts/grade_design.py $(shell fi
 include $(REV_DIR)/src.mk
 endif
 
+# RELEASED-VIEW CHECKS
+# The whole comparison of a released level, and its failing case: the level's views linked into
+# a folder of their own, first with the GDS's time stamps rewritten (must pass), then with one
+# DEF coordinate changed (must fail on that view alone).
+RELEASED_BAD_DIR   = $(BUILD)/released_bad
+
+released-views:
+	@test -n "$(RELEASED_LEVEL)" || { echo "released-views: FAIL, $(LEVEL_NAME) is not a released level"; exit 1; }
+	$(call released_views,)
+
+released-views-fails:
+	@test -n "$(RELEASED_LEVEL)" || { echo "released-views-fails: FAIL, $(LEVEL_NAME) is not a released level"; exit 1; }
+	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/final $(RELEASED_BAD_DIR)/handoff
+	@for view in $$(awk '$$2 == "$(LEVEL_NAME)" { print $$3 }' $(RELEASED_VIEWS)); do \
+	  test -f $(BUILD)/$$view || { echo "released-views-fails: FAIL, $(BUILD)/$$view is missing"; exit 1; }; \
+	  ln -s $(abspath $(BUILD))/$$view $(RELEASED_BAD_DIR)/$$view; done
+	@rm $(RELEASED_BAD_DIR)/final/$(DESIGN_NAME).gds
+	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); \
+	  assert data[2] == 0 and data[data[0] * 256 + data[1] + 2] == 1, "no BGNLIB after HEADER"; \
+	  start = data[0] * 256 + data[1] + 4; data[start:start + 24] = bytes(range(1, 25)); \
+	  open(sys.argv[2], "wb").write(data)' $(FINAL_DIR)/$(DESIGN_NAME).gds $(RELEASED_BAD_DIR)/final/$(DESIGN_NAME).gds
+	@cmp -s $(FINAL_DIR)/$(DESIGN_NAME).gds $(RELEASED_BAD_DIR)/final/$(DESIGN_NAME).gds \
+	  && { echo "released-views-fails: FAIL, the time stamps were not rewritten"; exit 1; } || true
+	@python3 -B scripts/released_views.py check --list $(RELEASED_VIEWS) --level $(LEVEL_NAME) --build $(RELEASED_BAD_DIR) \
+	  --view final/$(DESIGN_NAME).gds > $(RELEASED_BAD_DIR)/time.log 2>&1 \
+	  || { cat $(RELEASED_BAD_DIR)/time.log; echo "released-views-fails: FAIL, a GDS with new time stamps was refused"; exit 1; }
+	@rm $(RELEASED_BAD_DIR)/final/$(DESIGN_NAME).def
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(FINAL_DIR)/$(DESIGN_NAME).def > $(RELEASED_BAD_DIR)/final/$(DESIGN_NAME).def
+	@status=0; python3 -B scripts/released_views.py check --list $(RELEASED_VIEWS) --level $(LEVEL_NAME) \
+	  --build $(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR)/def.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q "^released views: FAIL, 1 of " $(RELEASED_BAD_DIR)/def.log \
+	    && grep -q "final/$(DESIGN_NAME).def differs from the released view" $(RELEASED_BAD_DIR)/def.log \
+	    || { cat $(RELEASED_BAD_DIR)/def.log; echo "released-views-fails: FAIL, a changed DEF was not found alone (exit $$status)"; exit 1; }
+	@echo "released-views-fails: PASS, new GDS time stamps passed and one moved cell in the DEF failed:" \
+	  "$$(grep '^released views: FAIL' $(RELEASED_BAD_DIR)/def.log | sed 's/^released views: //')"
+
+.PHONY: released-views released-views-fails
+
 # SIGN-OFF STEPS OF CI
 # A grade other than 1.06 GHz has a design description of its own, made from design.json with
 # its core period.
@@ -1431,6 +1486,8 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(if $(filter rev3 rev4,$(REVISION)),$(MAKE) --no-print-directory correlation \
 	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
+	$(if $(RELEASED_LEVEL),for check in released-views released-views-fails; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
 	$(if $(filter rev4,$(REVISION)),$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
 	  $(MAKE) --no-print-directory mask-list-fails || failed="$$failed mask-list-fails";) \
 	$(if $(ECO_REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
