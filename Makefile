@@ -34,16 +34,20 @@ export FLOW_DIR    = flow
 # model, cases and TAP description with its patches applied (make revision-src), and its design
 # description reads those copies. Each revision's patches apply on top of the previous ones.
 REVISION          ?=
-REVISIONS_KNOWN    = rev2 rev3 rev4
+REVISIONS_KNOWN    = rev2 rev3 rev4 e6
 REV_DIR            = build/$(REVISION)
 REV_SRC            = $(REV_DIR)/src
 REV_PATCHES_rev2   = $(wildcard eco/*.patch)
 REV_PATCHES_rev3   = $(REV_PATCHES_rev2) $(wildcard eco/rev3/*.patch)
 REV_PATCHES_rev4   = $(REV_PATCHES_rev3) $(wildcard eco/rev4/*.patch)
+# The six-engine derivative (REVISION=e6) is revision 4's function at six engines, with a part
+# number of its own, laid out afresh in a shorter strip (flow/settings_e6.mk).
+REV_PATCHES_e6     = $(REV_PATCHES_rev4) $(wildcard derivatives/e6/*.patch)
 REV_PATCHES        = $(REV_PATCHES_$(REVISION))
 # RTL files that a revision's patches add.
 REV_FILES_rev3     = rtl/gb_version_ties.sv
 REV_FILES_rev4     = $(REV_FILES_rev3)
+REV_FILES_e6       = $(REV_FILES_rev3)
 # Sign-off takes twelve bench runs, and the logic run of the patched bench reads the signatures
 # too, so revision 2 adds none (+test=signature runs them alone).
 REV_RUNS           =
@@ -122,7 +126,8 @@ synth: $(SYNTH_NETLIST)
 # FLOORPLAN
 FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.py flow/floorplan.tcl \
                      flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk
-FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS) $(SCAN_FLOP_FLAVOR)
+FLOORPLAN_SETTINGS = $(TOOL_VERSIONS) $(NUM_ENGINES) $(MACRO_LEFS) $(CELL_LEFS) $(SCAN_FLOP_FLAVOR) \
+                     $(CORE_SIZE) $(CORE_UTILIZATION) $(CORE_ASPECT)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -895,6 +900,7 @@ MBIST_TAP_DIR      = $(TAP_DIR)
 MBIST_IDCODE_rev2  = 2047b001
 MBIST_IDCODE_rev3  = 3047b001
 MBIST_IDCODE_rev4  = 4047b001
+MBIST_IDCODE_e6    = 1047c001
 MBIST_IDCODE       = $(if $(REVISION),$(MBIST_IDCODE_$(REVISION)),1047b001)
 TAP_DESCRIPTION    = $(foreach kind,bsdl icl pdl,$(MBIST_TAP_DIR)/$(DESIGN_NAME).$(kind))
 
@@ -1393,7 +1399,10 @@ rev3-src:
 rev4-src:
 	@$(MAKE) --no-print-directory revision-src SRC_REVISION=rev4 REVISION=
 
-.PHONY: revision-src rev2-src rev3-src rev4-src
+e6-src:
+	@$(MAKE) --no-print-directory revision-src SRC_REVISION=e6 REVISION=
+
+.PHONY: revision-src rev2-src rev3-src rev4-src e6-src
 
 # With REVISION set the copy is made first, and make reads the design description it names.
 ifneq ($(REVISION),)
@@ -1477,14 +1486,15 @@ ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=
 OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
 
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
-# Revisions 3 and 4 also time the ten worst setup paths of each mode again in the flow, and
-# revision 4 lists the masks in which its GDS differs from revision 3's.
+# Revisions 3 and 4 and the six-engine derivative also time the ten worst setup paths of each
+# mode again in the flow, revision 4 lists the masks in which its GDS differs from revision 3's,
+# and each released level compares its views with the list of release 1.5.
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(if $(filter rev3 rev4,$(REVISION)),$(MAKE) --no-print-directory correlation \
+	$(if $(filter rev3 rev4 e6,$(REVISION)),$(MAKE) --no-print-directory correlation \
 	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
 	$(if $(RELEASED_LEVEL),for check in released-views released-views-fails; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \

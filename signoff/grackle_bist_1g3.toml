@@ -1,4 +1,4 @@
-include = ["signoff/grackle_bist_1g3.limits.toml", "signoff/grackle_bist_common.toml"]
+include = ["signoff/grackle_bist_1g3.limits.toml", "signoff/grackle_bist_common.toml", "signoff/grackle_bist_bumps.toml"]
 design = "build/1g3/design.json"
 patience = 3
 

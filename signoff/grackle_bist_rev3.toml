@@ -1,4 +1,4 @@
-include = ["signoff/grackle_bist.limits.toml", "signoff/grackle_bist_common.toml"]
+include = ["signoff/grackle_bist.limits.toml", "signoff/grackle_bist_common.toml", "signoff/grackle_bist_bumps.toml"]
 name = "grackle_bist_rev3"
 design = "build/rev3/design.json"
 patience = 3
