@@ -5,7 +5,8 @@ set scene [lindex $::env(CORNERS) 0]
 # that reach their registers early get delay buffers in front of their root, each driving that
 # one pin, until every group is within the tolerance of the latest one. The target stays where
 # the first round put it, since a group that overshoots by part of a buffer would otherwise
-# drag all the others after it.
+# drag all the others after it. CLOCK_BALANCE_AFTER_GATES puts a gated group's delay buffers
+# between its gate and the tree below it.
 proc group_latency {net} {
   set latencies {}
   foreach iterm [tree_sinks $net] {
@@ -54,8 +55,16 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       continue
     }
     set entry [dict get $entries $group]
-    set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $entry]] -buffer_cell $::env(CLOCK_PAD_BUFFER) \
-      -buffer_name core_clock_pad -net_name core_clock_pad -location [location [$entry getInst]]]
+    if {$::env(CLOCK_BALANCE_AFTER_GATES) && [[$entry getMTerm] getName] eq "CLK"} {
+      # Behind the gate the delay buffer switches only while the gate is open, where ahead of
+      # it it runs at the full rate.
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [sta::db_to_sta_pin $iterm]}}]
+      set pad [insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_PAD_BUFFER) \
+        -buffer_name core_clock_gated_pad -net_name core_clock_gated_pad -location [location [$entry getInst]]]
+    } else {
+      set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $entry]] -buffer_cell $::env(CLOCK_PAD_BUFFER) \
+        -buffer_name core_clock_pad -net_name core_clock_pad -location [location [$entry getInst]]]
+    }
     lappend pad_cells [sta::sta_to_db_inst $pad]
     incr added
   }

@@ -149,6 +149,7 @@ export CLOCK_PAD_BUFFER   = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 12
 export MACRO_CLOCK_TOLERANCE = 7
 export CLOCK_BALANCE_ROUNDS = 12
+export CLOCK_BALANCE_AFTER_GATES = 0
 export MACRO_CLOCK_PIN    = clk
 # 1 where each SRAM wrapper clocks its macro through a gate of its own.
 export MACRO_CLOCK_GATES  = 0

@@ -17,3 +17,8 @@ START_UTILIZATION_TOLERANCE = 1.0
 # Nets are extracted whole, as in revision 4, so that the flow reads each wire's load where
 # sign-off puts it.
 export RCX_MAX_RES        = 1000000
+
+# CLOCK TREE
+# A gated group that reaches its registers early is delayed behind its gate, where its delay
+# buffers switch only while the gate is open. Revision 3's layout put them ahead of the gates.
+export CLOCK_BALANCE_AFTER_GATES = 1
