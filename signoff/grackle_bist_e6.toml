@@ -1,4 +1,4 @@
-include = ["signoff/grackle_bist_e6.limits.toml", "signoff/grackle_bist_common.toml"]
+include = ["signoff/grackle_bist_e6.limits.toml", "signoff/grackle_bist_common.toml", "signoff/grackle_bist_e6_bumps.toml"]
 name = "grackle_bist_e6"
 design = "build/e6/design.json"
 patience = 3
