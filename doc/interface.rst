@@ -7,16 +7,19 @@ verify the block from. Sizes, floorplan and clocking are in the Grackle-BIST
 specification. Numbers are decimal unless written as hexadecimal (``0x``).
 
 The block is built with the parameter ``NUM_ENGINES`` (March engines, 6 to 10).
-Port widths below are given for the chosen count of 10. Engine ``e`` logs into
-fail log ``floor(4 * e / NUM_ENGINES)``, and its index within that log is
-``e`` minus the lowest engine of the log.
+The ten-engine block and its revisions are built with 10, and the six-engine
+derivative with 6. Engine ``e`` logs into fail log ``floor(4 * e / NUM_ENGINES)``,
+and its index within that log is ``e`` minus the lowest engine of the log. The
+register map has the fields of ten engines at every count, and section "Engines
+that are not built" gives what software sees of the others.
 
 The block exists in three revisions. Revision 2 adds the signature registers
 (``LT_SIGNATURE``) and a new IDCODE version. Revision 3 is a new layout of
 revision 2 with its own IDCODE version and, from release 1.4, clock gating,
 which changes nothing at the ports or in the registers. Everything else in
 this document holds for all three. Section Revisions gives which grade and release
-carries which revision.
+carries which revision. The six-engine derivative is a part of its own with
+revision 4's function (section "Six-engine derivative").
 
 Ports
 -----
@@ -55,17 +58,20 @@ Memory-test collars (north)
 Engine ``e`` owns bit ``e`` of ``mt_ce`` and ``mt_we`` and the slices
 ``mt_addr[16e+15:16e]``, ``mt_wdata[72e+71:72e]`` and ``mt_rdata[72e+71:72e]``.
 
-========== === ========== ========================================================
-port       dir width      description
-========== === ========== ========================================================
-mt_ce      out 10         operation in this cycle
-mt_we      out 10         the operation is a write (only with ``mt_ce``)
-mt_addr    out 10 x 16    word address
-mt_wdata   out 10 x 72    data of the operation (written data, or the expected
-                          data of a read)
-mt_rdata   in  10 x 72    read data, valid exactly ``MT_LATENCY`` = 2 cycles after
-                          the read appears on ``mt_ce``
-========== === ========== ========================================================
+========== === ========== ========= =============================================
+port       dir width at   width at  description
+               10 engines 6 engines
+========== === ========== ========= =============================================
+mt_ce      out 10         6         operation in this cycle
+mt_we      out 10         6         the operation is a write (only with
+                                    ``mt_ce``)
+mt_addr    out 160        96        word address, 16 bits an engine
+mt_wdata   out 720        432       data of the operation (written data, or the
+                                    expected data of a read), 72 bits an engine
+mt_rdata   in  720        432       read data, valid exactly ``MT_LATENCY`` = 2
+                                    cycles after the read appears on ``mt_ce``
+pins           1,620      972       north edge
+========== === ========== ========= =============================================
 
 A read that is on ``mt_ce``/``mt_addr`` during cycle ``t`` has its data on
 ``mt_rdata`` during cycle ``t + 2``. Outside March runs ``mt_ce`` and ``mt_we``
@@ -290,6 +296,9 @@ walk stops, on any of:
   FIRST, or a logic entry whose UNIT is over 3,
 * a walk that reaches a 257th entry without an end (a loop).
 
+Such an entry is refused at decode. No engine is selected and no outstanding
+bit is set for it, while units dispatched before it run to their end.
+
 When the walk stops, by an end entry or by a sequence fault, nothing more is
 dispatched, and the sequence ends once every outstanding bit is clear and every
 fail log has written its last record. Only then does ``sys_done`` rise, the
@@ -486,8 +495,9 @@ offset        name             access key    contents
 0x2800+0x400k fail log k       R             window, 256 words of 32 bits, k = 0..3
 ============= ================ ====== ====== =========================================
 
-``DROP e`` for an engine that is not built ends in ERROR. Writes to the read-only
-registers and to a fail-log window end in ERROR.
+``DROP e`` has an offset for every engine from 0 to 9, built or not, and offsets
+0x0068 to 0x007C are not in the map. Writes to the read-only registers and to a
+fail-log window end in ERROR.
 
 STATUS:
 
@@ -526,6 +536,27 @@ bits   name             meaning
 ====== ================ ===================================================
 
 LT_STATUS is cleared at dispatch to the controller.
+
+Engines that are not built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``NUM_ENGINES`` below 10 the register map keeps the fields of all ten
+engines. Every field of an engine that is not built reads 0 and ignores writes:
+
+========== ================================================================
+field      engine ``e`` not built (``NUM_ENGINES`` <= ``e`` <= 9)
+========== ================================================================
+``DROP e`` reads 0 (OKAY). A write ends in ERROR without effect, as for every
+           read-only register, and raises no configuration fault.
+RESULT     bit ``e`` reads 0 after every sequence.
+========== ================================================================
+
+A March entry with such a UNIT raises the sequence fault (section "Walk"), as
+any UNIT not below ``NUM_ENGINES`` does. In the six-engine derivative that is
+UNIT 6 to 9, so a list written for the ten-engine part stops with the sequence
+fault at its first entry for engine 6 or above, and never runs a test on a
+missing engine. The engines it dispatched before that entry run to their end,
+and the sequence ends when they have.
 
 Windows
 ~~~~~~~
@@ -679,7 +710,10 @@ register    length update stage and its reset     captured at Capture-DR
 BYPASS      1      none                           0
 IDCODE      32     none                           ``0x1047B001`` (revision 1),
                                                   ``0x2047B001`` (revision 2),
-                                                  ``0x3047B001`` (revision 3)
+                                                  ``0x3047B001`` (revision 3),
+                                                  ``0x4047B001`` (revision 4),
+                                                  ``0x1047C001`` (six-engine
+                                                  derivative)
 MBIST_CTRL  12     ``0x000`` at Test-Logic-Reset  its own update stage
 MBIST_STAT  106    none                           the macro-BIST status below
 =========== ====== ============================== ============================
@@ -689,10 +723,11 @@ IDCODE:
 ====== ============= ========== ==========================================
 bits   field         value      meaning
 ====== ============= ========== ==========================================
-31:28  VERSION       ``0x1``,   the revision of the block
-                     ``0x2``,
-                     ``0x3``
-27:12  PART_NUMBER   ``0x047B`` part number
+31:28  VERSION       ``0x1`` to the revision of the block, or of the
+                     ``0x4``    six-engine derivative (``0x1``)
+27:12  PART_NUMBER   ``0x047B`` part number of the ten-engine block, or
+                     or         of the six-engine derivative
+                     ``0x047C``
 11:1   MANUFACTURER  ``0x000``  no JEDEC manufacturer code is assigned
 0      --            1          required by IEEE 1149.1
 ====== ============= ========== ==========================================
@@ -757,9 +792,8 @@ run has ended. The PDL gives these steps as procedures of the block:
 ============= ================== ==================================================
 procedure     arguments          operations
 ============= ================== ==================================================
-check_idcode  none               IDCODE must read the revision's value
-                                 (``0x1047B001``, ``0x2047B001`` or
-                                 ``0x3047B001``)
+check_idcode  none               IDCODE must read the part's value (section
+                                 "Data registers")
 start_mbist   macros, set        MBIST_CTRL with SELECT, SET and START set to 1
 wait_mbist    polls              MBIST_STAT until PENDING and RUNNING are 0 and
                                  VALID is 1, at most the given number of times
@@ -912,3 +946,30 @@ release  1.06 GHz grade     1.3 GHz grade
 1.4      revision 3, gated  revision 1
 1.5      revision 4 (ECO)   revision 1
 ======== ================== ================
+
+Six-engine derivative
+---------------------
+
+The family's smaller microcontroller has six memory collars, and its
+Grackle-BIST is revision 4's function built with ``NUM_ENGINES`` = 6. It is a
+part of its own, so a tester tells it from the ten-engine block by IDCODE
+``0x1047C001``: PART_NUMBER ``0x047C`` and VERSION 1. The ten-engine block
+keeps PART_NUMBER ``0x047B`` in every revision.
+
+What differs at the ports and registers:
+
+* The memory-test ports carry six engines, 972 pins on the north edge
+  (section "Memory-test collars (north)").
+* Fail logs 1 and 3 serve one engine each, and no log serves three, so the
+  engine field of a fail record is 0 or 1.
+* The fields of engines 6 to 9 read 0 and ignore writes, and a March entry
+  with UNIT 6 to 9 raises the sequence fault (section "Engines that are not
+  built").
+
+VERSION comes from four tie cells, each with a spare tie of the other value
+beside it, so that a later metal-only change can move it. The Grackle-BIST
+specification gives which cell of each pair is in use (section "Six-engine
+derivative"). Everything else in this document
+holds for the derivative as for revision 4: the controllers, the ten macros,
+the register map, the TAP and its macro-BIST procedure, the scan ports and the
+resets.

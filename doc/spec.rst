@@ -5,12 +5,13 @@ Grackle-BIST is the self-test controller of the safety microcontroller. At
 power-up it runs the boot-time self-test that a one-time-programmed record
 selects, and in the field it runs the tests that software starts over
 AHB-Lite. A sequencer walks linked lists of test entries and hands memory tests
-to ten March engines and logic tests to four logic-test controllers, which all
-run in parallel. The engines drive memory collars in the memory subsystem to the
-north. The controllers drive 128 scan channels each into the lockstep CPU
-cluster to the south. Ten single-port SRAM macros inside the block hold the
-lists, the seeds and the fail logs, and they are tested by macro BIST through an
-IEEE 1149.1 TAP.
+to ten March engines (six in the derivative of section Six-engine derivative)
+and logic tests to four logic-test controllers, which all run in parallel. The
+engines drive memory collars in the memory subsystem to the north. The
+controllers drive 128 scan channels each into the lockstep CPU cluster to the
+south. Ten single-port SRAM macros inside the block hold the lists, the seeds
+and the fail logs, and they are tested by macro BIST through an IEEE 1149.1
+TAP.
 
 The block is one flat level in ASAP7 of about 50,000 cells and ten macros, in a
 5:1 strip. The core clock is 943 ps (1.06 GHz) at SS, 0.63 V and 100 C, and
@@ -200,10 +201,13 @@ groups:
 
 Each log grants the heads of its engines' FIFOs in round-robin order. A fixed
 priority would starve the last engine of a three-engine log when all of them
-fail on the same cycles. The taken record is written to the macro in the next
-cycle at the record count. Records past the 256th are taken and discarded, so
-that the FIFOs keep draining. The log's busy flag is high while a taken record
-is not yet written, and the sequencer waits for it before it ends a sequence.
+fail on the same cycles. At six engines the logs serve 2, 1, 2 and 1 engines,
+so no log has three, and a log with one engine takes every record of an engine
+that fails all its reads, since the engine makes at most one a cycle. The
+taken record is written to the macro in the next cycle at the record count.
+Records past the 256th are taken and discarded, so that the FIFOs keep
+draining. The log's busy flag is high while a taken record is not yet written,
+and the sequencer waits for it before it ends a sequence.
 
 Logic-test controller
 ~~~~~~~~~~~~~~~~~~~~~
@@ -560,6 +564,12 @@ so 33,600 at eight engines and 36,900 at ten. Ten comes nearest 50,000, and
 ``NUM_ENGINES`` is 10. The tiles are defined by fail log, so any count fits the
 floorplan. Memory-test time for a fixed set of collars scales inversely with the
 count, and the north pins scale with it (162 per engine).
+
+The six-engine derivative is built with ``NUM_ENGINES`` = 6 for a memory
+subsystem with six collars. It has 6 x 162 = 972 north pins and the same
+south, west and east pins as the ten-engine block. Engines 6 to 9 are not
+built, and the register map keeps their fields (section Six-engine
+derivative).
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -1262,3 +1272,102 @@ Verification
   BIST passes on the routed ECO netlist, the four-state reset check passes,
   and equivalence holds between revision 4's RTL, its synthesis and its ECO
   netlist.
+
+Six-engine derivative
+---------------------
+
+The family's smaller microcontroller has six memory collars in its memory
+subsystem. Its Grackle-BIST is revision 4's function with ``NUM_ENGINES`` = 6,
+a part with a number of its own. The controllers, the ten macros, the register
+map, the TAP, the scan ports and the resets are revision 4's, and the five
+released levels stay as they are.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - requirement
+   * - engines
+     - Six March engines. Engine ``e`` logs into fail log ``floor(4e/6)``:
+       engines 0 and 1 into log 0, engine 2 into log 1, engines 3 and 4 into
+       log 2 and engine 5 into log 3.
+   * - ports
+     - ``mt_ce`` and ``mt_we`` 6 bits, ``mt_addr`` 96, ``mt_wdata`` and
+       ``mt_rdata`` 432, so 972 pins on the north edge.
+   * - engines not built
+     - A March entry with UNIT 6 to 9 raises the sequence fault, as any UNIT not
+       below ``NUM_ENGINES`` does. It is refused at decode, so no engine is
+       selected and no outstanding bit is set. Every register field of an
+       engine that is not built reads 0 and ignores writes, as the Grackle-BIST
+       interface specification gives in section "Engines that are not built".
+   * - IDCODE
+     - ``0x1047C001``: PART_NUMBER ``0x047C`` and VERSION 1, in the RTL and in
+       the TAP description. The ten-engine block keeps ``0x047B``.
+   * - version ties
+     - VERSION comes from four tie cells, each with a spare tie of the other
+       value beside it, so that a later metal-only change can move it.
+   * - throughput
+     - A March C- pass over 4,096 words at most 41,000 cycles, as before.
+
+A list written for the ten-engine part therefore stops with the sequence fault
+at its first entry for engine 6 or above. It never runs a test on a missing
+engine, and the engines dispatched before that entry run to their end.
+
+RTL
+~~~
+
+``rtl/`` and the released patches stay as they are. The derivative's changes
+are patches in ``derivatives/e6/``, applied on top of revision 4's to a copy
+in the build folder (``make e6-src``):
+
+* The top's ``NUM_ENGINES`` defaults to 6. Engines are built in a generate loop
+  up to ``NUM_ENGINES``, and the done, fail, record and drop inputs of the
+  others are tied to 0.
+* The TAP's part number is ``0x047C`` and the ties give VERSION 1.
+* The register bank decodes ``DROP e`` for every ``e`` from 0 to 9 and reads
+  0 for an engine at or above ``NUM_ENGINES``, whatever its counter input. At
+  ten engines this is the released decode.
+
+The sequencer compares UNIT with ``NUM_ENGINES`` at decode and keeps
+``NUM_ENGINES`` outstanding bits, so an entry for a missing engine reaches no
+bit. The version ties are:
+
+=== ================================ ================================ =====
+bit in use                           spare, output open               value
+=== ================================ ================================ =====
+0   ``u_version_0``, tie-high        ``u_spare_0``, tie-low           1
+1   ``u_version_1``, tie-low         ``u_spare_1``, tie-high          0
+2   ``u_version_2``, tie-low         ``u_spare_2``, tie-high          0
+3   ``u_version_3``, tie-low         ``u_spare_3``, tie-high          0
+=== ================================ ================================ =====
+
+Verification
+~~~~~~~~~~~~
+
+The model, the testbench and the TAP description are patched in the same
+folder. The testbench changes the engine count, the expected IDCODE and what
+six engines force, and adds the cases that six engines bring:
+
+* ``seq_unit_6`` and ``seq_unit_9``: a March entry for a missing engine at the
+  head of a boot list raises the sequence fault, no engine or controller runs,
+  and ``sys_done`` rises.
+* ``boot_ten_engine_list``: a list written for the ten-engine part loads
+  correctly, runs engines 0 to 5, stops at the entry for engine 6 with the
+  sequence fault and dispatches no controller.
+* ``fail_single_engine_logs``: the single engines of logs 1 and 3 fail every
+  read of March C- over 48 words, and each log keeps all 240 records with
+  nothing dropped.
+* ``DROP 6`` to ``DROP 9`` and RESULT bits 9:6 read 0, locked and unlocked and
+  after the fail-log cases, and writes to them end in ERROR without effect or
+  configuration fault.
+* The TAP unit testbench and the TAP-run macro-BIST simulation read IDCODE
+  ``0x1047C001``, and the register bank's unit testbench reads 0 from the
+  DROP offsets of the engines it does not build.
+
+A case that needs three engines in one fail log has no six-engine form and
+runs at the ten-engine levels. The record of the derivative's bench lists each
+such case, with the bench, coverage and mutant figures.
