@@ -1035,7 +1035,9 @@ TAP_SET_PORTS       = 1 failure(s) in test mbist
 LOG_DRAIN_FILE      = gb_march_engine
 LOG_DRAIN_SED       = s/^  assign finish = busy && pipeline_empty && fifo_empty;/  assign finish = busy \&\& pipeline_empty \&\& (fifo_empty || (record_pop \&\& write_pointer == read_pointer + 3'd1));/
 LOG_DRAIN_RUN       = fail_logs
-LOG_DRAIN_MESSAGE   = fail log busy when the done event of its last engine (0010000000) reaches the sequencer
+# The check names the done event of the last engine of a log: engine 7 at ten engines, engine 5 at six.
+LOG_DRAIN_ENGINE    = $(if $(filter e6,$(REVISION)),0000100000,0010000000)
+LOG_DRAIN_MESSAGE   = fail log busy when the done event of its last engine ($(LOG_DRAIN_ENGINE)) reaches the sequencer
 LOG_DRAIN_PORTS     = 0 failure(s) in test fail_logs
 
 # Arguments: the prefix of the variables above, and the folder of the copy.
