@@ -1345,6 +1345,81 @@ bit in use                           spare, output open               value
 3   ``u_version_3``, tie-low         ``u_spare_3``, tie-high          0
 === ================================ ================================ =====
 
+Outline
+~~~~~~~
+
+The outline is sized from the derivative's first synthesis, as the ten-engine
+block's was. That synthesis counted 29,312 cells in 4,570.3 um2, and with the
+ten macros (4,253.6 um2) the core needs 16,969 um2 at 52% starting utilization.
+At 5:1 this is 58.26 um high, so 216 rows (58.32 um), and 290.952 um wide on the
+site grid. With the ten-engine layout's margin of 0.54 um the outline is:
+
+================== ===================== =====================
+item               six engines           ten engines
+================== ===================== =====================
+core               290.952 x 58.32 um    311.418 x 62.1 um
+die                292.032 x 59.4 um     312.498 x 63.18 um
+die area           17,346.7 um2          19,743.6 um2
+cells at freeze    29,253, 4,546.8 um2   35,672, 5,596.8 um2
+utilization        51.9%                 51.0% (revision 4)
+================== ===================== =====================
+
+The register bank's decode of the missing engines' drop counters was fixed
+after the first synthesis, which removed 64 flops, so the frozen RTL starts at
+51.9%. A 42 um macro flush north leaves 15.2 um of rows under its halo (at
+least 14 um are needed), and 42 um and 21.6 um together exceed the core's
+height, so north and south macros still cannot share an x range.
+
+Floorplan
+~~~~~~~~~
+
+The plan by data flow is the ten-engine block's with the tiles' engine counts
+of 2, 1, 2 and 1. The floorplan and layout scripts take the engine count and
+the outline from the netlist and the settings, and find each unit and macro by
+its instance name, so one set of scripts builds both sizes.
+
+========= =============== ========================================================
+column    x (um)          contents
+========= =============== ========================================================
+west      0.54 to 23.49   AHB bridge, register bank, TAP, macro-BIST control
+tile 0    23.49 to 79.87  engines 0 and 1, fail log 0 (north), controller 0 and
+                          seed store 0 (south)
+tile 1    79.87 to 120.15 engine 2, fail log 1, controller 1, seed store 1
+centre    120.15 to 177.23 both lists flush north, sequencer and owner register
+                          under them
+tile 2    177.23 to 233.6 engines 3 and 4, fail log 2, controller 2, seed store 2
+tile 3    233.6 to 273.89 engine 5, fail log 3, controller 3, seed store 3
+east      273.89 to 291.49 boot port, core reset synchronizer
+========= =============== ========================================================
+
+Tiles share the width left by the columns in proportion to their engine count
+plus 1.5, as before. A one-engine tile is 40.3 um wide and holds its seed store
+at its outer end and its fail log north, at least 6.5 um apart in x.
+
+* North pins: each engine's 162 pins over its own span beside its tile's fail
+  log, in bit order, 5.9 to 7.9 a micron.
+* South pins: each controller's 257 pins over its tile beside its seed store.
+  In a one-engine tile that edge is 19.2 um long, so its pins stand 13.4 to a
+  micron, against 7.3 over a two-engine tile and 5.1 at ten engines. They
+  fit the M5 and M7 tracks. Spreading them over the whole tile, above the seed
+  store, was tried and left the controller's port registers on both sides of
+  the macro, with 55 ps of port skew at global route (limit 30 ps).
+* Clock: the balanced trunk is rebuilt for the shorter strip, with taps at
+  18.7 to 273.3 um (127.3 um either side of the middle). Gated groups that
+  reach their registers early are delayed behind their gates
+  (``CLOCK_BALANCE_AFTER_GATES``, a setting of the derivative alone).
+* Supply: each rail's bumps on a 50 um grid, the two grids half a pitch apart,
+  VDD rows at 8 and 58 um and VSS at 33 um from the south edge, as for the
+  ten-engine block. The 59.4 um die still lies under all three rows; the VDD
+  row at 58 um overhangs the north edge, and the last VSS bump (x = 300 um)
+  lies off the die, so VSS feeds the east end from x = 250 um. Sign-off judges
+  both rails at peak from these points.
+* Spares: 418 cells in 22 clusters, 1.23% of the placed cells, every site
+  within 20.3 um of a cluster. The version ties sit beside the
+  IDCODE capture flops with their spares.
+* Scan: 32 chains of 285 and 286 flops, two lockup latches where chains change
+  clock.
+
 Verification
 ~~~~~~~~~~~~
 
