@@ -95,6 +95,23 @@ foreach category {clock_buffer clock_gate flop hold port logic macro} {
     set cells [list [expr {[lindex $cells 0] + $internal}] [expr {[lindex $cells 1] + $switching}] [expr {[lindex $cells 2] + $leakage}]]
   }
 }
+# DELAY BUFFERS OF THE CLOCK BALANCE
+# Those ahead of a gate or of a free tap buffer run at the full rate, and those behind a gate only
+# while it is open.
+foreach {label patterns} {"ahead of the gates" {core_clock_pad* core_clock_macro_pad*} "behind the gates" {core_clock_gated_pad*}} {
+  set count 0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set power [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_scene]]
+    set total [expr {$total + [lindex $power 0] + [lindex $power 1] + [lindex $power 2]}]
+    incr count
+  }
+  puts [format "power estimate: delay buffers %s %d, %.3f mW" $label $count [expr {$total * 1e3}]]
+}
 puts [format "power estimate: standard cells %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" \
   [expr {([lindex $cells 0] + [lindex $cells 1] + [lindex $cells 2]) * 1e3}] [expr {[lindex $cells 0] * 1e3}] \
   [expr {[lindex $cells 1] * 1e3}] [expr {[lindex $cells 2] * 1e3}]]
