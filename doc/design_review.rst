@@ -16,8 +16,10 @@ integration notes. Rows R31 to R34 come from the review of revision 3's clock
 gating, and their fixes are in revision 3's RTL patch, its clock stage, its
 power estimates and a testbench of the response buses. Rows R35 to R38 come
 from the review of revision 4, a metal-only ECO of revision 3, and their fixes
-are in revision 4's patches, its ECO stage and its sign-off configuration. The Grackle-BIST specification carries
-the fixes of all rows.
+are in revision 4's patches, its ECO stage and its sign-off configuration. Rows
+R39 to R41 come from the review of the six-engine derivative, and their fixes
+are in its configuration, the list of released views and the specification.
+The Grackle-BIST specification carries the fixes of all rows.
 
 The bench runs named below are ``workload``, ``boot``, ``regs``,
 ``sequencing``, ``fail_logs``, ``logic``, ``mbist`` and ``resets``. In the
@@ -438,6 +440,48 @@ at the commit that the README names and passed.
        ``base_layers`` and the mask list rather than by that check.
      - ``make unit REVISION=rev4`` (pass); ``make mask-list REVISION=rev4``
        and ``mask-list-fails``
+   * - R39
+     - The plan's estimate (4,760 um2 of cells, 4,254 um2 of macros, 52%, 5:1)
+       gives a die of 17,718 um2 against a locked bound of 17,720 um2, and its
+       own rounded die is 17,730 um2. A first synthesis 1% above the estimate
+       would fail either the outline goal or the 52%.
+     - serious
+     - The derivative's locked limits carry no outline goal until its RTL
+       freeze. The specification sizes the outline from the first synthesis
+       at 52% and about 5:1, and the outline joins the locked limits as a goal
+       on ``die_area_um2`` after the first full pass.
+     - first synthesis 29,312 cells, 4,570.3 um2, die 292.032 x 59.4 um
+       (17,346.7 um2); ``make check-floorplan REVISION=e6``, 51.9% at the
+       frozen RTL (pass); sign-off ``goals`` once the outline is locked (open)
+   * - R40
+     - The derivative generalizes shared layout scripts. A changed script
+       rebuilds revision 3 with other clock buffers, revision 4 is rebuilt on
+       it and its frozen check and mask list, which compare with the rebuilt
+       revision 3, still pass. A checksum list written by the next release run
+       would take the changed views as the reference.
+     - serious
+     - Before any shared script changed, the digests of the five released
+       levels' views from release 1.5's clean rebuild of ``c369000`` were
+       committed with their generator (``signoff/released_views.txt``). Every
+       build of a released level compares its routed database, DEF, netlist,
+       parasitics, GDS without time stamps and hand-off views with the list,
+       and ``make signoff`` runs the whole comparison. Behaviour that only the
+       derivative needs is a setting that only its configuration turns on.
+     - ``make released-views`` on release 1.5's rebuilt levels (pass, 23
+       views each); ``make released-views-fails REVISION=rev2`` (pass, new
+       time stamps accepted, one moved cell in the DEF found)
+   * - R41
+     - The plan's average of 3.5 south pins a micron hides the one-engine
+       tiles, where a controller's 257 pins sit over about 45 um.
+     - minor
+     - The plan states the per-tile figure. The derivative keeps each
+       controller's pins beside its seed store as the ten-engine block does,
+       which in a one-engine tile is 19.2 um, 13.4 pins a micron on M5 and
+       M7. Spreading them over the tile split the controller's port registers
+       around the seed store and missed the port skew.
+     - ``make check-floorplan REVISION=e6``, pins of each controller over its
+       span in bit order (pass); global route without overflow and detailed
+       route without violations at the frozen RTL
 
 The reviewers recomputed and found sound the macro sizes and total area, the
 pin counts per edge against the M5 and M7 tracks, the port budgets (445 ps
