@@ -1528,17 +1528,18 @@ signoff:
 # could copy a file half written.
 export PYTHONDONTWRITEBYTECODE = 1
 
-# The checks that CI runs on every landing, in three lanes side by side. Each lane keeps to its own
+# The checks that CI runs on every landing, in four lanes side by side. Each lane keeps to its own
 # build folders and runs its steps in order: the 1.06 GHz grade; the 1.3 GHz grade and then
-# revision 4; revision 3, ending with the mask list's failing case on its own placement. Revision
-# 3 holds revision 2's function and bench but for the IDCODE, so its checks on the patched copy
-# stand for both. Sign-off's jobs are capped so that three lanes fit the machine's cores. The
-# layout keeps its thread count, with which placement repeats exactly.
-CI_LANES           = ci-release ci-grade ci-revision
-CI_ARGS            = SIGNOFF_JOBS=6
+# revision 4; revision 3, ending with the mask list's failing case on its own placement; the
+# six-engine derivative's bench, placement and early sign-off. Revision 3 holds revision 2's
+# function and bench but for the IDCODE, so its checks on the patched copy stand for both.
+# Sign-off's jobs are capped so that four lanes fit the machine's cores. The layout keeps its
+# thread count, with which placement repeats exactly.
+CI_LANES           = ci-release ci-grade ci-revision ci-derivative
+CI_ARGS            = SIGNOFF_JOBS=5
 
 ci: tools-versions
-	@$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(CI_LANES) $(CI_ARGS)
+	@$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_LANES) $(CI_ARGS)
 	@echo "ci: every check passed"
 
 ci-release:
@@ -1556,7 +1557,11 @@ ci-revision:
 	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts response-bus-fails place check-floorplan \
 	  early mask-list-fails REVISION=rev3 MASK_BAD_STAGE=place
 
-.PHONY: ci-release ci-grade ci-revision
+ci-derivative:
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
+	  early REVISION=e6
+
+.PHONY: ci-release ci-grade ci-revision ci-derivative
 
 FORCE:
 
