@@ -303,3 +303,27 @@ cluster at x 36 um.
 .. image:: layout_rev4_eco.png
    :alt: Revision 4, the west 80 um of the strip with its SRAM macros in green, the spare clusters, and the wires that the ECO routed
    :width: 100%
+
+Six-engine derivative
+---------------------
+
+The derivative ``grackle_bist_e6`` is a new layout of revision 4's function at
+six engines in its own outline of 292.032 x 59.4 um (``make gds REVISION=e6``,
+settings in ``flow/settings_e6.mk``). The floorplan, pin, macro, grid, trunk,
+spare and chain scripts are the ten-engine block's, and take the engine count
+and outline from the netlist and the settings. It differs from revision 3's
+layout in these settings, each off for the released levels:
+
+- The outline is fixed from its first synthesis at 52% and 5:1.
+- Gated groups that reach their registers early are delayed behind their gates
+  (``CLOCK_BALANCE_AFTER_GATES``), which leaves 18 delay buffers on the
+  full-rate clock where revision 3's scheme put 229 on the same placement.
+- Nets are extracted whole, as in revision 4.
+
+The tiles of one engine are 40.3 um wide, and their controllers' pins stand
+beside the seed store at 13.4 a micron (``runs/e6_floorplan.rst``). The routed
+layout below is the first full pass (``runs/e6_first_pass.rst``).
+
+.. image:: layout_e6.png
+   :alt: The six-engine derivative, routed, with the ten SRAM macros in green
+   :width: 100%

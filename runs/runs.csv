@@ -85,3 +85,14 @@ release14_rebuild,2026-12-21,final,,,,,,,"make final for both grades, revision 2
 signoff_record_rev4,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks, 16 figures recorded; frozen 19 of 19, nets rerouted 32 (goal 35), cells added, removed, moved, resized 0; setup +17.0 ps, shift +92.6, hold SS +26.6, FF +6.5 ps; power 47.960 mW; IR VDD 1.34%, VSS 0.93%; port skew 19.9 ps; every own check passed, the correlation among them (shift path +1.1 ps); revision 3's rebuilt databases equal release14_rebuild's"
 ci_rev4_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 1b762ed with an empty HOME, alone on the machine: passed in 851 s on 15 cores (three lanes, make -j 3); release 1.4 took 1235 s beside a sign-off run"
 signoff_release15_clean,2026-12-21,sign-off,17,0,7,0,0,7623,"make signoff SIGNOFF_ARGS=--release on a clean checkout of c369000 (release 1.5): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2, grackle_bist_rev3 and grackle_bist_rev4 (29, 30, 30, 30, 30 checks); the four released levels' databases equal release14_rebuild's, revision 4's the recorded run's (GDS apart from time stamps) and its hand-off package too; every own check passed but revision 3's correlation (+3.3 ps); 15910 s on 15 cores; figures of revision 4"
+synth_first_e6,2026-12-21,synthesis,0,0,,,,4570,"six-engine derivative, first synthesis: 29312 cells, 9220 flops; at 52% and 5:1 a core of 290.952 x 58.32 um, die 292.032 x 59.4 um (17346.7 um2)"
+grt_e6_pins_beside_seed,2026-12-21,global route,21,0,10,2,,,"first RTL, controllers' pins beside the seed stores (13.4 a micron in one-engine tiles): overflow 3 tracks, 2 after repair, at tile 1's south edge and beside the centre; port registers -17.6/+25.5 ps"
+grt_e6_pins_over_tiles,2026-12-21,global route,9,0,10,0,,,"first RTL, pins over every whole tile: overflow 7 then 0; port registers -27.5/+35.1 ps; func -30.1 ps in the mode check after the Vt recovery; stopped"
+grt_e6_pins_one_engine,2026-12-21,global route,-29,0,10,2,,,"first RTL, pins over the one-engine tiles only: overflow 4 then 2; controller 1's port registers on both sides of its seed store, +55.1 ps from the mean; func -43.3 ps; stopped"
+grt_e6_tiles_by_area,2026-12-21,global route,20,0,11,2,,,"first RTL, tiles sized by cell and macro area (one-engine tile 44.7 um): overflow 2 then 2; func -23.6 ps in the mode check; stopped"
+synth_freeze_e6,2026-12-21,synthesis,2,0,,,,4547,"frozen RTL with the drop-counter fix: 29253 cells, 9156 flops, 51.9% in the fixed outline"
+grt_e6_freeze,2026-12-21,global route,21,0,11,0,,,"frozen RTL, pins beside the seed stores: no overflow at first or after repair; port registers -19.7/+21.8 ps"
+route_e6_freeze,2026-12-21,detailed route,38,0,7,0,0,,"frozen RTL: 0 router violations; flow setup +37.6, hold +7.3 ps after the final extraction; synthesis to GDS in about 5 minutes on 8 threads"
+cts_e6_ahead_of_gates,2026-12-21,clock tree,42,0,8,,,,"same placement with CLOCK_BALANCE_AFTER_GATES=0 to the routed database: 229 delay buffers on the full-rate clock, 0.572 mW; standard cells 23.469 mW (flow estimate, TT, workload activity of its routed netlist)"
+cts_e6_behind_gates,2026-12-21,clock tree,38,0,7,,,,"the derivative's setting: 18 delay buffers on the full-rate clock (0.048 mW) and 196 behind gates (0.201 mW); standard cells 23.166 mW (flow estimate, TT)"
+e6_first_pass,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 on c7ccf8e: 28 checks passed, record open (no recorded run yet); setup +56.3, shift +75.4, hold SS +30.0, FF +7.1 ps; port skew 19.4 ps; power 41.16 mW (revision 4 47.96); IR VDD 1.02%, VSS 1.11%; every own check passed, correlation among them; 33 min"
