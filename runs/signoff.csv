@@ -31,6 +31,22 @@ grackle_bist_1g3,setup_slack_ns,0.010724
 grackle_bist_1g3,synth_cells,37517
 grackle_bist_1g3,timed_endpoints,99744
 grackle_bist_1g3,wire_length_um,374831
+grackle_bist_e6,bench_march_cycles,40960
+grackle_bist_e6,bench_workload_end_ns,38855
+grackle_bist_e6,bench_workload_start_ns,226
+grackle_bist_e6,cell_area_um2,6115
+grackle_bist_e6,core_area_um2,16968.3
+grackle_bist_e6,die_area_um2,17346.7
+grackle_bist_e6,excepted_endpoints,11574
+grackle_bist_e6,exceptions,33
+grackle_bist_e6,hold_slack_ns,0.007102
+grackle_bist_e6,max_delays_ns,0.943
+grackle_bist_e6,period_ns,0.943
+grackle_bist_e6,power_mw,41.1577
+grackle_bist_e6,setup_slack_ns,0.056257
+grackle_bist_e6,synth_cells,29253
+grackle_bist_e6,timed_endpoints,80472
+grackle_bist_e6,wire_length_um,319727
 grackle_bist_rev2,bench_march_cycles,40960
 grackle_bist_rev2,bench_workload_end_ns,38863
 grackle_bist_rev2,bench_workload_start_ns,230
