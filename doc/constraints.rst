@@ -12,6 +12,9 @@ The block comes in two speed grades, 1.06 GHz (core period 943 ps) and 1.3 GHz
 environment variable ``CORE_PERIOD_PS``, which the grade's flow settings export
 and each mode of the grade's sign-off configuration sets. Everything that
 follows from the period is computed from it in ``constraints/grackle_bist.sdc``.
+The six-engine derivative runs at the 1.06 GHz grade's period with the same
+files. Its ports are found by name patterns (``mt_rdata*`` and the like), so
+the narrower memory-test buses need no change.
 
 ================================ ======== =====================================
 file                             used by  contents

@@ -150,3 +150,9 @@ Not run, or failing
   TAP cases pass.
 * The scan shift simulation builds its bench from a netlist's chains and has
   no engine count of its own. It was not run.
+
+These three were settled later. The failing case of the log-drain assertion
+now looks for the last engine of a log at the level's engine count (engine 5
+at six), and ``make mutant-asserts-fails REVISION=e6`` passes in CI. The
+macro-BIST and scan shift simulations ran on the routed netlist of the first
+full pass and passed (``runs/e6_first_pass.rst``).

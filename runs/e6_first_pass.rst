@@ -25,6 +25,17 @@ run comes with the derivative's closure. The lines of the run::
 
 With the pending row, ``signoff run ... --only record`` reads ``OPEN``.
 
+The same layout was then signed off whole with ``make signoff-grade
+REVISION=e6 SIGNOFF_ARGS=--record`` (run ``signoff_record_e6``, on the tree of
+``2d1a03c``, 37 minutes), which wrote the level's 16 figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS grackle_bist_e6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: the sign-off command and every own check passed
+
+Every figure equals the first pass's, since no stage was rebuilt, and the
+pending row was taken out.
+
 Figures
 -------
 

@@ -96,3 +96,5 @@ route_e6_freeze,2026-12-21,detailed route,38,0,7,0,0,,"frozen RTL: 0 router viol
 cts_e6_ahead_of_gates,2026-12-21,clock tree,42,0,8,,,,"same placement with CLOCK_BALANCE_AFTER_GATES=0 to the routed database: 229 delay buffers on the full-rate clock, 0.572 mW; standard cells 23.469 mW (flow estimate, TT, workload activity of its routed netlist)"
 cts_e6_behind_gates,2026-12-21,clock tree,38,0,7,,,,"the derivative's setting: 18 delay buffers on the full-rate clock (0.048 mW) and 196 behind gates (0.201 mW); standard cells 23.166 mW (flow estimate, TT)"
 e6_first_pass,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 on c7ccf8e: 28 checks passed, record open (no recorded run yet); setup +56.3, shift +75.4, hold SS +30.0, FF +7.1 ps; port skew 19.4 ps; power 41.16 mW (revision 4 47.96); IR VDD 1.02%, VSS 1.11%; every own check passed, correlation among them; 33 min"
+ci_e6_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 7c4c51a with an empty HOME, alone on the machine: passed in 1092 s on 15 cores (four lanes, make -j 4, sign-off -j 5 a lane); the derivative lane finished first and the 1.06 GHz lane last"
+signoff_record_e6,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--record on the tree of 2d1a03c: SIGNOFF PASS, 28 checks, 16 figures recorded, the same layout and figures as e6_first_pass; every own check passed; 37 min"
