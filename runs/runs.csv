@@ -98,3 +98,5 @@ cts_e6_behind_gates,2026-12-21,clock tree,38,0,7,,,,"the derivative's setting: 1
 e6_first_pass,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 on c7ccf8e: 28 checks passed, record open (no recorded run yet); setup +56.3, shift +75.4, hold SS +30.0, FF +7.1 ps; port skew 19.4 ps; power 41.16 mW (revision 4 47.96); IR VDD 1.02%, VSS 1.11%; every own check passed, correlation among them; 33 min"
 ci_e6_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 7c4c51a with an empty HOME, alone on the machine: passed in 1092 s on 15 cores (four lanes, make -j 4, sign-off -j 5 a lane); the derivative lane finished first and the 1.06 GHz lane last"
 signoff_record_e6,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--record on the tree of 2d1a03c: SIGNOFF PASS, 28 checks, 16 figures recorded, the same layout and figures as e6_first_pass; every own check passed; 37 min"
+released_rebuild_9fe3d4b,2026-12-21,layout,,,,,,,"the five released levels rebuilt from RTL to the hand-off package on the tree of 9fe3d4b with the derivative's settings in the shared scripts: every one of the 5 x 23 views equals signoff/released_views.txt (release 1.5); 1778 s"
+signoff_release_bars_e6,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--release on the tree of 9f5def0: SIGNOFF PASS with the release bars, 29 checks, record among them; every own check passed; 35 min"

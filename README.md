@@ -44,12 +44,15 @@ of `c7ccf8e`) passed 28 sign-off checks and every own check on its routed
 netlist, with `record` its one miss since the level had no recorded run. The
 recorded run of the same layout, `signoff_record_e6` on the tree of
 `2d1a03c`, gave **SIGNOFF PASS** with `signoff/pending` empty and every own
-check passed (`runs/e6_first_pass.rst`). Its hand-off package, integration
+check passed, and a run with the release bars on `9f5def0` passed too, with
+its 29 checks (`runs/e6_first_pass.rst`). Its hand-off package, integration
 notes and release follow, and the outline is to join its locked limits as a
 goal on `die_area_um2`. The five released levels'
 views are held to the digests of release 1.5 in `signoff/released_views.txt`
 (`scripts/released_views.py`), which every build of those levels and `make
-signoff` compare.
+signoff` compare. Rebuilt from their RTL on the tree of `9fe3d4b`, with the
+derivative's settings in the shared scripts, all five levels' views equal the
+list (`runs/released_views.rst`).
 
 **Release 1.5 is commit `c369000`.** `make signoff SIGNOFF_ARGS=--release`
 on a clean checkout of it (`signoff_release15_clean`, 15,910 s on 15 cores)
@@ -60,8 +63,8 @@ and revision 4's those of its recorded run. Every own check passed on every
 routed netlist but revision 3's flow-to-sign-off correlation, so the run ends
 with `failed in: rev3` (`runs/release_1_5.rst`). Later commits add the
 six-engine derivative and the released-view list; the settings they add to the
-shared scripts are off for the released levels, which have not been rebuilt
-since.
+shared scripts are off for the released levels, whose rebuilt views are
+unchanged.
 
 Closed: both grades at revision 1 (release 1.1), revision 2 (release 1.2),
 revision 3 with clock gating (release 1.4), and revision 4 by its recorded run
@@ -123,11 +126,9 @@ folder.
   tile. Spreading them split the port registers round the seed store and
   missed the port skew (`runs/e6_floorplan.rst`); the layout routes clean as
   it is.
-- The released levels have not been rebuilt since the shared scripts gained
-  the derivative's settings (the floorplan's outline stamp, the clock balance
-  behind the gates, the power estimate's split). Every setting is off for
-  them, and the next release run compares their views with
-  `signoff/released_views.txt`.
+- The released levels were rebuilt with the derivative's scripts and compared
+  with `signoff/released_views.txt` (all equal), but not signed off again
+  since release 1.5; the next release run does both.
 - The derivative's mutant survivors are the released levels' two, and the
   cases that need three engines in one fail log run at the ten-engine levels
   only (`runs/e6_bench.rst`).
