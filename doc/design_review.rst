@@ -467,7 +467,8 @@ at the commit that the README names and passed.
        parasitics, GDS without time stamps and hand-off views with the list,
        and ``make signoff`` runs the whole comparison. Behaviour that only the
        derivative needs is a setting that only its configuration turns on.
-     - ``make released-views`` on release 1.5's rebuilt levels (pass, 23
+     - ``make released-views`` on release 1.5's rebuilt levels, and on all
+       five rebuilt with the derivative's scripts at ``9fe3d4b`` (pass, 23
        views each); ``make released-views-fails REVISION=rev2`` (pass, new
        time stamps accepted, one moved cell in the DEF found)
    * - R41

@@ -36,6 +36,13 @@ REVISION=e6 SIGNOFF_ARGS=--record`` (run ``signoff_record_e6``, on the tree of
 Every figure equals the first pass's, since no stage was rebuilt, and the
 pending row was taken out.
 
+A third run with the release bars (``SIGNOFF_ARGS=--release``, run
+``signoff_release_bars_e6`` on the tree of ``9f5def0``, 35 minutes) compared
+the figures with that record and ended::
+
+    SIGNOFF PASS grackle_bist_e6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: the sign-off command and every own check passed
+
 Figures
 -------
 
@@ -109,8 +116,7 @@ Every own check that ``make signoff-grade`` runs passed:
 - ``equiv``: the placed netlist against the RTL, and the routed against the
   placed, equivalent.
 
-Not run in this pass: the recorded run, the hand-off comparison of the
-derivative's package (its views were written and checked by ``view-check``,
-but nothing compares them yet), and a rebuild of the released levels with the
-changed scripts, which the next release run makes against
-``signoff/released_views.txt``.
+Not run in this pass: a comparison of the derivative's hand-off package (its
+views were written and checked by ``view-check``, but nothing compares them
+yet). The released levels were rebuilt with the changed scripts afterwards,
+and their views equal release 1.5's (``runs/released_views.rst``).
