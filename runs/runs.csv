@@ -100,3 +100,4 @@ ci_e6_clean,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 7c4c51a with an emp
 signoff_record_e6,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--record on the tree of 2d1a03c: SIGNOFF PASS, 28 checks, 16 figures recorded, the same layout and figures as e6_first_pass; every own check passed; 37 min"
 released_rebuild_9fe3d4b,2026-12-21,layout,,,,,,,"the five released levels rebuilt from RTL to the hand-off package on the tree of 9fe3d4b with the derivative's settings in the shared scripts: every one of the 5 x 23 views equals signoff/released_views.txt (release 1.5); 1778 s"
 signoff_release_bars_e6,2026-12-21,sign-off,56,0,7,0,0,6115,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--release on the tree of 9f5def0: SIGNOFF PASS with the release bars, 29 checks, record among them; every own check passed; 35 min"
+ci_e6_final,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 1c83bbd with an empty HOME, alone on the machine: passed in 995 s on 15 cores (four lanes)"

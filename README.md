@@ -178,8 +178,8 @@ placement and early run and the mask list's failing case; and the six-engine
 derivative's model, unit, bench, coverage, mutant and assertion checks, its
 placement with the floorplan check and its early run. Each own check has a
 `-fails` target that shows it failing on a bad input. `.ci/run` on a clean
-clone of `7c4c51a` with an empty `HOME` passed in 1,092 s on 15 cores,
-alone on the machine (851 s with three lanes at release 1.5).
+clone of `1c83bbd` with an empty `HOME` passed in 995 s on 15 cores, alone on
+the machine (1,092 s on `7c4c51a`, 851 s with three lanes at release 1.5).
 
 `make signoff` builds every level from its RTL to GDS with its hand-off
 package (`make handoff`, with `GRADE=1g3` or `REVISION=rev2`, `rev3`,
