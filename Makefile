@@ -682,9 +682,13 @@ check-scan-clocks-fails: $(SCAN_CLOCKS_ODB)
 # CHECKS AND PICTURES
 # A revision keeps the release's floorplan, and its routed layout and chain table are checked.
 
+# The die of each outline in the specification's table (sections Area and outline, and Six-engine
+# derivative), width and height in um.
+SPEC_DIE           = $(if $(filter e6,$(REVISION)),292.032 59.4,312.498 63.18)
+
 check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN_DIR)/plan.json --floorplan-def $(CHECK_PLAN_DIR)/2_floorplan.def \
-	  --def $(CHECK_LAYOUT).def --chains $(CHAIN_TABLE) --config flow/settings.mk \
+	  --def $(CHECK_LAYOUT).def --chains $(CHAIN_TABLE) --config flow/settings.mk --die $(SPEC_DIE) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --start-tolerance $(START_UTILIZATION_TOLERANCE) \
 	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX) --spare-reach $(SPARE_REACH) --spare-table $(SPARE_TABLE) \
 	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT)) \
@@ -694,7 +698,7 @@ check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
 # that it breaks, and not on a crash.
 BAD_FLOORPLAN      = tests/cases/bad_floorplan
-BAD_FLOORPLAN_HITS = "starting utilization" "R0 or MY" "flush with north" "each prefix on its edge" \
+BAD_FLOORPLAN_HITS = "starting utilization" "as specified" "R0 or MY" "flush with north" "each prefix on its edge" \
                      "none shorter than" "signal routing within" "longest within" "lockup latch"
 
 # The spares case lacks cluster spare_c01, one cell of another, a fixed status, keeps a spare flop on
@@ -713,7 +717,7 @@ check-floorplan-fails:
 	@mkdir -p $(BUILD)
 	@! python3 scripts/check_floorplan.py --plan $(BAD_FLOORPLAN)/plan.json \
 	    --floorplan-def $(BAD_FLOORPLAN)/floorplan.def --def $(BAD_FLOORPLAN)/place.def \
-	    --chains $(BAD_FLOORPLAN)/scan_chains.json --config $(BAD_FLOORPLAN)/config.mk \
+	    --chains $(BAD_FLOORPLAN)/scan_chains.json --config $(BAD_FLOORPLAN)/config.mk --die 100.54 64.0 \
 	    --lef $(BAD_FLOORPLAN)/cells.lef > $(BUILD)/check_floorplan_bad.log 2>&1 \
 	  || { cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-fails: the bad case passed"; exit 1; }
 	@for hit in $(BAD_FLOORPLAN_HITS); do \

@@ -307,6 +307,7 @@ def main():
     parser.add_argument("--version-count", type=int, metavar="N")
     parser.add_argument("--macro-gates", action="store_true", help="each macro clocked through a gate in its wrapper")
     parser.add_argument("--start-tolerance", type=float, default=1.0)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="specified die in um")
     args = parser.parse_args()
     if args.spares and (args.spare_table is None or args.spare_reach is None):
         parser.error("--spares needs --spare-table and --spare-reach")
@@ -332,6 +333,10 @@ def main():
     target = float(settings["CORE_UTILIZATION"])
     check("setting: starting utilization 52%", target == 52, "CORE_UTILIZATION = %s" % target)
     check("outline: die as planned", die == [round(v * dbu) for v in plan["die"]], "die %s" % die)
+    if args.die:
+        specified = [0, 0, round(args.die[0] * dbu), round(args.die[1] * dbu)]
+        check("outline: die %g x %g um as specified" % tuple(args.die), die == specified,
+              "die %.3f x %.3f um" % ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu))
     core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
     check("outline: about 5:1", 4.5 <= core_width / core_height <= 5.5, "%.1f x %.1f um, %.2f:1" % (core_width, core_height, core_width / core_height))
 
