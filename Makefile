@@ -61,7 +61,7 @@ TAP_DIR            = $(REV_SRC)/tap
 endif
 TB_DIR            ?= tb
 TAP_DIR           ?= tap
-SCAN_PROTOCOL      = $(if $(REVISION),$(BUILD)/test_protocol.rst,doc/test_protocol.rst)
+SCAN_PROTOCOL      = $(BUILD)/test_protocol.rst
 # An ECO keeps the release's floorplan, and its routed layout and chain table are checked.
 ECO_REVISION       = $(filter rev2 rev4,$(REVISION))
 ECO_BASE_BUILD    ?= build
@@ -803,9 +803,14 @@ define netsim_run
 	  else echo "$(1): FAIL, the simulation ended without a verdict (exit $$status)"; exit 1; fi
 endef
 
-# A revision's test protocol states its own chain lengths and shift counts.
-$(BUILD)/test_protocol.rst: doc/test_protocol.rst $(CHAIN_TABLE) scripts/protocol_counts.py
-	python3 -B scripts/protocol_counts.py --protocol doc/test_protocol.rst --chains $(CHAIN_TABLE) --out $@
+# A revision's test protocol states its own chain lengths and shift counts. Both grades take the
+# note's own counts. The derivative's section of the note goes into no package.
+PROTOCOL_DROP      = Six-engine derivative
+
+$(BUILD)/test_protocol.rst: doc/test_protocol.rst $(if $(REVISION),$(CHAIN_TABLE)) scripts/protocol_counts.py
+	@mkdir -p $(@D)
+	python3 -B scripts/protocol_counts.py --protocol doc/test_protocol.rst $(if $(REVISION),--chains $(CHAIN_TABLE)) \
+	  --drop-from "$(PROTOCOL_DROP)" --out $@
 
 # Scan shift
 # The chains and their shift counts come from the scan DEF of the netlist's own layout (the placed

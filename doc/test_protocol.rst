@@ -250,3 +250,30 @@ coverage is not known.
 The simulation reads the pin levels, the element table, the shift waveform and
 the table of shift cycles from this note, so their columns and the names of
 the events must stay as they are.
+
+Six-engine derivative
+---------------------
+
+The six-engine derivative (``grackle_bist_e6``) has the same scan
+architecture, ports, waveform and pin levels as the ten-engine block. Only its
+chain lengths differ, and its package carries a copy of this note with its own
+counts in the tables above. This section is left out of every package.
+
+========================== ==================================
+chains                     32
+scan flops                 9,141, 285 or 286 on each chain
+lockup latches             2
+flops without scan         15
+========================== ==================================
+
+============================== ===== =============
+derivative's chains            flops shift count
+============================== ===== =============
+``chain_0``                    286   285
+``chain_1`` to ``chain_20``    286   286
+``chain_21`` to ``chain_31``   285   285
+============================== ===== =============
+
+A load or unload of the derivative takes 286 shift cycles. The counts come
+from its placement's chain table and agree with its scan chain definition and
+with the scan shift simulation of its routed netlist (``e6_first_pass``).

@@ -7,19 +7,36 @@ import sys
 
 parser = argparse.ArgumentParser(description="test protocol with the chain lengths and shift counts of a chain table")
 parser.add_argument("--protocol", required=True)
-parser.add_argument("--chains", required=True)
+parser.add_argument("--chains", help="chain table; without it the protocol keeps its own counts")
+parser.add_argument("--drop-from", metavar="TITLE", help="section title from which the note is left out")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-
-with open(args.protocol) as handle:
-    text = handle.read()
-with open(args.chains) as handle:
-    table = json.load(handle)
 
 
 def fail(message):
     sys.exit(f"protocol counts: FAIL, {message}")
 
+
+with open(args.protocol) as handle:
+    text = handle.read()
+
+# The derivative's section of the note stays out of every package, so the released levels' protocol
+# files keep their bytes.
+if args.drop_from:
+    heading = re.compile(r"\n\n" + re.escape(args.drop_from) + r"\n-+\n")
+    found = list(heading.finditer(text))
+    if len(found) != 1:
+        fail(f"{args.protocol} has {len(found)} sections titled {args.drop_from}")
+    text = text[:found[0].start() + 1]
+
+if not args.chains:
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"protocol counts: {args.protocol} without its counts changed")
+    sys.exit(0)
+
+with open(args.chains) as handle:
+    table = json.load(handle)
 
 # COUNTS
 # A falling-edge flop at the head of a chain takes its bit in the cycle in which it is applied,
