@@ -1463,6 +1463,51 @@ released-views-fails:
 
 .PHONY: released-views released-views-fails
 
+# PORT TABLE
+# The ports of the six-engine derivative against those of the ten-engine block, read from their
+# hand-off LEFs (make REVISION=rev4 handoff and make REVISION=e6 handoff build them).
+PORT_TABLE_TEN    ?= build/rev4/handoff/$(DESIGN_NAME).lef
+PORT_TABLE_SIX    ?= build/e6/handoff/$(DESIGN_NAME).lef
+PORT_TABLE_OUT    ?= doc/ports_e6.rst
+PORT_TABLE_BAD_DIR = build/port_table_bad
+PORT_TABLE_MOVED   = tdo
+
+port-table:
+	@for lef in $(PORT_TABLE_TEN) $(PORT_TABLE_SIX); do \
+	  test -f $$lef || { echo "port-table: FAIL, no $$lef"; exit 1; }; done
+	@python3 -B scripts/lef_ports.py --ten $(PORT_TABLE_TEN) --six $(PORT_TABLE_SIX) --out $(PORT_TABLE_OUT)
+
+# The committed table must be the one that this build's LEFs give.
+port-table-check:
+	@$(MAKE) --no-print-directory port-table PORT_TABLE_OUT=$(BUILD)/port_table.rst
+	@cmp -s $(BUILD)/port_table.rst doc/ports_e6.rst \
+	  || { diff doc/ports_e6.rst $(BUILD)/port_table.rst | head -20; \
+	       echo "port-table-check: FAIL, doc/ports_e6.rst differs from the table of this build's LEFs"; exit 1; }
+	@echo "port-table-check: PASS, doc/ports_e6.rst is the table of this build's LEFs"
+
+# The bad LEF mirrors the pin's shapes in x, which takes it from the west edge to the east edge.
+port-table-fails:
+	@for lef in $(PORT_TABLE_TEN) $(PORT_TABLE_SIX); do \
+	  test -f $$lef || { echo "port-table-fails: FAIL, no $$lef"; exit 1; }; done
+	@mkdir -p $(PORT_TABLE_BAD_DIR)
+	@awk '$$1 == "SIZE" { width = $$2 } \
+	  $$1 == "PIN" { moving = ($$2 == "$(PORT_TABLE_MOVED)") } \
+	  $$1 == "END" && $$2 == "$(PORT_TABLE_MOVED)" { moving = 0 } \
+	  moving && $$1 == "RECT" { left = $$2; $$2 = sprintf("%.3f", width - $$4); $$4 = sprintf("%.3f", width - left) } \
+	  { print }' $(PORT_TABLE_SIX) > $(PORT_TABLE_BAD_DIR)/$(DESIGN_NAME).lef
+	@! cmp -s $(PORT_TABLE_SIX) $(PORT_TABLE_BAD_DIR)/$(DESIGN_NAME).lef \
+	  || { echo "port-table-fails: FAIL, $(PORT_TABLE_MOVED) was not moved"; exit 1; }
+	@python3 -B scripts/lef_ports.py --ten $(PORT_TABLE_TEN) --six $(PORT_TABLE_BAD_DIR)/$(DESIGN_NAME).lef \
+	    --out $(PORT_TABLE_BAD_DIR)/ports.rst > $(PORT_TABLE_BAD_DIR)/ports.log 2>&1; status=$$?; \
+	  test $$status = 1 \
+	  || { cat $(PORT_TABLE_BAD_DIR)/ports.log; echo "port-table-fails: FAIL, the table exited with $$status"; exit 1; }
+	@grep -qx "port table: FAIL, ports that differ (1): $(PORT_TABLE_MOVED) (edge west against east)" \
+	    $(PORT_TABLE_BAD_DIR)/ports.log \
+	  || { cat $(PORT_TABLE_BAD_DIR)/ports.log; echo "port-table-fails: FAIL, the table failed for another reason"; exit 1; }
+	@echo "port-table-fails: PASS, the table failed on $(PORT_TABLE_MOVED) moved to the east edge alone"
+
+.PHONY: port-table port-table-check port-table-fails
+
 # SIGN-OFF STEPS OF CI
 # A grade other than 1.06 GHz has a design description of its own, made from design.json with
 # its core period.
@@ -1507,6 +1552,8 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	$(if $(filter rev3 rev4 e6,$(REVISION)),$(MAKE) --no-print-directory correlation \
 	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
+	$(if $(filter e6,$(REVISION)),for check in port-table-check port-table-fails; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
 	$(if $(RELEASED_LEVEL),for check in released-views released-views-fails; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
 	$(if $(filter rev4,$(REVISION)),$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
