@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each file with its content, size and digest."""
+
 import argparse
 import hashlib
 import os
@@ -19,7 +19,7 @@ def commit_of(root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="manifest of a hand-off folder")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--run", required=True, help="what made the files, e.g. the make target")
     parser.add_argument("--item", action="append", default=[], help="FILE=CONTENT, one for each file")

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Checksums of a released level's views, written once and compared on every later build.
 
-'write' lists the digests of each level's routed database, DEF, netlist, parasitics, GDS and
-hand-off views from a build folder; 'check' digests the views of one level again and fails on
-any view that differs from the list, is missing, or that the list does not hold. A GDS is
-digested over its records with the time stamps of BGNLIB and BGNSTR set to zero, since a
-rebuild always writes a new time; every other file is digested byte for byte. The hand-off
-manifest is left out, since it names the commit that built the package, and its table holds
-the digests of the files that are compared here.
-"""
 import argparse
 import hashlib
 import os
@@ -18,10 +9,10 @@ import sys
 FINAL_VIEWS = ["final/grackle_bist.odb", "final/grackle_bist.def", "final/grackle_bist.v",
                "final/grackle_bist.spef", "final/grackle_bist.gds"]
 HANDOFF_DIR = "handoff"
-UNLISTED = {"MANIFEST.rst"}
+UNLISTED = {"MANIFEST.rst"}  # names the commit that built the package
 STAGES = ("final", "handoff")
 
-# BGNLIB and BGNSTR carry the time of writing.
+# BGNLIB and BGNSTR carry the time of writing, so a GDS is digested with them set to zero.
 TIME_STAMPED = (0x01, 0x05)
 
 
@@ -151,7 +142,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="digests of the released levels' views")
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="write the list from the build folders of released levels")
     writer.add_argument("--level", action="append", required=True, help="LEVEL=BUILD_FOLDER")

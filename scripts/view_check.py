@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of a Liberty view against the block that it was written from."""
+
 import argparse
 import re
 import sys
@@ -73,7 +73,7 @@ def compare(block_path, view_path, corner, tolerance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="port timing of a Liberty view against its block")
     commands = parser.add_subparsers(dest="command", required=True)
     make = commands.add_parser("wrapper")
     make.add_argument("--netlist", required=True)
