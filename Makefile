@@ -1565,19 +1565,56 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
-# Both grades and revisions 2 to 4, the 1.06 GHz grade first, since the other levels' pins are
-# compared with its layout and revision 2 is an ECO of it. Revision 4 is an ECO of revision 3.
-GRADES             = 1g3
-REVISIONS          = rev2 rev3 rev4
+# EVERY LEVEL
+# The six levels' layouts are built first, two at a time with the layout's own thread count, since
+# revision 2 is an ECO of the 1.06 GHz grade and revision 4 of revision 3, and the sign-off of the
+# grade and the revisions compares with those layouts. Then each level's sign-off and own checks
+# run, SIGNOFF_SLOTS levels side by side with -j SIGNOFF_LEVEL_JOBS each, in build folders of their
+# own. A level's result is written to build/levels/NAME, and every level runs even if another failed.
+# Each list starts with the longest work, so that the slots end together.
+SIGNOFF_LEVELS     = base 1g3 rev3 rev2 rev4 e6
+LAYOUT_ORDER       = rev3 base rev4 rev2 1g3 e6
+LAYOUT_SLOTS       = 2
+SIGNOFF_SLOTS      = 3
+SIGNOFF_LEVEL_JOBS = 5
+LEVELS_DIR         = build/levels
+level_args         = $(if $(filter 1g3,$(1)),GRADE=$(1),$(if $(filter base,$(1)),GRADE= REVISION=,REVISION=$(1)))
+
+layout-%:
+	@mkdir -p $(LEVELS_DIR)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory handoff $(call level_args,$*) > $(LEVELS_DIR)/$*_layout.log 2>&1; \
+	then echo "layout $*: built in $$(( $$(date +%s) - start )) s"; \
+	else tail -20 $(LEVELS_DIR)/$*_layout.log; echo "layout $*: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; fi
+
+layout-rev2: layout-base
+layout-rev4: layout-rev3
+
+level-%:
+	@mkdir -p $(LEVELS_DIR)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory signoff-grade $(call level_args,$*) SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
+	  > $(LEVELS_DIR)/$*.log 2>&1; then result=pass; else result=fail; fi; \
+	echo "$$result $$(( $$(date +%s) - start ))" > $(LEVELS_DIR)/$*.result; \
+	grep -E "^SIGNOFF |^signoff: |^correlation check: FAIL|^mask list: |^released views: " $(LEVELS_DIR)/$*.log; \
+	echo "level $*: $$result in $$(( $$(date +%s) - start )) s"; test $$result = pass
 
 signoff:
-	@failed=""; start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-grade GRADE= || failed="$$failed 1.06GHz"; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed="$$failed $$grade"; done; \
-	for revision in $(REVISIONS); do $(MAKE) --no-print-directory signoff-grade REVISION=$$revision || failed="$$failed $$revision"; done; \
-	echo "signoff: $$(( $$(date +%s) - start )) s on $$(nproc) cores, layout $(THREADS) threads, sign-off -j $(SIGNOFF_JOBS), simulator $(SIM_THREADS) threads"; \
+	@rm -rf $(LEVELS_DIR) && mkdir -p $(LEVELS_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(LAYOUT_SLOTS) --output-sync=target $(addprefix layout-,$(LAYOUT_ORDER)); \
+	layouts=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SLOTS) --output-sync=target $(addprefix level-,$(SIGNOFF_LEVELS)); \
+	end=$$(date +%s); failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  grep -qs "^pass " $(LEVELS_DIR)/$$level.result || failed="$$failed $$level"; done; \
+	echo "signoff: $$(( end - start )) s on $$(nproc) cores, layouts $$(( layouts - start )) s ($(LAYOUT_SLOTS) at a time," \
+	  "$(THREADS) threads), sign-off $$(( end - layouts )) s ($(SIGNOFF_SLOTS) levels at a time, -j $(SIGNOFF_LEVEL_JOBS)," \
+	  "simulator $(SIM_THREADS) threads)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
-	echo "signoff: both grades and revisions 2 to 4 passed the sign-off command and every own check"
+	echo "signoff: every level passed the sign-off command and every own check"
+
+.PHONY: signoff
 
 # Python writes no byte code into the source tree, because the revision copies depend on every
 # file under rtl, tb, model, tap and tests, and a lane copying them while another writes there
