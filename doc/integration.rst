@@ -18,7 +18,9 @@ revision 2 covers, and release 1.3 to revision 3, a new layout of the same
 function with spare cells (section Taking revision 3). Release 1.4 completes
 revision 3 with clock gating in its RTL and a new layout, and release 1.5 moves
 the 1.06 GHz grade to revision 4, a metal-only change of it (section Taking
-revision 4).
+revision 4). The six-engine derivative ``grackle_bist_e6`` is a separate part
+with revision 4's function in a smaller outline (section Taking the six-engine
+part).
 
 Hand-off
 --------
@@ -32,8 +34,8 @@ file                                             contents
 ================================================ ==================================================
 ``grackle_bist.gds``                             layout with the standard cells merged; the SRAMs
                                                  are instances of the kit's macros by name
-``grackle_bist.lef``                             outline, pins, obstructions on M1 to M7, supply
-                                                 straps on M8 and M9
+``grackle_bist.lef``                             outline, pins, obstructions on M1 to M9 over the
+                                                 whole die, supply straps on M8 and M9
 ``grackle_bist.v``                               final netlist with scan flops, lockup latches and
                                                  the tree
 ``grackle_bist_{slow,fast,typical}.lib``         port timing and clock insertion at SS, FF and TT
@@ -388,11 +390,163 @@ used, within 30.8 um. Every other kind still reaches every site within 21.0 um.
 A later change near the register bank can still draw on the west column's north
 cluster and on the clusters at x 36 um.
 
+Taking the six-engine part
+--------------------------
+
+The six-engine derivative (``grackle_bist_e6``) serves the family's smaller
+microcontroller, whose memory subsystem has six collars. It is revision 4's
+function built with ``NUM_ENGINES`` = 6 for the 1.06 GHz grade, and a separate
+part with IDCODE ``0x1047C001`` (PART_NUMBER ``0x047C``, VERSION 1). The
+ten-engine block keeps ``0x047B``. Clocks, resets, port budgets, test modes,
+boot load and macro BIST are as described above. The layout is new, in a
+smaller outline with the same neighbours and pin sides. Its figures come
+from run ``e6_first_pass``, whose layout the recorded run ``signoff_record_e6``
+took to SIGNOFF PASS with all own checks passed (run record "First full pass
+of the six-engine derivative"). The derivative has not been released yet.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core is 290.952 x 58.32 um (216 rows), sized from the first synthesis at
+52% and 5:1, and with the margin of 0.54 um the die is 292.032 x 59.4 um
+(17,346.7 um2). The north edge carries 972 pins (six engines of 162) and the
+south edge 1,028 (four controllers of 257), with the layers and bit order of
+the ten-engine block. Tile k holds controller k. The pitch below is the mean
+from the first pin centre to the last of each unit in the hand-off LEF:
+
+======= ================ ================== ================== ============
+tile    x (um)           engines            north pitch        south pitch
+======= ================ ================== ================== ============
+tile 0  23.49 to 79.87   0 and 1            0.138, 0.116 um    0.133 um
+tile 1  79.87 to 120.15  2                  0.168 um           0.072 um
+tile 2  177.23 to 233.6  3 and 4            0.123, 0.139 um    0.136 um
+tile 3  233.6 to 273.89  5                  0.138 um           0.069 um
+======= ================ ================== ================== ============
+
+The west edge (97 pins) and the east edge (140) keep the ten-engine ports in
+the same order and on the same layers, up to 4.54 um lower. The port table of
+the six-engine derivative (Ports of the six-engine derivative) gives the span
+of each port in both blocks.
+
+In a one-engine tile the controller's 257 pins are not spread over the
+40.3 um tile. They stand beside its seed store in 19.2 um of the edge (x
+101.148 to 119.532 in tile 1 and 233.820 to 251.436 in tile 3), at 13.4 a
+micron against 7.3 over a two-engine tile. The CPU cluster's chains of
+controllers 1 and 3 must meet them there on M5 and M7. Pins spread over the
+whole tile missed the port skew (Grackle-BIST specification, section
+Six-engine derivative).
+
+Supply bumps
+~~~~~~~~~~~~
+
+The grid is the ten-engine block's, cut to the new outline. It assumes bumps
+at the same offsets from the block's south-west corner, each covering 20 um of
+the M9 straps:
+
+====== =========== ======================== ============ ============
+rail   row y (um)  bump x (um), every 50    six engines  ten engines
+====== =========== ======================== ============ ============
+VDD    8           25 to 275                6            6
+VDD    58          25 to 275                6            6
+VSS    33          0 to 250                 6            7, to 300
+====== =========== ======================== ============ ============
+
+The chip's bump map must provide these 18 bumps. The VSS bump at x = 300 um
+falls off the 292.032 um die, and VSS feeds the east end from the bump at
+x = 250 um. Sign-off judges both rails from these points, and a map that
+moves or leaves out a bump must be judged again.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The trunk is rebuilt for the shorter strip, and the chip's tree must be
+balanced with these figures:
+
+=================== ================== ================== ========================
+clock               insertion at SS    insertion at FF    port registers from mean
+=================== ================== ================== ========================
+core_clk            468 ps (449-491)   252 ps (239-266)   -19 to +19 ps
+fabric_clk          102.5 ps           51.8 ps            within 1.3 ps
+tck                 220.5 ps           107.3 ps           within 1.3 ps
+=================== ================== ================== ========================
+
+These are the flow's figures (``make port-skew``) on the layout of
+``e6_first_pass``. Against revision 4 the core clock arrives about 47 ps
+earlier at SS and TCK about 93 ps later. Sign-off holds the port registers
+within 19.4 ps of the mean of their clock. The SRAM clock pins lead by 88 to
+121 ps at SS and 49 to 64 ps at FF.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Peak load is the workload, with all six engines and four controllers running
+and every macro active (Grackle-BIST specification, section Power and IR
+drop). At TT and 943 ps it takes the power below, and sign-off's static drop
+at that load is held to 2.4% per rail:
+
+============ ========== =============== ============ ========== ==========
+level        workload   standard cells  SRAM macros  drop VDD   drop VSS
+============ ========== =============== ============ ========== ==========
+six engines  41.16 mW   22.86 mW        18.30 mW     1.02%      1.11%
+revision 4   47.96 mW   29.66 mW        18.30 mW     1.34%      0.93%
+============ ========== =============== ============ ========== ==========
+
+Figures are sign-off's (``signoff_record_e6``, and for revision 4 the rebuilt
+sign-off run of release 1.5), split by ``make power-breakdown``. The worst drop
+of both rails lies at the south edge of tile 3. Each rail was solved at the
+41.2 mW of the workload alone. No other peak figure was measured, and 1.25
+times peak was not run, because the limit of 2.4% already allows for it. Power
+and drop are estimates, because the SRAMs have typical views only (section
+Estimates).
+
+Software
+~~~~~~~~
+
+The interface specification gives what software sees of engines 6 to 9
+(section "Engines that are not built"):
+
+- A March entry with UNIT 6 to 9 raises the sequence fault (``sys_fault[1]``,
+  ``STATUS.SEQ_FAULT``), as any UNIT not below ``NUM_ENGINES`` does. It is
+  refused at decode, and no engine is selected.
+- ``DROP 6`` to ``DROP 9`` (0x0058 to 0x0064) read 0 with OKAY. A write to
+  them ends in ERROR without effect or configuration fault. Bits 9:6 of
+  ``RESULT`` read 0 after every sequence.
+- Fail logs 1 and 3 serve one engine each, and the engine field of a fail
+  record is 0 or 1.
+- The TAP gives IDCODE ``0x1047C001``.
+
+A list written for the ten-engine part loads without a boot fault. Its walk
+stops with the sequence fault at the first entry that names engine 6 to 9.
+Units dispatched before that entry run to their end, and the sequence then
+ends with ``sys_done``. Nothing after the entry is dispatched, logic tests
+included, and no test runs on a missing engine. Lists for the derivative must
+therefore name engines 0 to 5 only.
+
+Hand-off package
+~~~~~~~~~~~~~~~~
+
+``make handoff REVISION=e6`` writes the package into ``build/e6/handoff/``
+with a manifest. It holds the files of the ten-engine package (section
+Hand-off), all written from the derivative's layout, and each must be taken
+from it:
+
+- GDS, LEF, netlist, SPEF and Liberty views, with the constraints of the four
+  modes. ``make view-check`` finds the views within 1.0 ps of the routed block
+  at each of the 2,228 timed ports.
+- Scan chain definition and test protocol. The 32 chains hold 285 or 286
+  flops, with two lockup latches and 15 flops without scan. A load or unload
+  takes 286 shift cycles, and the chip's scan patterns must be made anew.
+- TAP description. The BSDL, ICL and PDL carry IDCODE ``0x1047C001``.
+
+Apart from the view check and the port table, nothing compares the package
+with the ten-engine one yet.
+
 Keep-outs
 ---------
 
-The block's LEF closes M1 to M7 over the whole die, so the chip routes over it
-on M8 and M9 only, where the block's own straps and the bumps are. The ten
+The block's LEF closes every metal from M1 to M9 over the whole die, so no
+chip route can cross it. The chip reaches the block's supply straps on M9 only
+through the bumps over it. The ten
 SRAMs stand inside the outline with halos of 2.16 um and 1.08 um, so nothing of
 the chip may be placed inside the outline.
 
