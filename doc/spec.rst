@@ -1400,8 +1400,10 @@ at its outer end and its fail log north, at least 6.5 um apart in x.
   log, in bit order, 5.9 to 7.9 a micron.
 * South pins: each controller's 257 pins over its tile beside its seed store.
   In a one-engine tile that edge is 19.2 um long, so its pins stand 13.4 to a
-  micron, against 7.3 over a two-engine tile and 5.1 at ten engines. They
-  fit the M5 and M7 tracks. Spreading them over the whole tile, above the seed
+  micron, against 7.3 over a two-engine tile. The ten-engine block's
+  controllers stand at 6.8 and 10.4 a micron (first to last pin in its LEF),
+  not at the 5.1 of a spread over the whole tile. They fit the M5 and M7
+  tracks. Spreading them over the whole tile, above the seed
   store, was tried and left the controller's port registers on both sides of
   the macro, with 55 ps of port skew at global route (limit 30 ps).
 * Clock: the balanced trunk is rebuilt for the shorter strip, with taps at
