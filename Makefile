@@ -90,10 +90,12 @@ endef
 
 # RELEASED VIEWS
 # The released levels' views (routed database, DEF, netlist, parasitics, GDS without its time
-# stamps, and the hand-off package) stay as release 1.5 built them: every build of such a level
-# compares what it wrote with the committed list, and fails on any difference.
+# stamps, and the hand-off package) stay as their release built them, release 1.5 for the five
+# ten-engine levels and release 1.6 for the derivative: every build of such a level compares
+# what it wrote with the committed list, and fails on any difference.
 LEVEL_NAME         = $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
-RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3 grackle_bist_rev4
+RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3 grackle_bist_rev4 \
+                     grackle_bist_e6
 RELEASED_LEVEL     = $(filter $(LEVEL_NAME),$(RELEASED_LEVELS))
 RELEASED_VIEWS     = signoff/released_views.txt
 define released_views
@@ -1544,7 +1546,7 @@ OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets p
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
 # Revisions 3 and 4 and the six-engine derivative also time the ten worst setup paths of each
 # mode again in the flow, revision 4 lists the masks in which its GDS differs from revision 3's,
-# and each released level compares its views with the list of release 1.5.
+# and each released level compares its views with the list of its release.
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \

@@ -42,3 +42,27 @@ Every setting that the derivative added is off for these levels, and their
 floorplans, placements, clock trees, routes and views came out byte for byte
 as released. Sign-off was not run on the rebuilt levels here; the next release
 run does that with the same comparison.
+
+Release 1.6
+-----------
+
+The release run of release 1.6 (``signoff_release16_clean``, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of ``4671b37``) compared all five
+levels' 23 views with the list, in the layout step and again in each level's
+sign-off, and every one was equal::
+
+    released views: PASS, 23 views of grackle_bist (final, handoff) equal the released ones
+    released views: PASS, 23 views of grackle_bist_1g3 (final, handoff) equal the released ones
+    released views: PASS, 23 views of grackle_bist_rev2 (final, handoff) equal the released ones
+    released views: PASS, 23 views of grackle_bist_rev3 (final, handoff) equal the released ones
+    released views: PASS, 23 views of grackle_bist_rev4 (final, handoff) equal the released ones
+
+The derivative's 23 views from that run were then appended to the list with
+``scripts/released_views.py add``, which refuses a level that the list already
+holds and leaves every earlier row as it stands. The derivative's views equal
+those of its recorded layout (``signoff_record_e6``), the GDS apart from its
+time stamps. ``grackle_bist_e6`` is now a released level, and its builds and
+sign-off compare with the list as the other five do. The failing case on the
+release run's build of the derivative::
+
+    released-views-fails: PASS, new GDS time stamps passed and one moved cell in the DEF failed: FAIL, 1 of 23 views of grackle_bist_e6 (final, handoff) differ or are missing
