@@ -18,9 +18,9 @@ revision 2 covers, and release 1.3 to revision 3, a new layout of the same
 function with spare cells (section Taking revision 3). Release 1.4 completes
 revision 3 with clock gating in its RTL and a new layout, and release 1.5 moves
 the 1.06 GHz grade to revision 4, a metal-only change of it (section Taking
-revision 4). The six-engine derivative ``grackle_bist_e6`` is a separate part
-with revision 4's function in a smaller outline (section Taking the six-engine
-part).
+revision 4). Release 1.6 adds the six-engine derivative ``grackle_bist_e6``, a
+separate part with revision 4's function in a smaller outline (section Taking
+the six-engine part).
 
 Hand-off
 --------
@@ -402,7 +402,9 @@ boot load and macro BIST are as described above. The layout is new, in a
 smaller outline with the same neighbours and pin sides. Its figures come
 from run ``e6_first_pass``, whose layout the recorded run ``signoff_record_e6``
 took to SIGNOFF PASS with all own checks passed (run record "First full pass
-of the six-engine derivative"). The derivative has not been released yet.
+of the six-engine derivative"). Release 1.6 carries it, and its release run
+(``signoff_release16_clean``) rebuilt the same layout byte for byte and gave
+the same figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
