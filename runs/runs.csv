@@ -104,3 +104,4 @@ ci_e6_final,2026-12-21,ci,,,,,,,".ci/run on a clean clone of 1c83bbd with an emp
 e6_goals,2026-12-21,sign-off,,,,,,,"signoff run signoff/grackle_bist_e6.toml --only placement,bench,goals with its own --out, on the recorded layout of the derivative with the outline goal in its locked limits: goals 2 of 2 (die_area_um2 17346.7 at most 17347, bench_march_cycles 40960 at most 41000)"
 signoff_release16_clean,2026-12-22,sign-off,56,0,7,0,0,6115,"make signoff SIGNOFF_ARGS=--release on a clean checkout of 4671b37 (release 1.6): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2, grackle_bist_rev3, grackle_bist_rev4 and grackle_bist_e6 (29, 30, 30, 30, 30, 29 checks); every figure equal to its recorded run; the five released levels' 23 views each equal release 1.5's list; every own check passed but revision 3's correlation (+3.3 ps); 12990 s on 15 cores (layouts 862 s two at a time, sign-off 12128 s three levels at a time with -j 5), against a predicted 8100 s; figures of the derivative"
 released_add_e6,2026-12-22,layout,,,,,,,"the derivative's 23 views from signoff_release16_clean appended to signoff/released_views.txt (scripts/released_views.py add); released-views passes on that build and released-views-fails fails on one moved DEF cell"
+ci16_clean,2026-12-22,ci,,,,,,,".ci/run on a clean clone of 5fb2ff2 with an empty HOME, alone on the machine: passed in 1120 s on 15 cores (four lanes, make -j 4, sign-off -j 5 a lane)"
