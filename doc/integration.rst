@@ -474,7 +474,8 @@ tck                 220.5 ps           107.3 ps           within 1.3 ps
 
 These are the flow's figures (``make port-skew``) on the layout of
 ``e6_first_pass``. Against revision 4 the core clock arrives about 47 ps
-earlier at SS and TCK about 93 ps later. Sign-off holds the port registers
+earlier at SS and ``tck`` about 93 ps later, because the TAP's ``tdo`` flop
+was placed 100 um east of the TAP and its tree has one more level. Sign-off holds the port registers
 within 19.4 ps of the mean of their clock. The SRAM clock pins lead by 88 to
 121 ps at SS and 49 to 64 ps at FF.
 

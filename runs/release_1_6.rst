@@ -177,6 +177,10 @@ What failed or went unchecked
   ``scan_in[0]`` to ``u_tap.tdo``).
 - The derivative's ``tck`` insertion is 220.5 ps at SS against revision 4's
   127.2 ps. Its port registers stand within 1.3 ps of their mean, so the port
-  budgets hold, and the integration notes give the figure. The cause was not
-  looked into.
+  budgets hold, and the integration notes give the figure. Read after the run
+  from the routed DEF and netlist: the TAP's ``tdo`` flop (the falling-edge
+  head of ``chain_0``) stands at x = 124.4 um near the south edge, against
+  14.7 um in revision 4, so the tree's root sits at x = 46 um and one more
+  level reaches it (16 buffers against 15). Keeping the flop in the west
+  column would need a new layout of the derivative.
 - The wall time missed the prediction for the reason above.

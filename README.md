@@ -110,8 +110,10 @@ copy in the build folder.
   has it. Spreading them missed the port skew (`runs/e6_floorplan.rst`), and
   the CPU cluster's side must meet them there (`doc/integration.rst`).
 - The derivative's `tck` insertion is 220.5 ps at SS against revision 4's
-  127.2 ps. Its port registers are within 1.3 ps of their mean, and the cause
-  was not looked into.
+  127.2 ps, because the TAP's `tdo` flop (the falling-edge head of `chain_0`)
+  was placed at x = 124 um, about 100 um east of the TAP, and the tree reaches
+  it through one more level. The port registers are within 1.3 ps of their
+  mean. Keeping that flop in the west column needs a new layout.
 - The derivative's delay buffers behind the clock gates still run while their
   gate is open, so the saving is 0.30 mW of the 0.57 mW on the full-rate clock.
 - The release run took 12,990 s against a predicted 8,100 s: under `-j 5`
