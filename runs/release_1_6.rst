@@ -6,8 +6,9 @@ Release 1.6 adds the six-engine derivative (sign-off level
 outline is now a goal of its locked limits (``die_area_um2`` at most 17,347,
 die 292.032 x 59.4 um). The five earlier levels stay byte for byte as release
 1.5 built them. The release is commit ``4671b37``, on which the release run
-below was made. Later commits add the derivative's rows to the released-view
-list, the records and the documents.
+below was made. Later commits make the derivative a released level (its rows
+in the released-view list, the Makefile's list of released levels and the
+list's ``add`` command) and add the records and documents.
 
 What changed
 ------------

@@ -43,8 +43,9 @@ release 1.5's (`signoff/released_views.txt`), and the derivative rebuilt its
 recorded layout byte for byte (the GDS apart from its time stamps). Every own check passed on every routed netlist
 but revision 3's flow-to-sign-off correlation, so the run ends with `failed
 in: rev3`, as in releases 1.4 and 1.5 (`runs/release_1_6.rst`). Later commits
-add the derivative's rows to the released-view list, the records and the
-documents.
+make the derivative a released level (its rows in the released-view list, the
+Makefile's list of released levels and the list's `add` command) and add the
+records and documents.
 
 Closed: both grades at revision 1 (release 1.1), revision 2 (release 1.2),
 revision 3 with clock gating (release 1.4), revision 4 (release 1.5), and the
