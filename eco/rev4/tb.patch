@@ -74,7 +74,19 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
    localparam logic [31:0] CFG_RESET    = 32'h0000_0100;
    localparam logic [31:0] CTRL_START   = 32'h1;
    localparam logic [31:0] CTRL_CLEAR   = 32'h2;
-@@ -1506,6 +1506,62 @@
+@@ -639,6 +639,11 @@
+       waited++;
+     end
+     check(sys_boot_ready === 1'b1, $sformatf("sys_boot_ready low %0d cycles after reset", waited));
++    // Revision 4: the bridge answers ERROR by itself until it has seen the link to the register
++    // bank up again, which can take longer than the boot port.
++    repeat (6) begin
++      @(posedge clk_fabric);
++    end
+   endtask
+ 
+   task automatic power_on_reset();
+@@ -1506,6 +1511,62 @@
      ahb_write(REG_CFG, 32'h1FF, 1'b1);
    endtask
  
@@ -137,7 +149,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
    task automatic test_registers();
      logic [31:0] data;
      logic [63:0] word;
-@@ -1517,15 +1573,59 @@
+@@ -1517,15 +1578,59 @@
      ahb_expect(REG_STATUS, 32'h0);
      ahb_expect(REG_KEY, 32'h0);
      ahb_expect(REG_CTRL, 32'h0);
@@ -201,7 +213,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
      // KEY SEQUENCES
      ahb_write(REG_KEY, KEY_FIRST);
      ahb_read(REG_ID, data);
-@@ -1535,10 +1635,12 @@
+@@ -1535,10 +1640,12 @@
      ahb_write(REG_KEY, 32'h1234_5678);
      ahb_write(REG_KEY, KEY_SECOND);
      ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_UNLOCKED);
@@ -215,7 +227,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
      ahb_expect(REG_STATUS, 32'h1 << STATUS_UNLOCKED, 32'h1 << STATUS_UNLOCKED);
      ahb_write(REG_CFG, 32'hFFFF_FFFF);
      ahb_expect(REG_CFG, 32'h7FF);
-@@ -1546,11 +1648,13 @@
+@@ -1546,11 +1653,13 @@
      ahb_expect(REG_CFG, 32'h105);
      ahb_write(REG_KEY, 32'h0);
      ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_UNLOCKED);
@@ -230,7 +242,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
      repeat (3) begin
        repeat (2000) begin
          @(posedge clk_core);
-@@ -1622,6 +1726,8 @@
+@@ -1622,6 +1731,8 @@
        end
      end
      ahb_expect(REG_DROP + 16'd28, 32'h0, 32'hFFFF_0000);
@@ -239,7 +251,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
  
      // RUN-TIME START
      run_time_case("regs_run");
-@@ -1638,6 +1744,17 @@
+@@ -1638,6 +1749,17 @@
        @(posedge clk_core);
      end
      ahb_read(WINDOW_RUN_LIST, data, 1'b1);
@@ -257,7 +269,7 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
      unlock();
      ahb_write(REG_CTRL, CTRL_START);
      ahb_expect(REG_STATUS, (32'h1 << STATUS_START_REFUSED) | (32'h1 << STATUS_BUSY),
-@@ -2400,6 +2517,173 @@
+@@ -2400,6 +2522,173 @@
      ahb_write(REG_KEY, KEY_SECOND);
      ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_UNLOCKED);
  
@@ -434,7 +446,35 @@ diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
 diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
 --- a/tb/unit/gb_ahb_reg_tb.sv
 +++ b/tb/unit/gb_ahb_reg_tb.sv
-@@ -363,6 +363,17 @@
+@@ -69,6 +69,7 @@
+   logic [31:0] bus_rdata;
+   logic        bus_error;
+   logic        bus_abort;
++  logic        bus_link;
+   logic        core_alive;
+ 
+   owner_t           owner = OWNER_IDLE;
+@@ -104,15 +105,16 @@
+     .ahb_hreadyout (ahb_hreadyout), .ahb_hresp (ahb_hresp),
+     .bus_req (bus_req), .bus_write (bus_write), .bus_addr (bus_addr),
+     .bus_wdata (bus_wdata), .bus_ack (bus_ack), .bus_rdata (bus_rdata),
+-    .bus_error (bus_error), .bus_abort (bus_abort), .core_alive (core_alive)
++    .bus_error (bus_error), .bus_abort (bus_abort), .bus_link (bus_link),
++    .core_alive (core_alive)
+   );
+ 
+   gb_reg_bank #(.NUM_ENGINES (NUM_ENGINES_TB)) u_regs (
+     .clk (clk_core), .rst_n (rst_n),
+     .bus_req (bus_req), .bus_write (bus_write), .bus_addr (bus_addr),
+     .bus_wdata (bus_wdata), .bus_ack (bus_ack), .bus_rdata (bus_rdata),
+-    .bus_error (bus_error), .bus_abort (bus_abort), .core_alive (core_alive),
+-    .owner (owner), .run_request (run_request), .run_head (run_head),
++    .bus_error (bus_error), .bus_abort (bus_abort), .bus_link (bus_link),
++    .core_alive (core_alive), .owner (owner), .run_request (run_request), .run_head (run_head),
+     .run_grant (run_grant), .run_refuse (run_refuse),
+     .window_request (window_request), .window_access (window_access),
+     .window_grant (window_grant), .window_refuse (window_refuse),
+@@ -363,6 +365,17 @@
    // Counts answers that report a request found high after a core reset.
    int abort_answers = 0;
  
@@ -452,7 +492,7 @@ diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
    always @(posedge clk_core) begin
      if (bus_ack && bus_abort && u_regs.state == u_regs.BANK_ANSWER && $past(u_regs.state) == u_regs.BANK_CHECK) begin
        abort_answers++;
-@@ -411,12 +422,27 @@
+@@ -411,12 +424,27 @@
      drain();
  
      // locked writes and errors without a key
@@ -481,7 +521,7 @@ diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
  
      // bad size, misaligned, unmapped, read-only, engines not built
      transfer = make(1'b0, 16'h0000, 32'd0, 1'b1);
-@@ -461,7 +487,7 @@
+@@ -461,7 +489,7 @@
        drop_count[e] = 16'hF000 + 16'(e);
      end
      core_cycles(4);
@@ -490,7 +530,7 @@ diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
      read(16'h0014, 32'h000A_02A5);
      for (int k = 0; k < 4; k++) begin
        queue_read(16'(16'h0020 + 4 * k), 32'h1000 + 32'(k * 37));
-@@ -548,8 +574,24 @@
+@@ -548,8 +576,24 @@
      write(16'h000C, 32'h0000_0142);
      write(16'h0008, 32'h0000_0001);
      check(run_requests == 1 && last_run_head == 8'h42, "run request with its head");
@@ -516,7 +556,7 @@ diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
      owner = OWNER_IDLE;
      core_cycles(4);
      unlock();
-@@ -640,6 +682,68 @@
+@@ -640,6 +684,68 @@
      read(16'h0000, 32'h4742_5354);
      expect_unlocked(1'b0, "short core reset locks the interface");
  
@@ -548,7 +588,7 @@ diff -ruN a/tb/unit/gb_ahb_reg_tb.sv b/tb/unit/gb_ahb_reg_tb.sv
 +        end else begin
 +          fork
 +            begin
-+              #((phase - 16) * 400);
++              #((phase - 16) * 1500);
 +              queue_write(16'h000C, 32'h0000_0177, 1'b1);
 +              drain();
 +            end
