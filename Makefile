@@ -29,8 +29,8 @@ export FLOW_DIR    = flow
 # REVISION
 # Revision 2 (REVISION=rev2) is an ECO of the 1.06 GHz grade's routed database. Revision 3
 # (REVISION=rev3) is a new layout of revision 2's function with IDCODE version 3, spare cells and
-# the power measures of flow/settings_rev3.mk. Revision 4 (REVISION=rev4) is a metal-only ECO of
-# revision 3's routed database. Each builds in build/REVISION from copies of the RTL, bench,
+# the power measures of flow/settings_rev3.mk. Revision 4 (REVISION=rev4) is a new layout of
+# revision 4's function with revision 3's measures. Each builds in build/REVISION from copies of the RTL, bench,
 # model, cases and TAP description with its patches applied (make revision-src), and its design
 # description reads those copies. Each revision's patches apply on top of the previous ones.
 REVISION          ?=
@@ -63,7 +63,7 @@ TB_DIR            ?= tb
 TAP_DIR           ?= tap
 SCAN_PROTOCOL      = $(BUILD)/test_protocol.rst
 # An ECO keeps the release's floorplan, and its routed layout and chain table are checked.
-ECO_REVISION       = $(filter rev2 rev4,$(REVISION))
+ECO_REVISION       = $(filter rev2,$(REVISION))
 ECO_BASE_BUILD    ?= build
 CHECK_PLAN_DIR     = $(if $(ECO_REVISION),$(ECO_BASE_BUILD)/floorplan,$(BUILD)/floorplan)
 CHECK_LAYOUT       = $(if $(ECO_REVISION),$(BUILD)/final/grackle_bist,$(BUILD)/place/3_place)
@@ -90,12 +90,11 @@ endef
 
 # RELEASED VIEWS
 # The released levels' views (routed database, DEF, netlist, parasitics, GDS without its time
-# stamps, and the hand-off package) stay as their release built them, release 1.5 for the five
-# ten-engine levels and release 1.6 for the derivative: every build of such a level compares
-# what it wrote with the committed list, and fails on any difference.
+# stamps, and the hand-off package) stay as their release built them, release 1.5 for both grades
+# and revisions 2 and 3: every build of such a level compares what it wrote with the committed
+# list, and fails on any difference.
 LEVEL_NAME         = $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
-RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3 grackle_bist_rev4 \
-                     grackle_bist_e6
+RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3
 RELEASED_LEVEL     = $(filter $(LEVEL_NAME),$(RELEASED_LEVELS))
 RELEASED_VIEWS     = signoff/released_views.txt
 define released_views
@@ -299,39 +298,6 @@ $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
 
 $(CHAIN_TABLE): $(FINAL_DIR)/$(DESIGN_NAME).odb
 	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
-else ifeq ($(REVISION),rev4)
-# METAL-ONLY ECO OF REVISION 4
-# A scripted stage on revision 3's routed database: the spare gates and ties are connected,
-# the nets whose pins changed are routed on M2 to M4 in a session that holds every other net's
-# wiring, and their wires are spliced into the edited layout. No cell is added or moved, and
-# the scan chains are revision 3's.
-RELEASE_BUILD      = $(ECO_BASE_BUILD)
-RELEASE_DIR        = $(RELEASE_BUILD)/final
-CHAIN_TABLE        = $(RELEASE_BUILD)/place/scan_chains.json
-FINAL_INPUTS       = $(RELEASE_DIR)/$(DESIGN_NAME).def $(RELEASE_DIR)/$(DESIGN_NAME).spef $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/eco_spares.tcl \
-                     flow/eco_route.tcl flow/eco_final.tcl scripts/def_splice.py
-FINAL_SETTINGS     = $(call settings_of,$(TIMING_VARIABLES) RCX_RULES RCX_MAX_RES SPARE_PREFIX ECO_TOP_LAYER)
-ECO_RUN            = FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) ECO_NETS=$(FINAL_DIR)/eco_nets.txt \
-                     ECO_EDIT_DEF=$(FINAL_DIR)/eco_edit.def ECO_ROUTED_DEF=$(FINAL_DIR)/eco_routed.def
-
-$(RELEASE_DIR)/$(DESIGN_NAME).odb: FORCE
-	@$(MAKE) --no-print-directory final REVISION=rev3
-
-$(FINAL_DIR)/inputs.sha: $(RELEASE_DIR)/$(DESIGN_NAME).odb FORCE
-	$(call stamp,$(FINAL_INPUTS),$(FINAL_SETTINGS))
-
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha
-	@rm -f $@
-	$(ECO_RUN) BASE_ODB=$(RELEASE_DIR)/$(DESIGN_NAME).odb BASE_SPEF=$(RELEASE_DIR)/$(DESIGN_NAME).spef $(PNR_RUN) flow/eco_spares.tcl > $(FINAL_DIR)/eco_spares.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/eco_spares.log; exit 1; }
-	@grep "^eco:" $(FINAL_DIR)/eco_spares.log
-	$(ECO_RUN) ECO_ROUTED_DEF=$(FINAL_DIR)/eco_session.def $(PNR_RUN) flow/eco_route.tcl > $(FINAL_DIR)/eco_route.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/eco_route.log; exit 1; }
-	@grep -E "^eco route:|GRT-9038|DRT-0199" $(FINAL_DIR)/eco_route.log | tail -3
-	python3 -B scripts/def_splice.py --edited $(FINAL_DIR)/eco_edit.def --routed $(FINAL_DIR)/eco_session.def \
-	  --nets $(FINAL_DIR)/eco_nets.txt --out $(FINAL_DIR)/eco_routed.def
-	$(ECO_RUN) $(PNR_RUN) flow/eco_final.tcl > $(FINAL_DIR)/final.log 2>&1 || { rm -f $@; tail -30 $(FINAL_DIR)/final.log; exit 1; }
-	@grep -E "^eco paths:|^clock:|^worst slack|^tns|^Design area|^slvt" $(FINAL_DIR)/final.log || true
 else
 FINAL_INPUTS       = $(ROUTE_DIR)/5_route.def $(FLOW_SDC_FILES) $(TIMING_SCRIPTS) flow/final.tcl
 
@@ -369,11 +335,9 @@ $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/power_s
 	python3 scripts/power_sources.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch $(BUMP_PITCH) \
 	  --footprint $(BUMP_FOOTPRINT) --rows $(BUMP_ROWS) --out $@
 
-# A revision's second picture shows the macros and the ECO's cells alone. Revision 4's shows
-# every spare and tie, and the wires of the nets that the change routed.
-ECO_PICTURE_ARGS   = $(if $(filter rev4,$(REVISION)),--keep "$(SPARE_PREFIX)*" "$(VERSION_TIES)" \
-                     --wired $(FINAL_DIR)/eco_nets.txt,--keep "eco_rev2_*" "*signature_read_q*")
-ECO_PICTURE_IMAGE  = $(if $(filter rev4,$(REVISION)),IMAGE_WIRES=1 IMAGE_AREA="0 0 80 63.18" IMAGE_RESOLUTION=0.08,IMAGE_RESOLUTION=$(IMAGE_RESOLUTION))
+# Revision 2's second picture shows the macros and the ECO's cells alone.
+ECO_PICTURE_ARGS   = --keep "eco_rev2_*" "*signature_read_q*"
+ECO_PICTURE_IMAGE  = IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
 
 $(FINAL_DIR)/layout_eco.png: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/layout_image.tcl scripts/eco_cells_def.py
 	python3 -B scripts/eco_cells_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_PICTURE_ARGS) \
@@ -694,7 +658,6 @@ check-floorplan: $(CHECK_LAYOUT).odb $(CHAIN_TABLE)
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --start-tolerance $(START_UTILIZATION_TOLERANCE) \
 	  $(if $(filter 1,$(SPARE_CELLS)),--spares $(SPARE_PREFIX) --spare-reach $(SPARE_REACH) --spare-table $(SPARE_TABLE) \
 	    --version-ties '$(VERSION_TIES)' --version-count $(VERSION_COUNT)) \
-	  $(if $(filter rev4,$(REVISION)),--spares-used $(FINAL_DIR)/eco_spares.txt) \
 	  $(if $(filter 1,$(MACRO_CLOCK_GATES)),--macro-gates)
 
 # The check must catch a floorplan that breaks the plan: this case has to fail on each target
@@ -754,11 +717,9 @@ check-floorplan-fails:
 	@echo "check-floorplan-fails: the macro gate case failed on tiles 1 to 3 alone"
 
 # The spare cells by region, for the integration notes, from the cluster table of placement.
-# After revision 4's ECO the table counts the spares left.
-spare-table: $(if $(filter rev4,$(REVISION)),$(FINAL_DIR)/$(DESIGN_NAME).odb,$(PLACE_DIR)/3_place.odb) scripts/spare_table.py
+spare-table: $(PLACE_DIR)/3_place.odb scripts/spare_table.py
 	@test -n "$(SPARE_TABLE)" || { echo "spare-table: this level places no spare cells"; exit 1; }
-	python3 -B scripts/spare_table.py --table $(SPARE_TABLE) --out $(BUILD)/spare_table.rst \
-	  $(if $(filter rev4,$(REVISION)),--used $(FINAL_DIR)/eco_spares.txt)
+	python3 -B scripts/spare_table.py --table $(SPARE_TABLE) --out $(BUILD)/spare_table.rst
 	@cat $(BUILD)/spare_table.rst
 
 .PHONY: spare-table
@@ -1144,10 +1105,9 @@ equiv-eco: $(SYNTH_NETLIST)
 	  || { echo "equiv: FAIL, the netlists could not be prepared"; exit 1; }
 	$(call equiv_proof,$(EQUIV_ECO_DIR),$(EQUIV_ECO_JOB),$(NETLIST) against $(SYNTH_NETLIST))
 
-# The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag
-# (revision 4: before the configuration fault) is replaced by its inverted twin, and fail by
-# finding the difference.
-EQUIV_ECO_FAULT_REGISTER = $(if $(filter rev4,$(REVISION)),u_regs.cfg_fault*,g_tile?1?.u_seed.signature_read_q*)
+# The proof must fail on a copy of the ECO netlist in which the gate before tile 1's new flag is
+# replaced by its inverted twin, and fail by finding the difference.
+EQUIV_ECO_FAULT_REGISTER = g_tile?1?.u_seed.signature_read_q*
 EQUIV_ECO_FAULT_DIR      = $(EQUIV_DIR)/eco_fault
 
 equiv-eco-fails:
@@ -1246,55 +1206,6 @@ endif
 
 .PHONY: response-bus-fails
 
-# MASK LIST
-# Revision 4 is cut again on M2 to M4 and V1 to V3 alone, so every other layer of its GDS, and
-# every cell and macro placement, must equal revision 3's.
-MASK_ALLOWED       = M2 M3 M4 V1 V2 V3
-MASK_OLD           = build/rev3/final/$(DESIGN_NAME).gds
-
-ifeq ($(REVISION),rev4)
-$(MASK_OLD): FORCE
-	@$(MAKE) --no-print-directory $@ REVISION=rev3
-
-mask-list: $(MASK_OLD) $(FINAL_DIR)/$(DESIGN_NAME).gds scripts/mask_list.py
-	python3 -B scripts/mask_list.py --old $(MASK_OLD) --new $(FINAL_DIR)/$(DESIGN_NAME).gds --allowed $(MASK_ALLOWED) \
-	  --tech $(KLAYOUT_TECH_FILE) --out $(FINAL_DIR)/mask_list.rst
-else
-mask-list:
-	@$(MAKE) --no-print-directory mask-list REVISION=rev4
-endif
-
-# The check must fail on a copy of revision 3's GDS in which the first M1 shape of the top cell
-# lies 0.1 um higher, and on M1 alone. CI routes no layout, so there it takes the GDS of revision
-# 3's placed DEF (MASK_BAD_STAGE=place).
-MASK_BAD_STAGE    ?= final
-MASK_BAD_DIR       = build/rev3/mask_bad
-MASK_BAD_SOURCE    = $(if $(filter place,$(MASK_BAD_STAGE)),$(MASK_BAD_DIR)/3_place.gds,$(MASK_OLD))
-
-ifeq ($(REVISION),rev3)
-$(MASK_BAD_DIR)/3_place.gds: $(PLACE_DIR)/3_place.odb flow/gds.py
-	@mkdir -p $(@D)
-	$(call gds_stream,$(PLACE_DIR)/3_place.def,$@,$(@D)/gds.log)
-
-mask-list-fails: $(MASK_BAD_SOURCE) scripts/mask_list.py scripts/gds_move_shape.py
-	@mkdir -p $(MASK_BAD_DIR)
-	@python3 -B scripts/gds_move_shape.py --gds $(MASK_BAD_SOURCE) --layer 19/0 --offset 0 0.1 \
-	  --out $(MASK_BAD_DIR)/m1_moved.gds > $(MASK_BAD_DIR)/move.log 2>&1 \
-	  || { cat $(MASK_BAD_DIR)/move.log; echo "mask-list-fails: FAIL, no M1 shape could be moved"; exit 1; }
-	@status=0; python3 -B scripts/mask_list.py --old $(MASK_BAD_SOURCE) --new $(MASK_BAD_DIR)/m1_moved.gds \
-	    --allowed $(MASK_ALLOWED) --tech $(KLAYOUT_TECH_FILE) --out $(MASK_BAD_DIR)/mask_list.rst \
-	    > $(MASK_BAD_DIR)/mask_list.log 2>&1 || status=$$?; \
-	  test $$status -ne 0 || { cat $(MASK_BAD_DIR)/mask_list.log; echo "mask-list-fails: FAIL, a moved M1 shape passed"; exit 1; }; \
-	  test $$status -eq 1 && test "$$(grep -c '^mask list: FAIL' $(MASK_BAD_DIR)/mask_list.log)" = 1 \
-	    && grep -q "^mask list: FAIL base layer M1 differs" $(MASK_BAD_DIR)/mask_list.log \
-	    || { cat $(MASK_BAD_DIR)/mask_list.log; echo "mask-list-fails: FAIL, the check failed for another reason (exit $$status)"; exit 1; }
-	@echo "mask-list-fails: PASS, $$(grep '^mask list: FAIL' $(MASK_BAD_DIR)/mask_list.log | sed 's/^mask list: //')"
-else
-mask-list-fails:
-	@$(MAKE) --no-print-directory mask-list-fails REVISION=rev3
-endif
-
-.PHONY: mask-list mask-list-fails
 
 # FLOW AGAINST SIGN-OFF
 # The worst setup endpoints of a sign-off run, timed again on the final database with the flow's
@@ -1545,8 +1456,7 @@ OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets p
 
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
 # Revisions 3 and 4 and the six-engine derivative also time the ten worst setup paths of each
-# mode again in the flow, revision 4 lists the masks in which its GDS differs from revision 3's,
-# and each released level compares its views with the list of its release.
+# mode again in the flow, and each released level compares its views with the list of its release.
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
@@ -1558,8 +1468,6 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
 	$(if $(RELEASED_LEVEL),for check in released-views released-views-fails; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
-	$(if $(filter rev4,$(REVISION)),$(MAKE) --no-print-directory mask-list || failed="$$failed mask-list"; \
-	  $(MAKE) --no-print-directory mask-list-fails || failed="$$failed mask-list-fails";) \
 	$(if $(ECO_REVISION),$(MAKE) --no-print-directory equiv-rtl || failed="$$failed equiv-rtl"; \
 	  $(MAKE) --no-print-directory equiv-eco NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco"; \
 	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
@@ -1569,8 +1477,8 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 
 # EVERY LEVEL
 # The six levels' layouts are built first, two at a time with the layout's own thread count, since
-# revision 2 is an ECO of the 1.06 GHz grade and revision 4 of revision 3, and the sign-off of the
-# grade and the revisions compares with those layouts. Then each level's sign-off and own checks
+# revision 2 is an ECO of the 1.06 GHz grade, and the sign-off of the grade and the revisions
+# compares with those layouts. Then each level's sign-off and own checks
 # run, SIGNOFF_SLOTS levels side by side with -j SIGNOFF_LEVEL_JOBS each, in build folders of their
 # own. A level's result is written to build/levels/NAME, and every level runs even if another failed.
 # Each list starts with the longest work, so that the slots end together.
@@ -1590,7 +1498,6 @@ layout-%:
 	else tail -20 $(LEVELS_DIR)/$*_layout.log; echo "layout $*: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; fi
 
 layout-rev2: layout-base
-layout-rev4: layout-rev3
 
 level-%:
 	@mkdir -p $(LEVELS_DIR)
@@ -1598,7 +1505,7 @@ level-%:
 	if $(MAKE) --no-print-directory signoff-grade $(call level_args,$*) SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
 	  > $(LEVELS_DIR)/$*.log 2>&1; then result=pass; else result=fail; fi; \
 	echo "$$result $$(( $$(date +%s) - start ))" > $(LEVELS_DIR)/$*.result; \
-	grep -E "^SIGNOFF |^signoff: |^correlation check: FAIL|^mask list: |^released views: " $(LEVELS_DIR)/$*.log; \
+	grep -E "^SIGNOFF |^signoff: |^correlation check: FAIL|^released views: " $(LEVELS_DIR)/$*.log; \
 	echo "level $*: $$result in $$(( $$(date +%s) - start )) s"; test $$result = pass
 
 signoff:
@@ -1625,8 +1532,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 # The checks that CI runs on every landing, in four lanes side by side. Each lane keeps to its own
 # build folders and runs its steps in order: the 1.06 GHz grade; the 1.3 GHz grade and then
-# revision 4; revision 3, ending with the mask list's failing case on its own placement; the
-# six-engine derivative's bench, placement and early sign-off. Revision 3 holds revision 2's
+# revision 4; revision 3; the six-engine derivative's bench, placement and early sign-off. Revision 3 holds revision 2's
 # function and bench but for the IDCODE, so its checks on the patched copy stand for both.
 # Sign-off's jobs are capped so that four lanes fit the machine's cores. The layout keeps its
 # thread count, with which placement repeats exactly.
@@ -1650,7 +1556,7 @@ ci-grade:
 
 ci-revision:
 	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts response-bus-fails place check-floorplan \
-	  early mask-list-fails REVISION=rev3 MASK_BAD_STAGE=place
+	  early REVISION=rev3
 
 ci-derivative:
 	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \

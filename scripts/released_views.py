@@ -117,6 +117,26 @@ def add(args):
     print("released views: %d views of %s added to %s" % (len(lines) - 1, level, args.list))
 
 
+# A level whose function changes leaves the list until its new views are released. Its rows go,
+# and so does the header line of an 'add' that held its rows alone.
+def drop(args):
+    read_list(args.list)
+    with open(args.list) as handle:
+        lines = handle.read().splitlines()
+    kept = [line for line in lines if line.startswith("#") or len(line.split()) != 3 or line.split()[1] != args.level]
+    if len(kept) == len(lines):
+        sys.exit("released views: %s lists no view of %s" % (args.list, args.level))
+    headed = []
+    for number, line in enumerate(kept):
+        following = kept[number + 1] if number + 1 < len(kept) else "# end"
+        if line.startswith("# Added by") and following.startswith("#"):
+            continue
+        headed.append(line)
+    with open(args.list, "w") as out:
+        out.write("\n".join(headed) + "\n")
+    print("released views: %d views of %s dropped from %s" % (len(lines) - len(kept), args.level, args.list))
+
+
 def check(args):
     entries = read_list(args.list)
     listed = sorted(view for level, view in entries if level == args.level)
@@ -169,6 +189,9 @@ def main():
     adder.add_argument("--list", required=True)
     adder.add_argument("--level", required=True, help="LEVEL=BUILD_FOLDER")
     adder.add_argument("--note", required=True, help="what built the folder, for its header line")
+    dropper = commands.add_parser("drop", help="remove one level's rows from the list")
+    dropper.add_argument("--list", required=True)
+    dropper.add_argument("--level", required=True)
     checker = commands.add_parser("check", help="compare one level's views with the list")
     checker.add_argument("--list", required=True)
     checker.add_argument("--level", required=True)
@@ -181,6 +204,9 @@ def main():
         return 0
     if args.command == "add":
         add(args)
+        return 0
+    if args.command == "drop":
+        drop(args)
         return 0
     return check(args)
 

@@ -33,3 +33,9 @@ vars = { CORE_PERIOD_PS = "943" }
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { CORE_PERIOD_PS = "943" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_link"]
+reason = "the bridge's side of the link to the register bank, which the bank sees low after every core reset before it takes a request"
