@@ -928,6 +928,94 @@ mbist-sim-fails: $(NETSIM_MADE) $(CELL_MODELS)
 
 .PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails mbist-sim mbist-sim-fails
 
+# CORE RESET AROUND A LOCKED WRITE
+# Revision 4 and the derivative answer a transfer taken before a core reset is released with
+# ERROR, without executing it or raising the configuration fault. The testbench sweeps short core
+# resets around the address phase of a locked write at the rated clocks, at the slowest fabric
+# clock and at the slowest core clock of the specification's range. The three runs go side by side.
+CORE_RESET_DIR       = $(BUILD)/core_reset
+CORE_RESET_SEED     ?= 1
+CORE_RESET_TIMEOUT   = 600
+# name:core period:fabric period, in ps
+CORE_RESET_CLOCKS    = rated:$(CORE_PERIOD_PS):2500 slow_fabric:$(CORE_PERIOD_PS):40000 slow_core:10000:2500
+
+# Arguments: folder of the logs, RTL files. Prints one line for each clock configuration and
+# exits non-zero if any of them failed or ended without a verdict.
+define core_reset_run
+mkdir -p $(1); \
+for clocks in $(CORE_RESET_CLOCKS); do \
+  set -- $$(echo $$clocks | tr : ' '); \
+  ( status=0; timeout $(CORE_RESET_TIMEOUT) $(call sim_run,gb_core_reset_tb,$(CELL_MODELS) $(MACRO_MODELS) $(2) \
+      $(TB_DIR)/gb_core_reset_tb.sv +core_ps=$$2 +fabric_ps=$$3 +seed=$(CORE_RESET_SEED)) > $(1)/$$1.log 2>&1 \
+      || status=$$?; echo $$status > $(1)/$$1.status ) & \
+done; \
+wait; \
+failed=0; \
+for clocks in $(CORE_RESET_CLOCKS); do \
+  set -- $$(echo $$clocks | tr : ' '); \
+  log=$(1)/$$1.log; status=$$(cat $(1)/$$1.status); \
+  result=$$(sed -n 's/^core reset: core [0-9]* ps, fabric [0-9]* ps, seed [0-9]*: //p' $$log); \
+  if [ "$$status" = 0 ] && tail -5 $$log | grep -q "^BENCH PASS"; then \
+    echo "core-reset-sim: $$1 (core $$2 ps, fabric $$3 ps): PASS, $$result"; \
+  else \
+    failed=$$((failed + 1)); \
+    if [ "$$status" = 124 ]; then \
+      echo "core-reset-sim: $$1 (core $$2 ps, fabric $$3 ps): FAIL, no verdict within $(CORE_RESET_TIMEOUT) s"; \
+    elif tail -5 $$log | grep -q "^BENCH FAIL"; then \
+      echo "core-reset-sim: $$1 (core $$2 ps, fabric $$3 ps): FAIL, $$result"; \
+      grep "^FAIL " $$log | head -3 | sed 's/^/  /'; \
+      sed -n 's/^core reset: failed checks: /  failed checks: /p' $$log; \
+    else \
+      tail -20 $$log; \
+      echo "core-reset-sim: $$1 (core $$2 ps, fabric $$3 ps): FAIL, the simulation ended without a verdict (exit $$status)"; \
+    fi; \
+  fi; \
+done; \
+test $$failed -eq 0
+endef
+
+# The check must fail on a copy of the revision whose bank and bridge have no link, in every
+# failing case on the configuration fault alone.
+CORE_RESET_UNMENDED_PATCH = tests/cases/core_reset_unmended/rtl.patch
+CORE_RESET_BAD_DIR        = $(BUILD)/core_reset_unmended
+CORE_RESET_BAD_RTL        = $(patsubst $(REV_SRC)/%,$(CORE_RESET_BAD_DIR)/src/%,$(RTL_FILES))
+CORE_RESET_FAULT_ONLY     = : sys_fault\[2\] high, STATUS.CFG_FAULT set$$
+
+ifneq ($(filter rev4 e6,$(REVISION)),)
+core-reset-sim: $(CELL_MODELS)
+	$(call netsim_need,core-reset-sim,$(RTL_FILES) $(TB_DIR)/gb_core_reset_tb.sv)
+	@rm -rf $(CORE_RESET_DIR)
+	@$(call core_reset_run,$(CORE_RESET_DIR),$(RTL_FILES)) \
+	  && echo "core-reset-sim: PASS, $(REVISION) at $(words $(CORE_RESET_CLOCKS)) clock configurations" \
+	  || { echo "core-reset-sim: FAIL, $(REVISION), logs in $(CORE_RESET_DIR)"; exit 1; }
+
+core-reset-sim-fails: $(CELL_MODELS)
+	$(call netsim_need,core-reset-sim-fails,$(CORE_RESET_UNMENDED_PATCH) $(TB_DIR)/gb_core_reset_tb.sv)
+	@rm -rf $(CORE_RESET_BAD_DIR)
+	@mkdir -p $(CORE_RESET_BAD_DIR)/src
+	@cp -r $(REV_SRC)/rtl $(CORE_RESET_BAD_DIR)/src/
+	@patch -s --no-backup-if-mismatch -p1 -d $(CORE_RESET_BAD_DIR)/src -i $(abspath $(CORE_RESET_UNMENDED_PATCH)) \
+	  || { echo "core-reset-sim-fails: FAIL, $(CORE_RESET_UNMENDED_PATCH) does not apply to $(REVISION)"; exit 1; }
+	@! diff -rq $(REV_SRC)/rtl $(CORE_RESET_BAD_DIR)/src/rtl > /dev/null \
+	  || { echo "core-reset-sim-fails: FAIL, $(CORE_RESET_UNMENDED_PATCH) changed nothing"; exit 1; }
+	@log=$(CORE_RESET_BAD_DIR)/run.log; \
+	  ! ( $(call core_reset_run,$(CORE_RESET_BAD_DIR)/run,$(CORE_RESET_BAD_RTL)) ) > $$log 2>&1 \
+	  || { cat $$log; echo "core-reset-sim-fails: FAIL, the unmended copy passed"; exit 1; }; \
+	  if grep -q "no verdict\|without a verdict" $$log; then \
+	    cat $$log; echo "core-reset-sim-fails: FAIL, a run of the unmended copy ended without a verdict"; exit 1; fi; \
+	  other=$$(cat $(CORE_RESET_BAD_DIR)/run/*.log | grep "^FAIL " | grep -cv "$(CORE_RESET_FAULT_ONLY)"); \
+	  if [ $$other -ne 0 ]; then \
+	    cat $(CORE_RESET_BAD_DIR)/run/*.log | grep "^FAIL " | grep -v "$(CORE_RESET_FAULT_ONLY)" | head -5; \
+	    echo "core-reset-sim-fails: FAIL, $$other cases of the unmended copy failed for another reason"; exit 1; fi; \
+	  cat $$log; \
+	  echo "core-reset-sim-fails: PASS, the unmended copy of $(REVISION) failed on sys_fault[2] and STATUS.CFG_FAULT alone"
+else
+core-reset-sim core-reset-sim-fails:
+	@echo "$@: FAIL, needs REVISION=rev4 or REVISION=e6"; exit 1
+endif
+
+.PHONY: core-reset-sim core-reset-sim-fails
+
 # WORKLOAD ACTIVITY OF A STAGE
 # Pin activity of a stage's netlist (ACTIVITY_STAGE is synth, place, cts or final) on the
 # testbench's workload run, in the form of sign-off's activity file, so that the power estimate
@@ -1452,7 +1540,8 @@ early: $(PLACE_DIR)/3_place.odb $(SIGNOFF_DESIGN)
 # target fails if any did.
 ROUTED_CHECKS      = scan-sim mbist-sim reset-sim-netlist
 ROUTED_ARGS        = NETSIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v NETSIM_CHAINS=$(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.json
-OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths
+OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets port-skew mode-paths \
+                     $(if $(filter rev4 e6,$(REVISION)),core-reset-sim core-reset-sim-fails)
 
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
 # Revisions 3 and 4 and the six-engine derivative also time the ten worst setup paths of each
@@ -1552,15 +1641,15 @@ ci-release:
 
 ci-grade:
 	@$(MAKE) --no-print-directory -j 1 place check-floorplan early GRADE=1g3
-	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts REVISION=rev4
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts core-reset-sim core-reset-sim-fails REVISION=rev4
 
 ci-revision:
 	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts response-bus-fails place check-floorplan \
 	  early REVISION=rev3
 
 ci-derivative:
-	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts mutant-asserts-fails place check-floorplan \
-	  early REVISION=e6
+	@$(MAKE) --no-print-directory -j 1 model-test unit bench mutant-asserts mutant-asserts-fails core-reset-sim place \
+	  check-floorplan early REVISION=e6
 
 .PHONY: ci-release ci-grade ci-revision ci-derivative
 

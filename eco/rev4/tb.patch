@@ -62,6 +62,113 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Assertions inside the RTL
  -------------------------
+@@ -240,6 +256,106 @@
+ ``$error``, so there the testbench prints failed checks as error lines and
+ carries on to the verdict.
+ 
++Core reset around a locked write
++--------------------------------
++
++``gb_core_reset_tb`` checks a rule of revision 4 and the six-engine derivative
++(interface specification, section "Core reset"): a transfer whose address phase
++is taken before a core reset is released is answered ERROR, is not executed and
++raises nothing. The block stands once as ``dut`` with its own engine count. The
++bench leaves the collar and logic-test outputs open and ties their inputs to
++zero, so it fits both revisions. The boot port stays idle, scan is off and the
++TAP is held in reset with TCK stopped.
++
++Each case is one locked word write, to CFG (``0x1xx``) or to CTRL (START). Its
++address phase is taken at fabric edge F0, and ``rst_core_n`` is pulsed low from
++F0 + d for a width W:
++
++* W is 0.5, 0.7, 1.0, 1.5, 2.0, 2.6, 3.5 and 5.0 ns.
++* d runs from -(W + 0.5 ns) to +0.5 ns in steps of 100 ps, so the reset is
++  released at most 0.5 ns before F0 and starts at most 0.5 ns after it.
++* Every point runs at 8 core clock phases, one from each eighth of the core
++  period with a seeded offset. The phase is the time from the last rising core
++  edge to F0. The bench sets it by stretching one low phase of the core clock
++  before the case, which is one slower core cycle and within the clock range.
++* Three cases that break a block without the link run first, at 16 phases
++  each: W 0.71 ns from 0.22 ns before F0, W 2.6 ns from 2.4 ns before F0, and W
++  1.93 ns released 61 ps before F0.
++
++Every case must end in the two-cycle ERROR response. After a core reset the
++bridge answers ERROR by itself until it has seen the link to the bank up again,
++and a transfer whose address phase is taken 5 core cycles plus 8 fabric cycles
++or more after the release of ``rst_core_n`` must be forwarded. STATUS is read
++with its address phase at the first fabric edge at or after that time, and it
++must be answered OKAY at once. A case that fails this reads STATUS again, at
++most 64 times, so that the other checks still see it. CFG_FAULT and UNLOCKED
++must be clear. From the end of the first reset on, ``sys_fault[2]`` must never
++be high. Every wait is bounded, and a watchdog ends a run that takes far longer
++than its cases should.
++
++After the sweep, 64 polled cases measure how long the bridge keeps answering
++ERROR. Each is a CFG write with the pulse centred on F0, one for every width and
++core phase. STATUS is read back to back from the end of the write until it is
++answered OKAY, after a wait of 0 to 3 fabric cycles that moves the reads of one
++case against those of the next. Reads answered ERROR are four fabric cycles
++apart, so the first OKAY after an ERROR can come up to four fabric cycles after
++the bridge forwards again, and it can pass the bound without a fault. A polled
++read answered ERROR at or after the bound fails its case.
++
++A failing case prints one line with the register, the data, W, d, the core
++phase, the time of F0 and the checks that failed. The run ends with a count of
++failed cases by register and by check, a line with the longest time from the
++release to a polled read answered ERROR and to a first OKAY after an ERROR, and
++``BENCH PASS`` or ``BENCH FAIL``. The count of failed cases leaves out the
++polled cases, which that line counts, while the count by check includes them.
++
++========================= ===========================================
++plusarg                   meaning
++========================= ===========================================
++``+core_ps``              core clock period in ps (943)
++``+fabric_ps``            fabric clock period in ps (2500)
++``+seed``                 clock start phases, phase offsets and data (1)
++``+phases``               core clock phases at every point (8)
++``+watchdog_us``          time limit of the run
++========================= ===========================================
++
++``make core-reset-sim REVISION=rev4`` (or ``REVISION=e6``) runs three clock
++configurations side by side, with logs in ``build/REVISION/core_reset/``.
++
++=============== ============ ============== =====================================
++configuration   core clock   fabric clock   note
++=============== ============ ============== =====================================
++rated           943 ps       2.5 ns
++slow_fabric     943 ps       40 ns          slowest fabric clock of the range
++slow_core       10 ns        2.5 ns         slowest core clock of the range
++=============== ============ ============== =====================================
++
++Each configuration has 4,144 cases and 64 polled cases, and takes about a
++second. The polled times below run from the release to the address phase of a
++STATUS read, and are the same for revision 4 and the derivative (run
++``core_reset_rev4``, seed 1).
++
++=============== ====================== =========================== ===========
++configuration   longest ERROR window   first OKAY after an ERROR   bound
++=============== ====================== =========================== ===========
++rated           14.75 ns               24.75 ns                    24.715 ns
++slow_fabric     none                   none                        324.715 ns
++slow_core       52.25 ns               62.25 ns                    70 ns
++=============== ====================== =========================== ===========
++
++At the 40 ns fabric clock the bridge forwards again before the write's ERROR
++response has ended, so no polled read is answered ERROR.
++
++``make core-reset-sim-fails`` runs the same configurations on a copy of the
++revision's RTL with ``tests/cases/core_reset_unmended/rtl.patch`` applied,
++which gives the bank, the bridge and their connection without the link. It passes only if the copy fails and every
++failing case fails on ``sys_fault[2]`` and STATUS.CFG_FAULT alone. On that copy
++650 cases and 5 polled cases fail at the rated clocks (widths 0.5 to 3.5 ns,
++released from 0.5 ns before F0 to just after it) and all 4,144 cases and 64
++polled cases at the 40 ns fabric clock. None fails at the 10 ns core clock,
++where a core reset lasts at least two core cycles and the bridge always sees
++it. The copy has no link, and its reads at the bound are answered OKAY.
++
+ Case files
+ ----------
+ 
 diff -ruN a/tb/grackle_bist_tb.sv b/tb/grackle_bist_tb.sv
 --- a/tb/grackle_bist_tb.sv
 +++ b/tb/grackle_bist_tb.sv
