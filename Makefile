@@ -148,7 +148,7 @@ PLACE_INPUTS       = $(FLOORPLAN_DIR)/2_floorplan.def $(FLOORPLAN_DIR)/unit_regi
                      flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/write_scan_chains.tcl \
                      flow/checks.tcl tools/tools.mk
 PLACE_SETTINGS     = $(TOOL_VERSIONS) $(if $(filter 1,$(SPARE_CELLS)),$(SPARE_PREFIX) $(SPARE_REACH) $(VERSION_TIES) \
-                     $(VERSION_COUNT) $(VERSION_CAPTURE) $(VERSION_CAPTURE_LSB))
+                     $(VERSION_COUNT) $(VERSION_CAPTURE) $(VERSION_CAPTURE_LSB)) $(SCAN_TAIL_HELD)
 PLACE_INPUTS      += $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/version_ties.tcl)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/2_floorplan.odb FORCE

@@ -63,8 +63,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set first_stage [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
-  lappend flops [list $inst $port $falling $x $y $first_stage]
+  # A synchronizer's first stage, and a flop that a mode's case analysis holds constant, may not
+  # end a chain: the scan output would then take a metastable bit, or have no timed path.
+  set no_tail [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
+  if {[info exists ::env(SCAN_TAIL_HELD)] && [string match $::env(SCAN_TAIL_HELD) [$inst getName]]} {
+    set no_tail 1
+  }
+  lappend flops [list $inst $port $falling $x $y $no_tail]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
@@ -162,8 +167,8 @@ foreach members $chains {
   foreach rank [lsort -integer [dict keys $parts]] {
     set ordered [concat $ordered [serpentine [dict get $parts $rank]]]
   }
-  # A chain never ends on a synchronizer's first stage: swap it with the nearest earlier flop
-  # of the same domain.
+  # A chain never ends on a flop that may not end it: swap that flop with the nearest earlier one
+  # of the same domain and edge.
   set last [expr {[llength $ordered] - 1}]
   if {[lindex $ordered $last 5]} {
     for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
@@ -177,7 +182,7 @@ foreach members $chains {
       }
     }
     if {[lindex $ordered $last 5]} {
-      error "scan: chain ends on synchronizer stage [[lindex $ordered $last 0] getName]"
+      error "scan: chain ends on [[lindex $ordered $last 0] getName], which may not end a chain"
     }
   }
   lappend ordered_chains $ordered

@@ -10,3 +10,8 @@ GRADE_NAME                = 1.06 GHz grade, revision 4
 # 1.4 ps a net faster. Nets left whole come within 2 ps of sign-off on revision 3's shift path
 # into tdo, where the pieces read 3.3 ps fast.
 export RCX_MAX_RES        = 1000000
+
+# SCAN
+# The mbist mode's case analysis holds the collars' bist_active flops, so a chain that ended on
+# one would leave its scan output with no timed path in that mode.
+export SCAN_TAIL_HELD     = *u_collar.bist_active*
