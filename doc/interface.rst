@@ -49,8 +49,10 @@ scan_in        in  32    scan chain inputs
 scan_out       out 32    scan chain outputs
 ============== === ===== ==========================================================
 
-The three clocks are asynchronous to each other. In scan shift all three are
-driven at 5 ns from one tester edge.
+The three clocks are asynchronous to each other. Each may run at its stated
+period or slower, in any ratio to the others, down to 10 ns for ``clk_core``
+and 40 ns for ``clk_fabric``, while TCK may run at any period from 20 ns up. In
+scan shift all three are driven at 5 ns from one tester edge.
 
 Memory-test collars (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +152,9 @@ state   code  holder
 ======= ===== ================================================================
 IDLE    0     nobody
 BOOT    1     boot port, from an accepted header to the end of the load
-WINDOW  2     register bank, for one window access
+WINDOW  2     register bank, for one window access, from the grant until the
+              store answers: 3 core cycles for a list, 5 for a seed store, a
+              fail log or a signature register
 SEQ     3     sequencer, for a boot or run-time sequence
 MBIST   4     macro BIST
 ======= ===== ================================================================
@@ -196,7 +200,9 @@ falls at the first rising edge of ``clk_core`` after ``rst_core_n`` is asserted,
 stays low during core reset and rises within 6 cycles of ``clk_core`` after
 ``rst_core_n`` is released. It stays
 high while the port waits for a header and during a load, and falls after the
-checksum record of a correct load. It can drop for a cycle during a load and
+checksum record of a correct load. After a checksum fault it is low until the
+owner register is IDLE again, at most 7 cycles after the checksum record is
+transferred, and after an invalid header it stays high. It can drop for a cycle during a load and
 while a header waits for the owner register, and it is low while macro BIST
 holds the macros (from the cycle after the owner register passes to MBIST). A
 record that arrives in the cycle in which ``sys_boot_ready`` falls is held in the
@@ -244,9 +250,12 @@ A boot fault stays set until core reset or ``CTRL.CLEAR_FAULTS``. Memory words
 written before the fault keep their new contents.
 
 After a correct checksum the owner register passes to SEQ and the boot sequence
-starts at HEAD in the boot list, unless SKIP is ``0xA``: then the owner register
-returns to IDLE and ``sys_done`` rises with no sequence run. The port takes no
-further header until the next core reset, except after a boot fault.
+starts at HEAD in the boot list, unless SKIP is ``0xA``. Then no sequence runs:
+``sys_done`` rises 3 cycles after the checksum record is transferred, and the
+owner register returns to IDLE and ``sys_busy`` falls once the last load write
+is answered, at most 4 cycles later, so STATUS can show BUSY and DONE together.
+The port takes no further header until the next core reset, except after a
+boot fault.
 
 Sequences
 ---------
@@ -283,6 +292,8 @@ the units' busy flags.
 
 * A March or logic entry is dispatched when its target's outstanding bit is
   clear, and the walk goes on. If the bit is set, the walk holds on this entry.
+  Every engine starts its first operation the same number of cycles after its
+  entry is dispatched.
   Entries for one unit therefore run in list order, and units run in parallel.
 * A wait-for-all entry holds until every outstanding bit is clear.
 * An end entry stops the walk.
@@ -304,9 +315,11 @@ dispatched, and the sequence ends once every outstanding bit is clear and every
 fail log has written its last record. Only then does ``sys_done`` rise, the
 owner register return to IDLE and ``sys_busy`` fall. A unit that reports a
 failure sets its bit in ``RESULT`` and, at the end of the sequence, the test
-failure ``sys_fault[3]``. ``sys_done`` and ``RESULT`` are cleared when the next
-sequence starts (a boot load or an accepted run-time start). The fault bits are
-not: they stay set until core reset or ``CTRL.CLEAR_FAULTS``.
+failure ``sys_fault[3]``. RESULT and ``sys_done`` are cleared when the owner
+register grants a header or a run-time start, and LOG_COUNT when a walk starts.
+A load that ends in a boot fault or skips the self-test therefore leaves
+LOG_COUNT counting the records that the fail logs still hold. The fault bits
+stay set until core reset or ``CTRL.CLEAR_FAULTS``.
 
 March engines
 -------------
@@ -365,8 +378,8 @@ first engine after ``j``, cyclically, that has a record). The first grant after
 core reset is free. It keeps the first 256
 records since the start of the sequence, writing them to its 256x32 macro from
 address 0, and counts them in ``LOG_COUNT`` (0 to 256). Records past 256 are
-taken from the FIFOs and discarded. ``LOG_COUNT`` is cleared at the start of
-every sequence.
+taken from the FIFOs and discarded. ``LOG_COUNT`` is cleared when a walk
+starts (section "Walk").
 
 Logic-test controllers
 ----------------------
@@ -495,8 +508,9 @@ offset        name             access key    contents
 0x2800+0x400k fail log k       R             window, 256 words of 32 bits, k = 0..3
 ============= ================ ====== ====== =========================================
 
-``DROP e`` has an offset for every engine from 0 to 9, built or not, and offsets
-0x0068 to 0x007C are not in the map. Writes to the read-only registers and to a
+Every register but ID and CFG reads 0 after core reset. ``DROP e`` has an
+offset for every engine from 0 to 9, built or not, and offsets 0x0068 to
+0x007C are not in the map. Writes to the read-only registers and to a
 fail-log window end in ERROR.
 
 STATUS:
@@ -564,7 +578,11 @@ Windows
 Word ``w`` of a 64-bit store lies at ``base + 8w`` (bits 31:0) and
 ``base + 8w + 4`` (bits 63:32). A write of the low half is held in the register
 bank, and a write of the high half writes the held low half and the new high
-half to the macro together. Each read of either half reads the macro. Word
+half to the macro together. The held low half is one register, shared by every
+window and master and not reset, so a high-half write takes the low half
+written last, by any master to any store, and is unknown if none was written
+since power-up. Two masters that interleave 64-bit writes mix their words. Each
+read of either half reads the macro. Word
 ``w`` of a fail log lies at ``base + 4w``.
 
 A window access (read or write, fail logs included) is granted only while the
@@ -623,8 +641,9 @@ Key and watchdog
 ~~~~~~~~~~~~~~~~
 
 The interface is locked after core reset. Writing ``0x4B455931`` and then
-``0x4B455932`` to KEY in two consecutive transfers (no other transfer to the
-block between them) unlocks it and starts the configuration watchdog at
+``0x4B455932`` to KEY in two consecutive transfers (no other transfer reaches
+the register bank between them; IDLE and BUSY transfers and those that end in
+ERROR for their size or alignment do not count) unlocks it and starts the configuration watchdog at
 ``WATCHDOG_CYCLES`` = 4096 core cycles. While the interface is unlocked:
 
 * every further write of ``0x4B455932`` to KEY reloads the watchdog,
@@ -633,6 +652,9 @@ block between them) unlocks it and starts the configuration watchdog at
   accepted or refused,
 * expiry of the watchdog locks it and raises the configuration fault
   (``sys_fault[2]``, ``STATUS.CFG_FAULT``).
+
+A reload executed in the cycle in which the watchdog expires is too late: the
+interface locks and the configuration fault is raised.
 
 In revision 4 a write that the block refuses for the key also raises the
 configuration fault, and still ends in ERROR without effect. The ERROR answer
@@ -663,7 +685,9 @@ the fault is visible. In revisions 1 to 3 a refused write raises nothing.
 ``CTRL.START`` asks the owner register for a run-time sequence at
 ``CFG.RUN_HEAD`` in the run-time list; if it is refused, ``STATUS.START_REFUSED``
 is set, and an accepted start clears it. ``CTRL.CLEAR_FAULTS`` clears the four
-fault bits and START_REFUSED. Both transfers end OKAY. The configuration in CFG
+fault bits and START_REFUSED. Both transfers end OKAY. When START and
+CLEAR_FAULTS are written together, the faults are cleared first, so
+START_REFUSED shows the outcome of that start. The configuration in CFG
 is sampled by each unit when an entry is dispatched to it.
 
 Test access port
@@ -770,7 +794,7 @@ bits     field       meaning
 15:6     DONE        macro ``m`` was tested in the last run
 25:16    FAIL        macro ``m`` failed
 105:26   ADDRESS     first failing word address of macro ``m`` at bits
-                     26+8m+7:26+8m
+                     26+8m+7:26+8m, 0 where FAIL is clear
 ======== =========== ========================================================
 
 Bits 105:6 read as zero while VALID is low. VALID falls when a request is
@@ -807,8 +831,10 @@ run_mbist     macros, set        start_mbist, wait_mbist with 16 polls, and
 The set is given by name, ``C_MINUS`` or ``SS``. A poll of MBIST_STAT takes 111
 TCK cycles, or 2.2 us at the fastest TCK (20 ns). The longest run, March SS over
 256 words, takes at most 5,696 core cycles (5.4 us), so it ends within three
-polls, and the 16 polls of run_mbist also cover a core clock several times
-slower.
+polls, and wait_mbist, whose polls capture at their start, sees VALID by its
+fourth. The 16 polls of run_mbist cover the longest run while TCK is at least
+3.5 times the core clock period, so a core clock up to 5.7 ns at the fastest
+TCK.
 
 Clock gating
 ------------
@@ -828,7 +854,8 @@ rising edge of its clock after a two-flop synchronizer (bypassed when
 Core reset (``rst_core_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core-domain register returns to its reset value: the owner register to
+Every core-domain register but the windows' held low half returns to its reset
+value: the owner register to
 IDLE, the walk, engines and controllers to idle (``mt_ce``, ``mt_we`` and
 ``lt_se`` low), the interface locked, faults, ``sys_done`` and ``sys_busy`` low,
 ``sys_boot_ready`` low until the port waits for a header again. The macros keep

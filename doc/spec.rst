@@ -272,11 +272,12 @@ background at the core clock and holds done, fail and the first failing
 address. When all selected collars have finished, ``u_mbist`` raises VALID and
 releases the macros.
 
-For an accepted run the TAP withdraws its request only after its synchronized
-VALID has gone low, and the core starts the collars only when it sees the
-request withdrawn. Otherwise a Capture-DR soon after the start could take
-results that are being cleared while the copy of VALID in the TAP is still
-high.
+The collars start in the cycle after the grant, and the TAP drops its request
+when it sees the acknowledge. The results are loaded only when a run ends,
+together with VALID, and the TAP takes them only while its synchronized VALID
+is high. The shortest run, 1,280 core cycles, far outlasts the two TCK edges in
+which that copy of VALID falls, so a Capture-DR never takes results that are
+changing.
 
 Memories
 --------
@@ -337,7 +338,8 @@ scan shift     all three             5 ns     150 ps       10 ps       scan flop
 
 In the 1.3 GHz grade the core period is 769 ps and its setup uncertainty
 23.1 ps. Setup uncertainty is 3% of each period. The three functional clocks are
-asynchronous to each other. In shift the tester drives all three pins from one
+asynchronous to each other, and each may also run slower, over the range that
+the interface specification gives (section "Clocks, resets and test"). In shift the tester drives all three pins from one
 edge, and they are timed there as synchronous clocks.
 
 The core and fabric domains use synchronous resets, because no ASAP7 scan flop
