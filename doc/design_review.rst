@@ -15,8 +15,11 @@ fixes are in revision 3's layout flow, its floorplan check and the
 integration notes. Rows R31 to R34 come from the review of revision 3's clock
 gating, and their fixes are in revision 3's RTL patch, its clock stage, its
 power estimates and a testbench of the response buses. Rows R35 to R38 come
-from the review of revision 4, a metal-only ECO of revision 3, and their fixes
-are in revision 4's patches, its ECO stage and its sign-off configuration. Rows
+from the review of revision 4 as a metal-only ECO of revision 3, and their
+fixes are in revision 4's patches, the ECO stage and its sign-off
+configuration. Revision 4 is now a new layout of its RTL, so the fixes of R37
+and R38 that belong to the ECO stage run at commit ``333dd4d`` and no longer in
+the build. Rows
 R39 to R41 come from the review of the six-engine derivative, and their fixes
 are in its configuration, the list of released views and the specification.
 The Grackle-BIST specification carries the fixes of all rows.
@@ -390,7 +393,8 @@ at the commit that the README names and passed.
    * - R35
      - Core reset ends and the master writes CFG while locked in the first
        fabric cycle after it. The bridge answers ERROR itself while the core
-       settles, or the bank answers the request as aborted, so the write never
+       settles (revision 4: while the link is down), or the bank answers the
+       request as aborted, so the write never
        reaches the bank's execute step, and a bench that expects the fault
        fails. A halfword write to CFG is refused by the bridge in the same way.
      - serious
@@ -398,7 +402,7 @@ at the commit that the README names and passed.
        or a store window while not writable. The bridge's own answers raise
        nothing, and the first write that the bank executes after core reset
        raises the fault when refused.
-     - revision 4's ``resets`` run (a write answered while the core settles,
+     - revision 4's ``resets`` run (a write answered while the link is down,
        the first executed write after core reset) and ``regs`` run (halfword
        and byte writes), and the register bank's unit testbench, which cuts
        locked writes with core resets at 32 phases (pass)
@@ -424,8 +428,9 @@ at the commit that the README names and passed.
        routes the changed nets alone and splices their wires into the edited
        layout. The goal on nets rerouted is the number of nets whose pins
        changed (35), with no room.
-     - sign-off ``frozen`` and ``goals`` of ``grackle_bist_rev4`` (see the
-       README for the recorded run)
+     - sign-off ``frozen`` and ``goals`` of ``grackle_bist_rev4`` as the
+       metal-only ECO, recorded at ``333dd4d`` (``runs/eco_rev4.rst``); not
+       run on the new layout
    * - R38
      - A write in the watchdog's expiry cycle raises the fault through the
        expiry too. The register bank's unit testbench leaves the fault set
@@ -439,7 +444,7 @@ at the commit that the README names and passed.
        sign-off's layers check counts as an M1 change, so M1 is held by
        ``base_layers`` and the mask list rather than by that check.
      - ``make unit REVISION=rev4`` (pass); ``make mask-list REVISION=rev4``
-       and ``mask-list-fails``
+       and ``mask-list-fails`` at ``333dd4d``, not run on the new layout
    * - R39
      - The plan's estimate (4,760 um2 of cells, 4,254 um2 of macros, 52%, 5:1)
        gives a die of 17,718 um2 against a locked bound of 17,720 um2, and its

@@ -16,11 +16,11 @@ and 1.3 GHz (769 ps), which differ only where section Speed grades says.
 Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
 revision 2 covers, and release 1.3 to revision 3, a new layout of the same
 function with spare cells (section Taking revision 3). Release 1.4 completes
-revision 3 with clock gating in its RTL and a new layout, and release 1.5 moves
-the 1.06 GHz grade to revision 4, a metal-only change of it (section Taking
-revision 4). Release 1.6 adds the six-engine derivative ``grackle_bist_e6``, a
-separate part with revision 4's function in a smaller outline (section Taking
-the six-engine part).
+revision 3 with clock gating in its RTL and a new layout, and revision 4 adds
+the refused-write fault and the link across core reset in a new layout of its
+own (section Taking revision 4). Release 1.6 adds the six-engine derivative
+``grackle_bist_e6``, a separate part with revision 4's function in a smaller
+outline (section Taking the six-engine part).
 
 Hand-off
 --------
@@ -337,58 +337,46 @@ Taking revision 4
 -----------------
 
 Revision 4 raises the configuration fault on a write that the register bank
-refuses for the key, and carries IDCODE ``0x4047B001`` (interface
-specification, sections "Key and watchdog" and "Revisions"). It is a
-metal-only change of revision 3's routed layout and a drop-in for it: ports,
-pins, pin order, outline, placement, fill, clock tree, scan chains and every
-base layer are revision 3's, and sign-off checks them against revision 3's
-routed DEF.
+refuses for the key, shows the AHB bridge every core reset through a link
+between the bridge and the bank, and carries IDCODE ``0x4047B001`` (interface
+specification, sections "Key and watchdog", "Core reset" and "Revisions"). It
+is a new layout of its RTL with revision 3's measures and a drop-in for
+revision 3: ports, pins, pin order and outline are revision 3's, and sign-off
+checks them against revision 3's routed DEF.
 
 A chip that took revision 3 of release 1.4 keeps its floorplan, its routes to
-the block, the bump plan, the port budgets and its scan patterns for the block.
-These change, and must be taken from the new package (``make handoff
-REVISION=rev4``, written into ``build/rev4/handoff/``):
+the block, the bump plan and the port budgets. These change, and must be taken
+from the new package (``make handoff REVISION=rev4``, written into
+``build/rev4/handoff/``):
 
-- GDS, netlist, SPEF and Liberty views. The netlist has the same cells and
-  names as revision 3's, with 14 spare gates and three spare ties connected and
-  35 nets with new pins. The SPEF and the Liberty views are written again from
-  the new layout, whose extraction leaves each net whole (``runs/eco_rev4.rst``).
+- Netlist, GDS, SPEF and Liberty views. Placement, clock tree and routing are
+  new, and every mask differs from revision 3's. The flow's insertion delays
+  (``make port-skew REVISION=rev4``) are below. ``tck`` arrives about 110 ps
+  later than in revision 3, because the TAP's ``tdo`` flop, the falling-edge
+  head of ``chain_0``, was placed at x = 163 um and its tree has one more
+  level.
+- Scan chain definition and test protocol. The 32 chains are stitched anew
+  (356 or 357 flops each), so the chip's scan patterns for the block must be
+  made again.
 - TAP description. The BSDL, ICL and PDL carry IDCODE ``0x4047B001``.
-- Software. A refused write now leaves ``STATUS.CFG_FAULT`` set and raises
+- Software. A refused write leaves ``STATUS.CFG_FAULT`` set and raises
   ``sys_fault[2]``. Software that writes key-protected registers while locked
-  on purpose must clear the fault afterwards (``CTRL.CLEAR_FAULTS``).
+  on purpose must clear the fault afterwards (``CTRL.CLEAR_FAULTS``). After a
+  core reset the bridge answers every transfer with ERROR until it has seen
+  the link up again, at most 5 core cycles plus 8 fabric cycles after the
+  release.
 
-The scan DEF and test protocol are revision 3's, since no flop was added and no
-chain changed (the spare flops stay unused), so patterns made for revision 3
-apply unchanged, apart from the three IDCODE bits that a test of the TAP reads.
+=================== ================== ================== ========================
+clock               insertion at SS    insertion at FF    port registers from mean
+=================== ================== ================== ========================
+core_clk            516.5 ps (494-535) 276.7 ps (264-293) -22 to +16 ps
+fabric_clk          128.0 ps           65.3 ps            within 1.2 ps
+tck                 237.0 ps           114.5 ps           within 0.7 ps
+=================== ================== ================== ========================
 
-Masks. Revision 4 differs from revision 3 in M2, V1, V2, M3, V3 and M4 only
-(``make mask-list REVISION=rev4``, which writes ``build/rev4/final/mask_list.rst``
-and fails if any other layer or any cell placement differs). Every other mask,
-M1 and V0 among them, is reused.
-
-Spares after the change. 14 spare gates and three ties are used, and 480
-spares remain. ``make spare-table REVISION=rev4`` gives the table of the spares
-used and of those left by region:
-
-======== ======== =============== ======== ======== ========== ======
-region   clusters NAND, NOR, XOR  INV, BUF AOI, OAI scan flops ties
-======== ======== =============== ======== ======== ========== ======
-west     2        12              5        4        4          4
-tile 0   6        51              23       11       12         12
-tile 1   3        27              12       6        6          6
-centre   4        36              16       8        8          8
-tile 2   5        45              20       10       10         10
-tile 3   4        36              16       8        8          8
-east     2        18              8        4        4          4
-======== ======== =============== ======== ======== ========== ======
-
-Every site still lies within 21.0 um of a cluster with free spares. The west
-cluster of the south half has used all its NAND2, BUFx2 and its XOR2, so those
-kinds now reach every site within 42.7 um, and AOI21, whose spare at x 60 um is
-used, within 30.8 um. Every other kind still reaches every site within 21.0 um.
-A later change near the register bank can still draw on the west column's north
-cluster and on the clusters at x 36 um.
+Spare cells. Revision 4 places revision 3's 494 spares in the same 26
+clusters, all of them free (``make spare-table REVISION=rev4``), with the
+version ties at the west end.
 
 Taking the six-engine part
 --------------------------
@@ -399,12 +387,10 @@ function built with ``NUM_ENGINES`` = 6 for the 1.06 GHz grade, and a separate
 part with IDCODE ``0x1047C001`` (PART_NUMBER ``0x047C``, VERSION 1). The
 ten-engine block keeps ``0x047B``. Clocks, resets, port budgets, test modes,
 boot load and macro BIST are as described above. The layout is new, in a
-smaller outline with the same neighbours and pin sides. Its figures come
-from run ``e6_first_pass``, whose layout the recorded run ``signoff_record_e6``
-took to SIGNOFF PASS with all own checks passed (run record "First full pass
-of the six-engine derivative"). Release 1.6 carries it, and its release run
-(``signoff_release16_clean``) rebuilt the same layout byte for byte and gave
-the same figures.
+smaller outline with the same neighbours and pin sides. Its figures come from
+the layout with the link across core reset, which the recorded run
+``signoff_record_e6_link`` took to SIGNOFF PASS with all own checks passed
+(run record "Link across core reset").
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -467,17 +453,18 @@ balanced with these figures:
 =================== ================== ================== ========================
 clock               insertion at SS    insertion at FF    port registers from mean
 =================== ================== ================== ========================
-core_clk            468 ps (449-491)   252 ps (239-266)   -19 to +19 ps
-fabric_clk          102.5 ps           51.8 ps            within 1.3 ps
-tck                 220.5 ps           107.3 ps           within 1.3 ps
+core_clk            491 ps (471-508)   264 ps (250-280)   -16 to +16 ps
+fabric_clk          97.9 ps            50.0 ps            within 4.4 ps
+tck                 225.4 ps           110.3 ps           within 1.2 ps
 =================== ================== ================== ========================
 
-These are the flow's figures (``make port-skew``) on the layout of
-``e6_first_pass``. Against revision 4 the core clock arrives about 47 ps
-earlier at SS and ``tck`` about 93 ps later, because the TAP's ``tdo`` flop
-was placed 100 um east of the TAP and its tree has one more level. Sign-off holds the port registers
-within 19.4 ps of the mean of their clock. The SRAM clock pins lead by 88 to
-121 ps at SS and 49 to 64 ps at FF.
+These are the flow's figures (``make port-skew REVISION=e6``) on the recorded
+layout. Against revision 4 the core clock arrives about 25 ps earlier at SS.
+``tck`` arrives about 100 ps later than in revision 3, as in revision 4,
+because the TAP's ``tdo`` flop was placed at x = 139 um, about 120 um east of
+the TAP, and its tree has one more level. Sign-off holds the port registers
+within 17.2 ps of the mean of their clock. The SRAM clock pins lead by 92 to
+127 ps at SS and 46 to 63 ps at FF.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -490,14 +477,14 @@ at that load is held to 2.4% per rail:
 ============ ========== =============== ============ ========== ==========
 level        workload   standard cells  SRAM macros  drop VDD   drop VSS
 ============ ========== =============== ============ ========== ==========
-six engines  41.16 mW   22.86 mW        18.30 mW     1.02%      1.11%
-revision 4   47.96 mW   29.66 mW        18.30 mW     1.34%      0.93%
+six engines  41.40 mW   23.11 mW        18.30 mW     1.09%      1.41%
+revision 4   47.99 mW   29.69 mW        18.30 mW     1.17%      0.87%
 ============ ========== =============== ============ ========== ==========
 
-Figures are sign-off's (``signoff_record_e6``, and for revision 4 the rebuilt
-sign-off run of release 1.5), split by ``make power-breakdown``. The worst drop
-of both rails lies at the south edge of tile 3. Each rail was solved at the
-41.2 mW of the workload alone. No other peak figure was measured, and 1.25
+Figures are sign-off's (``signoff_record_e6_link`` and
+``signoff_record_rev4_link``), with the macros' share from sign-off's power
+report. The worst drop of both rails lies in tile 3 at x = 237 um, mid-height.
+Each rail was solved at the 41.4 mW of the workload alone. No other peak figure was measured, and 1.25
 times peak was not run, because the limit of 2.4% already allows for it. Power
 and drop are estimates, because the SRAMs have typical views only (section
 Estimates).

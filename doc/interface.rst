@@ -869,11 +869,16 @@ port waits for a header. While the core domain is in reset:
 
 The configuration fault is cleared by core reset. In revision 4:
 
-* A transfer answered while the core is in reset, or while the bridge still
-  sees it in reset in the first cycles after its release, is not executed and
-  raises nothing, and neither does a request that the block answers as
-  aborted. A transfer whose address phase is taken before the release is always
-  answered this way.
+* The AHB bridge sees every core reset, however short, because the register
+  bank drops its side of a link between them in core reset and raises it again
+  only after the bridge has dropped its own side. While the link is down the
+  bridge answers every transfer with ERROR by itself. A transfer whose address
+  phase is taken 5 core cycles plus 8 fabric cycles or more after
+  ``rst_core_n`` is released is forwarded to the core again.
+* A transfer that the bridge answers by itself is not executed and raises
+  nothing, and neither does a request that the block answers as aborted. A
+  transfer whose address phase is taken before the release is always answered
+  this way.
 * The interface is locked after core reset, so the first write to CTRL, CFG or
   a store window that the block executes after it is refused and raises the
   configuration fault.
@@ -916,6 +921,11 @@ completes the four phases, so that the sender needs no view of the receiver's
 reset. A request held through the receiver's reset is therefore never executed
 late.
 
+In revision 4 the AHB bridge also has a view of the core reset, the link of
+section "Core reset", because a reset shorter than a fabric cycle could
+otherwise pass between its views of the core and let a request that it raised
+on a view from before the reset be taken as new.
+
 Scan
 ----
 
@@ -943,11 +953,12 @@ Revisions
 
 The revisions differ only in the signature registers, the IDCODE and, from
 revision 4, the configuration fault on a refused write (section "Key and
-watchdog"). Ports, pins, outline, port budgets and every other register are the
-same. In revision 3 the VERSION bits come from tie cells, each with a spare tie
-of the other value beside it, so that a metal-only change can set another
-version. Revision 4 is such a change: a metal-only change of revision 3's
-layout, which sets VERSION 4 from the spare ties.
+watchdog") and the link that shows the AHB bridge every core reset (section
+"Core reset"). Ports, pins, outline, port budgets and every other register are
+the same. In revision 3 the VERSION bits come from tie cells, each with a spare
+tie of the other value beside it, so that a metal-only change can set another
+version. Revision 4 takes VERSION 4 from the spare ties in a new layout of its
+own.
 
 ======== ============== ================
 revision IDCODE         ``LT_SIGNATURE``

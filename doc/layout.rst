@@ -277,31 +277,24 @@ the west end beside the TAP.
 Revision 4
 ----------
 
-Revision 4 is a metal-only ECO of revision 3's routed database (``make final
-REVISION=rev4``, recorded in ``runs/eco_rev4.rst``). Every cell and filler stays
-where revision 3 placed it, and only M2 to M4 and the cuts V1 to V3 are cut
-again. The stage has three sessions:
+Revision 4 is a new layout of its own RTL with revision 3's settings
+(``flow/settings_rev4.mk``), in the same outline and with the same pins, macro
+places, spare clusters and version ties. Two settings differ:
 
-- The edit session connects 14 spare gates near the register bank to build the
-  refused-write term, and moves VERSION bits 0 to 2 to their spare ties. Taps
-  are chosen by slack, and the two kind bits with the least slack enter through
-  spare buffers. The nets whose pins changed lose their wires, and one wired
-  above M4 would stop the stage.
-- The routing session holds every other net as special wiring, which the
-  router cannot move, and routes the 35 changed nets alone on M2 to M4.
-- The final session reads the edited layout with the new wires spliced in, and
-  extracts it with nets left whole, which reads long wires closer to sign-off's
+- Nets are extracted whole, which reads long wires closer to sign-off's
   extraction than the 50 ohm pieces of the earlier levels.
+- A chain may not end on a collar's ``bist_active`` flop
+  (``SCAN_TAIL_HELD``), which the mbist mode's case analysis holds, since that
+  chain's ``scan_out`` would then have no timed path in the mode.
 
-The picture shows the west 80 um of the strip with every spare cluster and tie
-there, and the wires of the nets that the change routed
-(``build/rev4/final/layout_eco.png``, drawn by ``make gds REVISION=rev4``). The
-clusters used are the one at x 12 um in the south half, beside the kind and
-lock flops, and the one at x 60 um beside the state flops, and one NAND2 of the
-cluster at x 36 um.
+Release 1.5's revision 4 was a metal-only ECO of revision 3's routed database.
+Its stage (``flow/eco_spares.tcl``, ``flow/eco_route.tcl``,
+``scripts/def_splice.py``, ``flow/eco_final.tcl``) and its mask list
+(``scripts/mask_list.py``) are no longer part of the build and run as they did
+at commit ``333dd4d`` (``runs/eco_rev4.rst``).
 
-.. image:: layout_rev4_eco.png
-   :alt: Revision 4, the west 80 um of the strip with its SRAM macros in green, the spare clusters, and the wires that the ECO routed
+.. image:: layout_rev4.png
+   :alt: Revision 4, ten SRAM macros in green and standard cells in grey
    :width: 100%
 
 Six-engine derivative
@@ -322,7 +315,8 @@ layout in these settings, each off for the released levels:
 
 The tiles of one engine are 40.3 um wide, and their controllers' pins stand
 beside the seed store at 13.4 a micron (``runs/e6_floorplan.rst``). The routed
-layout below is the first full pass (``runs/e6_first_pass.rst``).
+layout below is the one with the link across core reset
+(``runs/core_reset_link.rst``).
 
 .. image:: layout_e6.png
    :alt: The six-engine derivative, routed, with the ten SRAM macros in green

@@ -356,7 +356,8 @@ Each four-phase receiver leaves reset waiting to see its request low. If it
 finds the request high, it answers it as aborted and completes the four
 phases, as the interface specification states in section "Handshakes across
 resets". A request is thus not executed late, and the sender does not wait for
-an answer that cannot come.
+an answer that cannot come. In revision 4 the AHB link also carries a level
+each way across core reset (section Revision 4).
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1072,12 @@ Verification
 Revision 4
 ----------
 
-Revision 4 makes one safety fix in the register bank and sets IDCODE VERSION
-4. It is a metal-only change of revision 3's routed layout, made with the
-spare cells and version ties that revision 3 placed for it (the layout records
-describe it). Release 1.5 carries it. Function is revision 3's, cycle for
-cycle, except for the configuration fault below and the IDCODE.
+Revision 4 makes one safety fix in the register bank, links the AHB bridge and
+the register bank across core resets, and sets IDCODE VERSION 4. It is a new
+layout of its RTL with revision 3's layout measures, and a drop-in for revision
+3 with the same ports, pins, pin order and outline. Function is revision 3's,
+cycle for cycle, except for the configuration fault, the link (section "Link
+across core reset") and the IDCODE.
 
 The fix. While the interface is locked a write to CFG, CTRL or a store window
 ends in ERROR without effect, and in revision 3 nothing else records it. The
@@ -1105,8 +1107,8 @@ Requirements
        Writes to KEY are never refused.
    * - no fault
      - A transfer that ends in ERROR without the bank refusing it for the key
-       raises nothing: the bridge's own answers (core in reset or settling, a
-       transfer that is not a word), a read-only register, an unmapped offset,
+       raises nothing: the bridge's own answers (the link down after a core
+       reset, a transfer that is not a word), a read-only register, an unmapped offset,
        and, while the interface is writable, a store write while the owner is
        busy or a window access that the owner register refuses. Reads raise
        nothing.
@@ -1116,14 +1118,17 @@ Requirements
      - VERSION 4 (``0x4047B001``) in the RTL and in the TAP description, set
        by moving bits 0 and 1 to their tie-low spares and bit 2 to its tie-high
        spare. Bit 3 stays.
+   * - core reset
+     - A transfer whose address phase is taken before a core reset is released
+       ends in ERROR, is not executed and raises nothing, however short the
+       reset and at any ratio of the clocks.
    * - RTL
-     - One term in the register bank's key and watchdog block and the four
-       VERSION connections, nothing else, so that the change maps onto spare
-       gates of revision 3's routed layout and proves equivalent.
+     - One term in the register bank's key and watchdog block, the link between
+       the bridge and the bank, and the four VERSION connections.
    * - layout
-     - Revision 3's routed layout with every base layer kept. The locked
-       limits of the 1.06 GHz grade, unchanged, and every other target of
-       revision 3.
+     - A new layout with revision 3's measures and the same ports, pins, pin
+       order and outline. The locked limits of the 1.06 GHz grade, unchanged,
+       and every other target of revision 3.
 
 The release's RTL and revisions 2 and 3's patches stay as they are. The RTL
 change, the model, the testbench and the TAP description are patches in
@@ -1189,19 +1194,15 @@ rest on the other cases.
 
 Core reset. The interface is locked after core reset, so the first write to
 CFG, CTRL or a store window that the bank executes after it is refused and
-raises the fault. A transfer that the bridge answers while the core settles is
-not executed and raises nothing: the bridge sees the core alive through two
-fabric flops, and the bank raises its alive level in the third core edge after
-``rst_core_n`` is released, so a transfer whose address phase is taken before
-the release ends in ERROR from the bridge, and so may one taken in the next few
-nanoseconds, depending on the phase of the clocks. A request that the bank finds
-high when it leaves its settle steps is answered as aborted and not executed,
-and raises nothing either. A core reset during a refused transfer ends the
+raises the fault. A transfer that the bridge answers while the link is down is
+not executed and raises nothing, and neither is a request that the bank finds
+high in the first cycle after its reset, which it answers as aborted (section
+"Link across core reset"). A core reset during a refused transfer ends the
 transfer in ERROR. If it begins before the execute step the write is never
-executed, since the bank's synchronizer is reset with it and a request still
-high afterwards is aborted. If it begins after, the fault was set and
-``sys_fault[2]`` may have been high for a cycle, and the reset clears both in
-its first core edge. After a core reset the fault is clear either way.
+executed, since the bank takes no request until the link is up again. If it
+begins after, the fault was set and ``sys_fault[2]`` may have been high for a
+cycle, and the reset clears both in its first core edge. After a core reset the
+fault is clear either way.
 
 Fabric reset. The bridge drops its request and answers idle while it is in
 reset, so the master gets no answer to a transfer that the reset cuts. If the
@@ -1214,9 +1215,39 @@ the master gets no answer. The fault stays set through the fabric reset, until
 write reads STATUS to learn whether it was refused.
 
 Bridge answers. The bridge answers a transfer that is not a word, and every
-transfer while it sees the core in reset or settling, without a request to the
-bank. These never reach the execute step and raise nothing. Raising the fault
+transfer while the link is down, without a request to the bank. These never reach the execute step and raise nothing. Raising the fault
 for them would need the lock state in the fabric domain, a new crossing.
+
+Link across core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge learned of a core reset only through the bank's alive level and its
+two-flop synchronizer, so a reset shorter than a fabric cycle could pass
+unseen, and a request raised on a view of the core from before the reset could
+reach a bank that had already left it. A locked write taken before the release
+was then executed after it and raised the fault. Revision 4 closes this with a
+level each way:
+
+* The bank clears ``core_alive`` in core reset and raises it only when it sees
+  the bridge's ``bus_link`` low and no request high. It takes requests only
+  once it sees ``bus_link`` high again. A request still high in the first cycle
+  after reset is answered as aborted, as before.
+* The bridge drops ``bus_link`` when it sees ``core_alive`` low and raises it
+  again only between transfers. A transfer whose data phase meets either level
+  low ends in ERROR, and an outstanding request is withdrawn.
+* The bank's request and link synchronizers and the bridge's ``core_alive``
+  synchronizer keep sampling through their own domain's reset, so the bank
+  judges a request and the link in its first cycle after reset, and a fabric
+  reset leaves the link up.
+
+Every request that the bank executes was therefore raised after the bridge had
+seen the latest core reset. After a long reset the bridge forwards again at
+most 3 core cycles plus 3 fabric cycles after the release, by count of edges.
+After a short one it must first see the reset, so the bound is 4 core plus 6
+fabric cycles, and the interface specification adds a cycle for each
+synchronizer's resolution (5 core plus 8 fabric cycles). The new flops are
+``bus_link`` and the bank's two-flop ``u_link_sync``, named in the sign-off
+configuration as a synchronized crossing.
 
 Version ties of revision 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1255,7 +1286,7 @@ Verification
   writes to read-only and unmapped offsets raise nothing, locked and unlocked,
   and that CLEAR_FAULTS after the fault clears it and ``sys_fault[2]``.
 * Its ``resets`` run, at three clock phases, checks a write answered by the
-  bridge while the core settles (ERROR, no fault), the first write the bank
+  bridge while the link is down (ERROR, no fault), the first write the bank
   executes after core reset (fault), a core reset just after a refused write's
   address phase, a short core reset during one and a core reset after its
   fault rose (ERROR, fault clear after the reset), and a fabric reset before a
@@ -1266,13 +1297,19 @@ Verification
   execute step sets it, and cuts locked writes with short core resets at 32
   phases: each answered as aborted or by the bridge raises nothing, and each
   that the bank executes after the reset raises the fault.
+* The core-reset testbench (``make core-reset-sim REVISION=rev4``) sweeps
+  core resets of 0.5 to 5 ns over the address phase of a locked write to CFG
+  and to CTRL at eight core clock phases, at the rated clocks, at a 40 ns
+  fabric clock and at a 10 ns core clock. Every write must end in ERROR with
+  no fault, and a read 5 core plus 8 fabric cycles after the release must be
+  forwarded. It fails on a copy without the link.
 * The TAP unit testbench and the TAP-run macro-BIST simulation read IDCODE
   ``0x4047B001``.
 * Sign-off's bench, coverage and mutant checks run on the patched copy, and the
   bound assertions hold in every run (``make mutant-asserts REVISION=rev4``).
 * For the layout: the scan shift simulation runs every chain, the TAP-run macro
-  BIST passes on the routed ECO netlist, the four-state reset check passes,
-  and equivalence holds between revision 4's RTL, its synthesis and its ECO
+  BIST passes on the routed netlist, the four-state reset check passes, and
+  equivalence holds between revision 4's RTL, its synthesis and its routed
   netlist.
 
 Six-engine derivative

@@ -261,7 +261,7 @@ counts in the tables above. This section is left out of every package.
 
 ========================== ==================================
 chains                     32
-scan flops                 9,141, 285 or 286 on each chain
+scan flops                 9,144, 285 or 286 on each chain
 lockup latches             2
 flops without scan         15
 ========================== ==================================
@@ -270,10 +270,10 @@ flops without scan         15
 derivative's chains            flops shift count
 ============================== ===== =============
 ``chain_0``                    286   285
-``chain_1`` to ``chain_20``    286   286
-``chain_21`` to ``chain_31``   285   285
+``chain_1`` to ``chain_23``    286   286
+``chain_24`` to ``chain_31``   285   285
 ============================== ===== =============
 
 A load or unload of the derivative takes 286 shift cycles. The counts come
 from its placement's chain table and agree with its scan chain definition and
-with the scan shift simulation of its routed netlist (``e6_first_pass``).
+with the scan shift simulation of its routed netlist (``signoff_record_e6_link``).

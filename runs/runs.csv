@@ -105,3 +105,9 @@ e6_goals,2026-12-21,sign-off,,,,,,,"signoff run signoff/grackle_bist_e6.toml --o
 signoff_release16_clean,2026-12-22,sign-off,56,0,7,0,0,6115,"make signoff SIGNOFF_ARGS=--release on a clean checkout of 4671b37 (release 1.6): SIGNOFF PASS with the release bars for grackle_bist, grackle_bist_1g3, grackle_bist_rev2, grackle_bist_rev3, grackle_bist_rev4 and grackle_bist_e6 (29, 30, 30, 30, 30, 29 checks); every figure equal to its recorded run; the five released levels' 23 views each equal release 1.5's list; every own check passed but revision 3's correlation (+3.3 ps); 12990 s on 15 cores (layouts 862 s two at a time, sign-off 12128 s three levels at a time with -j 5), against a predicted 8100 s; figures of the derivative"
 released_add_e6,2026-12-22,layout,,,,,,,"the derivative's 23 views from signoff_release16_clean appended to signoff/released_views.txt (scripts/released_views.py add); released-views passes on that build and released-views-fails fails on one moved DEF cell"
 ci16_clean,2026-12-22,ci,,,,,,,".ci/run on a clean clone of 5fb2ff2 with an empty HOME, alone on the machine: passed in 1120 s on 15 cores (four lanes, make -j 4, sign-off -j 5 a lane)"
+core_reset_rev4,2026-12-23,simulation,,,,,,,"make core-reset-sim and core-reset-sim-fails REVISION=rev4 (and e6, the same counts): 4,144 cases at each of core 943 ps / fabric 2.5 ns, 943 ps / 40 ns and 10 ns / 2.5 ns, 0 failed with the link; without it 650, 4,144 and 0 failed, each on sys_fault[2] and CFG_FAULT; longest ERROR window after the release 14.75 ns (rated) and 52.25 ns (10 ns core), reads at 5 core plus 8 fabric cycles forwarded"
+layout_link_rev4_a,2026-12-22,final,49,0,7,0,0,7627,"revision 4 laid out afresh from its RTL with the link: routed clean, flow setup +49.3 ps, hold +7.3 ps; chain_16 ended on u_boot_list.u_collar.bist_active, so check-scan-clocks failed (mbist scan_out[16] has no timed path)"
+signoff_record_rev4_link_a,2026-12-22,sign-off,55,0,7,0,0,7627,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record on layout_link_rev4_a: 28 passed, gatesim failed on two runs because the source copy was rebuilt by another make call during the run (the same bench and seed pass when repeated); check-scan-clocks and correlation failed"
+layout_link_rev4,2026-12-23,final,54,0,9,0,0,7610,"second layout with SCAN_TAIL_HELD: chain_16 ends on the collar's running flop, check-scan-clocks passes in all four modes; flow setup +54.0 ps, hold +9.2 ps, core clock 516.5 ps at SS, tck 237.0 ps"
+signoff_record_e6_link,2026-12-23,sign-off,58,0,8,0,0,6166,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--record, the derivative with the link: SIGNOFF PASS, 28 checks, every own check passed; shift +85.9 ps, port skew 17.2 ps, 41.40 mW, IR VDD 1.09% VSS 1.41%; 19 min for the sign-off command"
+signoff_record_rev4_link,2026-12-23,sign-off,73,0,9,0,0,7610,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record on layout_link_rev4: SIGNOFF PASS, 29 checks; shift +91.4 ps, port skew 23.5 ps, 47.99 mW (goal 55.0), IR VDD 1.17% VSS 0.87%; every own check passed but the correlation (six shift paths, flow up to 6.3 ps above sign-off)"

@@ -32,21 +32,21 @@ grackle_bist_1g3,synth_cells,37517
 grackle_bist_1g3,timed_endpoints,99744
 grackle_bist_1g3,wire_length_um,374831
 grackle_bist_e6,bench_march_cycles,40960
-grackle_bist_e6,bench_workload_end_ns,38855
-grackle_bist_e6,bench_workload_start_ns,226
-grackle_bist_e6,cell_area_um2,6115
+grackle_bist_e6,bench_workload_end_ns,38870
+grackle_bist_e6,bench_workload_start_ns,240
+grackle_bist_e6,cell_area_um2,6165.94
 grackle_bist_e6,core_area_um2,16968.3
 grackle_bist_e6,die_area_um2,17346.7
-grackle_bist_e6,excepted_endpoints,11574
+grackle_bist_e6,excepted_endpoints,11601
 grackle_bist_e6,exceptions,33
-grackle_bist_e6,hold_slack_ns,0.007102
+grackle_bist_e6,hold_slack_ns,0.0084
 grackle_bist_e6,max_delays_ns,0.943
 grackle_bist_e6,period_ns,0.943
-grackle_bist_e6,power_mw,41.1577
-grackle_bist_e6,setup_slack_ns,0.056257
-grackle_bist_e6,synth_cells,29253
-grackle_bist_e6,timed_endpoints,80472
-grackle_bist_e6,wire_length_um,319727
+grackle_bist_e6,power_mw,41.4038
+grackle_bist_e6,setup_slack_ns,0.057939
+grackle_bist_e6,synth_cells,29271
+grackle_bist_e6,timed_endpoints,80532
+grackle_bist_e6,wire_length_um,320203
 grackle_bist_rev2,bench_march_cycles,40960
 grackle_bist_rev2,bench_workload_end_ns,38863
 grackle_bist_rev2,bench_workload_start_ns,230
@@ -80,18 +80,18 @@ grackle_bist_rev3,synth_cells,35732
 grackle_bist_rev3,timed_endpoints,100080
 grackle_bist_rev3,wire_length_um,374622
 grackle_bist_rev4,bench_march_cycles,40960
-grackle_bist_rev4,bench_workload_end_ns,38863
-grackle_bist_rev4,bench_workload_start_ns,230
-grackle_bist_rev4,cell_area_um2,7623.15
+grackle_bist_rev4,bench_workload_end_ns,38877
+grackle_bist_rev4,bench_workload_start_ns,244
+grackle_bist_rev4,cell_area_um2,7610.25
 grackle_bist_rev4,core_area_um2,19339.1
 grackle_bist_rev4,die_area_um2,19743.6
-grackle_bist_rev4,excepted_endpoints,13774
+grackle_bist_rev4,excepted_endpoints,13781
 grackle_bist_rev4,exceptions,33
-grackle_bist_rev4,hold_slack_ns,0.006502
+grackle_bist_rev4,hold_slack_ns,0.008816
 grackle_bist_rev4,max_delays_ns,0.943
 grackle_bist_rev4,period_ns,0.943
-grackle_bist_rev4,power_mw,47.9604
-grackle_bist_rev4,setup_slack_ns,0.017001
-grackle_bist_rev4,synth_cells,35672
-grackle_bist_rev4,timed_endpoints,100080
-grackle_bist_rev4,wire_length_um,375068
+grackle_bist_rev4,power_mw,47.9871
+grackle_bist_rev4,setup_slack_ns,0.072855
+grackle_bist_rev4,synth_cells,35721
+grackle_bist_rev4,timed_endpoints,100120
+grackle_bist_rev4,wire_length_um,374296
