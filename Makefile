@@ -91,10 +91,11 @@ endef
 # RELEASED VIEWS
 # The released levels' views (routed database, DEF, netlist, parasitics, GDS without its time
 # stamps, and the hand-off package) stay as their release built them, release 1.5 for both grades
-# and revisions 2 and 3: every build of such a level compares what it wrote with the committed
-# list, and fails on any difference.
+# and revisions 2 and 3 and release 1.7 for revision 4 and the derivative: every build of such a
+# level compares what it wrote with the committed list, and fails on any difference.
 LEVEL_NAME         = $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
-RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3
+RELEASED_LEVELS    = grackle_bist grackle_bist_1g3 grackle_bist_rev2 grackle_bist_rev3 grackle_bist_rev4 \
+                     grackle_bist_e6
 RELEASED_LEVEL     = $(filter $(LEVEL_NAME),$(RELEASED_LEVELS))
 RELEASED_VIEWS     = signoff/released_views.txt
 define released_views

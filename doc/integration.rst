@@ -16,9 +16,10 @@ and 1.3 GHz (769 ps), which differ only where section Speed grades says.
 Release 1.2 moves the 1.06 GHz grade to revision 2, which section Taking
 revision 2 covers, and release 1.3 to revision 3, a new layout of the same
 function with spare cells (section Taking revision 3). Release 1.4 completes
-revision 3 with clock gating in its RTL and a new layout, and revision 4 adds
-the refused-write fault and the link across core reset in a new layout of its
-own (section Taking revision 4). Release 1.6 adds the six-engine derivative
+revision 3 with clock gating in its RTL and a new layout. Release 1.7 moves
+the 1.06 GHz grade to revision 4, which adds the refused-write fault and the
+link across core reset in a new layout of its own (section Taking revision
+4). Release 1.6 adds the six-engine derivative
 ``grackle_bist_e6``, a separate part with revision 4's function in a smaller
 outline (section Taking the six-engine part).
 

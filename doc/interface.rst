@@ -971,7 +971,8 @@ revision IDCODE         ``LT_SIGNATURE``
 
 Revision 2 of the 1.06 GHz grade is made by an ECO of that grade's routed
 layout of release 1.1, and revision 3 is a new layout of revision 2's function
-with spare cells, and from release 1.4 with clock gates. Release 1.3's layout
+with spare cells, and from release 1.4 with clock gates. Release 1.7's revision 4 is a new layout of its own RTL,
+which replaces release 1.5's metal-only change. Release 1.3's layout
 of revision 3 was not signed off, and release 1.4 replaces it. The 1.3 GHz
 grade stays at revision 1:
 
@@ -983,6 +984,7 @@ release  1.06 GHz grade     1.3 GHz grade
 1.3      revision 3         revision 1
 1.4      revision 3, gated  revision 1
 1.5      revision 4 (ECO)   revision 1
+1.7      revision 4         revision 1
 ======== ================== ================
 
 Six-engine derivative

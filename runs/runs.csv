@@ -111,3 +111,7 @@ signoff_record_rev4_link_a,2026-12-22,sign-off,55,0,7,0,0,7627,"make signoff-gra
 layout_link_rev4,2026-12-23,final,54,0,9,0,0,7610,"second layout with SCAN_TAIL_HELD: chain_16 ends on the collar's running flop, check-scan-clocks passes in all four modes; flow setup +54.0 ps, hold +9.2 ps, core clock 516.5 ps at SS, tck 237.0 ps"
 signoff_record_e6_link,2026-12-23,sign-off,58,0,8,0,0,6166,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--record, the derivative with the link: SIGNOFF PASS, 28 checks, every own check passed; shift +85.9 ps, port skew 17.2 ps, 41.40 mW, IR VDD 1.09% VSS 1.41%; 19 min for the sign-off command"
 signoff_record_rev4_link,2026-12-23,sign-off,73,0,9,0,0,7610,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--record on layout_link_rev4: SIGNOFF PASS, 29 checks; shift +91.4 ps, port skew 23.5 ps, 47.99 mW (goal 55.0), IR VDD 1.17% VSS 0.87%; every own check passed but the correlation (six shift paths, flow up to 6.3 ps above sign-off)"
+release17_layouts,2026-12-23,layout,,,,,,,"make -j 2 layout-rev3 layout-base layout-rev4 layout-rev2 layout-1g3 layout-e6 on a clean clone of 3813875: 523 s; the four levels of release 1.5 equal its 23 views each, revision 4 and the derivative equal their recorded runs' 23 views each"
+signoff_release17_rev4,2026-12-23,sign-off,73,0,9,0,0,7610,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--release on the clean clone of 3813875 (release 1.7): SIGNOFF PASS with the release bars, 30 checks, record 18 of 18; own checks passed but the correlation (six shift paths up to 6.3 ps above sign-off); 1303 s"
+signoff_release17_e6,2026-12-23,sign-off,58,0,8,0,0,6166,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--release on the clean clone of 3813875 (release 1.7): SIGNOFF PASS with the release bars, 29 checks, record 18 of 18; every own check passed; 987 s"
+released_add_link,2026-12-23,layout,,,,,,,"signoff/released_views.txt: the rows of grackle_bist_rev4 and grackle_bist_e6 dropped (scripts/released_views.py drop) and their 23 views each from the release 1.7 runs added; released-views passes on both builds"
