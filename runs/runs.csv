@@ -115,3 +115,4 @@ release17_layouts,2026-12-23,layout,,,,,,,"make -j 2 layout-rev3 layout-base lay
 signoff_release17_rev4,2026-12-23,sign-off,73,0,9,0,0,7610,"make signoff-grade REVISION=rev4 SIGNOFF_ARGS=--release on the clean clone of 3813875 (release 1.7): SIGNOFF PASS with the release bars, 30 checks, record 18 of 18; own checks passed but the correlation (six shift paths up to 6.3 ps above sign-off); 1303 s"
 signoff_release17_e6,2026-12-23,sign-off,58,0,8,0,0,6166,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--release on the clean clone of 3813875 (release 1.7): SIGNOFF PASS with the release bars, 29 checks, record 18 of 18; every own check passed; 987 s"
 released_add_link,2026-12-23,layout,,,,,,,"signoff/released_views.txt: the rows of grackle_bist_rev4 and grackle_bist_e6 dropped (scripts/released_views.py drop) and their 23 views each from the release 1.7 runs added; released-views passes on both builds"
+ci17_clean,2026-12-23,ci,,,,,,,".ci/run on a clean clone of 18758ee with an empty HOME, alone on the machine: passed in 522 s on 15 cores (four lanes), the core-reset sweep of revision 4 with its failing case and of the derivative among the checks"

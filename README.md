@@ -168,9 +168,8 @@ six-engine derivative's model, unit, bench, coverage, mutant and assertion
 checks, its core-reset sweep, its placement with the floorplan check and its
 early run. Each own check has a
 `-fails` target that shows it failing on a bad input. `.ci/run` on a clean
-clone of `5fb2ff2` with an empty `HOME` passed in 1,120 s on 15 cores, alone
-on the machine (`ci16_clean`, 995 s on `1c83bbd`). Later commits change
-records and documents only.
+clone of `18758ee` with an empty `HOME` passed in 522 s on 15 cores, alone on
+the machine (`ci17_clean`). Later commits change records and documents only.
 
 `make signoff` builds all six levels from their RTL to GDS with their hand-off
 packages, two layouts at a time, then runs the whole sign-off command on each,
