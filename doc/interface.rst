@@ -202,7 +202,8 @@ stays low during core reset and rises within 6 cycles of ``clk_core`` after
 high while the port waits for a header and during a load, and falls after the
 checksum record of a correct load. After a checksum fault it is low until the
 owner register is IDLE again, at most 7 cycles after the checksum record is
-transferred, and after an invalid header it stays high. It can drop for a cycle during a load and
+transferred or after ``sys_busy`` rises at the header's grant, whichever is
+later, and after an invalid header it stays high. It can drop for a cycle during a load and
 while a header waits for the owner register, and it is low while macro BIST
 holds the macros (from the cycle after the owner register passes to MBIST). A
 record that arrives in the cycle in which ``sys_boot_ready`` falls is held in the
@@ -235,6 +236,13 @@ The last record is the checksum, which must equal the XOR of the header and
 every load record. A header with all lengths zero is followed directly by its
 checksum (equal to the header) and runs what the macros already hold.
 
+The port checks the checksum record only once the owner register has granted
+the header, which ``sys_busy`` shows by rising. While a header waits for the
+grant, the port takes at most the one record that follows it, into its input
+register. For a header with words that record is a load record, so the
+checksum record is taken after the grant; for a header with all lengths zero
+it is the checksum record, which is then checked at the grant.
+
 Errors
 ~~~~~~
 
@@ -251,9 +259,11 @@ written before the fault keep their new contents.
 
 After a correct checksum the owner register passes to SEQ and the boot sequence
 starts at HEAD in the boot list, unless SKIP is ``0xA``. Then no sequence runs:
-``sys_done`` rises 3 cycles after the checksum record is transferred, and the
-owner register returns to IDLE and ``sys_busy`` falls once the last load write
-is answered, at most 4 cycles later, so STATUS can show BUSY and DONE together.
+``sys_done`` rises 3 cycles after the checksum record is transferred or after
+``sys_busy`` rises at the header's grant, whichever is later, and the owner
+register returns to IDLE and ``sys_busy`` falls once the last load write is
+answered, at most 4 cycles after ``sys_done`` rises (in the same cycle when
+the load has no words), so STATUS can show BUSY and DONE together.
 The port takes no further header until the next core reset, except after a
 boot fault.
 
