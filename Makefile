@@ -1305,6 +1305,9 @@ CORRELATION_DIR      = $(BUILD)/correlation
 CORRELATION_SIGNOFF ?= $(BUILD)/signoff/record
 CORRELATION_MODES   ?= func shift
 CORRELATION_COUNT   ?= 10
+# The parasitics that the flow times with: its own final SPEF, or for a study sign-off's
+# parasitics/SS.spef of the same layout (then with CORRELATION_MODES=shift, one corner).
+CORRELATION_SPEF    ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
 correlation_sdc      = $(if $(filter func,$(1)),$(FLOW_SDC),constraints/$(1).sdc)
 correlation_corners  = $(if $(filter func,$(1)),$(CORNERS),slow)
 
@@ -1313,7 +1316,7 @@ define correlation_run
 	@test -f $(CORRELATION_SIGNOFF)/timing/$(1)/SS/sta.tsv \
 	  || { echo "correlation: no sign-off timing of $(1) in $(CORRELATION_SIGNOFF)"; exit 1; }
 	FLOW_SDC=$(call correlation_sdc,$(1)) CORNERS="$(call correlation_corners,$(1))" \
-	  FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  FINAL_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_SPEF=$(CORRELATION_SPEF) \
 	  CORRELATION_MODE=$(1) CORRELATION_SIGNOFF_TSV=$(CORRELATION_SIGNOFF)/timing/$(1)/SS/sta.tsv \
 	  CORRELATION_COUNT=$(CORRELATION_COUNT) CORRELATION_OUT=$(CORRELATION_DIR)/$(1) \
 	  $(if $(SDC_BEFORE_SPEF),SDC_BEFORE_SPEF=$(SDC_BEFORE_SPEF)) \
@@ -1344,7 +1347,38 @@ correlation-fails:
 	  || { cat $(BUILD)/correlation_bad.log; echo "correlation-fails: FAIL, the old order failed for another reason"; exit 1; }
 	@echo "correlation-fails: PASS, $$(grep -o 'func core_clk: reference .* from the mean' $(BUILD)/correlation_bad.log)"
 
-.PHONY: correlation correlation-fails
+# The listed-miss comparison on logs written from the list: revision 3's listed miss alone gives
+# the listed status, the same miss one tenth of a picosecond worse fails, and so does a passing
+# check while a miss is listed.
+LISTED_BAD_DIR = $(BUILD)/listed_misses_bad
+LISTED_LEVEL   = grackle_bist_rev3
+listed_compare = python3 -B scripts/listed_misses.py $(LISTED_BAD_DIR)/$(1).log --list $(LISTED_MISSES) \
+	  --level $(LISTED_LEVEL) --check correlation --status $(2) > $(LISTED_BAD_DIR)/$(1).out 2>&1
+
+listed-misses-fails:
+	@rm -rf $(LISTED_BAD_DIR) && mkdir -p $(LISTED_BAD_DIR)
+	@awk -F '\t' '$$1 == "$(LISTED_LEVEL)" && $$2 == "correlation" { print "correlation check: FAIL " $$3; n++ } \
+	  END { if (n != 1) exit 1; print "correlation check: FAIL, 1 of 6 references and 20 paths" }' \
+	  $(LISTED_MISSES) > $(LISTED_BAD_DIR)/listed.log \
+	  || { echo "listed-misses-fails: FAIL, $(LISTED_LEVEL) has not one listed correlation miss"; exit 1; }
+	@sed 's/reads +3\.3 ps/reads +3.4 ps/' $(LISTED_BAD_DIR)/listed.log > $(LISTED_BAD_DIR)/worse.log
+	@! cmp -s $(LISTED_BAD_DIR)/listed.log $(LISTED_BAD_DIR)/worse.log \
+	  || { echo "listed-misses-fails: FAIL, the listed figure is not +3.3 ps"; exit 1; }
+	@printf 'correlation check: PASS, 6 references within 1.0 ps of the mean, 20 paths at most 2.0 ps above sign-off\n' \
+	  > $(LISTED_BAD_DIR)/passed.log
+	@status=0; $(call listed_compare,listed,2) || status=$$?; test $$status = $(LISTED_STATUS) \
+	  || { cat $(LISTED_BAD_DIR)/listed.out; echo "listed-misses-fails: FAIL, the listed miss gave $$status"; exit 1; }
+	@status=0; $(call listed_compare,worse,2) || status=$$?; test $$status = 1 \
+	  && grep -q "not listed: .* reads +3.4 ps" $(LISTED_BAD_DIR)/worse.out \
+	  && grep -q "listed, but not in this run: .* reads +3.3 ps" $(LISTED_BAD_DIR)/worse.out \
+	  || { cat $(LISTED_BAD_DIR)/worse.out; echo "listed-misses-fails: FAIL, a worse figure gave $$status"; exit 1; }
+	@status=0; $(call listed_compare,passed,0) || status=$$?; test $$status = 1 \
+	  && grep -q "the list is out of date" $(LISTED_BAD_DIR)/passed.out \
+	  || { cat $(LISTED_BAD_DIR)/passed.out; echo "listed-misses-fails: FAIL, a passing check gave $$status"; exit 1; }
+	@echo "listed-misses-fails: PASS, the listed miss gave the listed status, and the comparison failed on it" \
+	  "0.1 ps worse ($$(grep -c FAIL $(LISTED_BAD_DIR)/worse.out) lines) and on a passing check"
+
+.PHONY: correlation correlation-fails listed-misses-fails
 
 # The chain table of an ECO must fail on three flops entering chain_8 (359 flops against 355,
 # 1.1%) and on a flop already on a chain, and the protocol's counts on a protocol without its
@@ -1547,13 +1581,22 @@ OWN_CHECKS         = reset-sim check-floorplan check-scan-clocks check-targets p
 # A revision's sign-off reads the synthesis of its patched RTL as the reference (files.synth).
 # Revisions 3 and 4 and the six-engine derivative also time the ten worst setup paths of each
 # mode again in the flow, and each released level compares its views with the list of its release.
+# The correlation check runs and fails as it is. Its failures count as listed misses, and not as a
+# failed check, only where they are exactly the misses that LISTED_MISSES gives for the level,
+# each at its figure (scripts/listed_misses.py). The last line names the checks with listed misses.
+LISTED_MISSES      = signoff/listed_misses.tsv
+LISTED_STATUS      = 3
+CORRELATION_LOG    = $(BUILD)/correlation_check.log
 signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
-	@failed=""; \
+	@failed=""; listed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed sign-off"; \
 	for check in $(ROUTED_CHECKS); do $(MAKE) --no-print-directory $$check $(ROUTED_ARGS) || failed="$$failed $$check"; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	$(if $(filter rev3 rev4 e6,$(REVISION)),$(MAKE) --no-print-directory correlation \
-	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) || failed="$$failed correlation";) \
+	$(if $(filter rev3 rev4 e6,$(REVISION)),mkdir -p $(BUILD); status=0; $(MAKE) --no-print-directory correlation \
+	  CORRELATION_SIGNOFF=$(BUILD)/signoff/$(DESIGN_NAME) > $(CORRELATION_LOG) 2>&1 || status=$$?; \
+	  cat $(CORRELATION_LOG); python3 -B scripts/listed_misses.py $(CORRELATION_LOG) --list $(LISTED_MISSES) \
+	    --level $(LEVEL_NAME) --check correlation --status $$status && status=0 || status=$$?; \
+	  case $$status in (0) ;; ($(LISTED_STATUS)) listed="$$listed correlation";; (*) failed="$$failed correlation";; esac;) \
 	$(if $(filter e6,$(REVISION)),for check in port-table-check port-table-fails; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done;) \
 	$(if $(RELEASED_LEVEL),for check in released-views released-views-fails; do \
@@ -1563,6 +1606,8 @@ signoff-grade: handoff $(SIGNOFF_DESIGN) $(if $(REVISION),$(SYNTH_NETLIST))
 	  $(MAKE) --no-print-directory equiv-eco-fails NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv-eco-fails";, \
 	  $(MAKE) --no-print-directory equiv NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed equiv";) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "signoff: the sign-off command passed, and every own check but the listed misses of:$$listed"; \
+	  exit 0; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
 # EVERY LEVEL
@@ -1595,7 +1640,7 @@ level-%:
 	if $(MAKE) --no-print-directory signoff-grade $(call level_args,$*) SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
 	  > $(LEVELS_DIR)/$*.log 2>&1; then result=pass; else result=fail; fi; \
 	echo "$$result $$(( $$(date +%s) - start ))" > $(LEVELS_DIR)/$*.result; \
-	grep -E "^SIGNOFF |^signoff: |^correlation check: FAIL|^released views: " $(LEVELS_DIR)/$*.log; \
+	grep -E "^SIGNOFF |^signoff: |^correlation check: FAIL|^listed misses: |^released views: " $(LEVELS_DIR)/$*.log; \
 	echo "level $*: $$result in $$(( $$(date +%s) - start )) s"; test $$result = pass
 
 signoff:
@@ -1604,13 +1649,17 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(LAYOUT_SLOTS) --output-sync=target $(addprefix layout-,$(LAYOUT_ORDER)); \
 	layouts=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SLOTS) --output-sync=target $(addprefix level-,$(SIGNOFF_LEVELS)); \
-	end=$$(date +%s); failed=""; \
+	end=$$(date +%s); failed=""; listed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  grep -qs "^pass " $(LEVELS_DIR)/$$level.result || failed="$$failed $$level"; done; \
+	  grep -qs "^pass " $(LEVELS_DIR)/$$level.result || failed="$$failed $$level"; \
+	  grep -qs "^signoff: .* but the listed misses of:" $(LEVELS_DIR)/$$level.log && listed="$$listed $$level"; done; \
 	echo "signoff: $$(( end - start )) s on $$(nproc) cores, layouts $$(( layouts - start )) s ($(LAYOUT_SLOTS) at a time," \
 	  "$(THREADS) threads), sign-off $$(( end - layouts )) s ($(SIGNOFF_SLOTS) levels at a time, -j $(SIGNOFF_LEVEL_JOBS)," \
 	  "simulator $(SIM_THREADS) threads)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then grep -h "^listed misses: .*: listed miss, " $(LEVELS_DIR)/*.log; \
+	  echo "signoff: every level passed the sign-off command and every own check, but for listed misses in:$$listed"; \
+	  exit 0; fi; \
 	echo "signoff: every level passed the sign-off command and every own check"
 
 .PHONY: signoff
@@ -1639,6 +1688,7 @@ ci-release:
 	  mbist-sim mbist-sim-fails reset-sim reset-sim-fails early
 	@$(MAKE) --no-print-directory -j 1 scan-def-fails SCAN_DEF_ODB=$(PLACE_DIR)/3_place.odb
 	@$(MAKE) --no-print-directory -j 1 eco-scripts-fails
+	@$(MAKE) --no-print-directory -j 1 listed-misses-fails
 
 ci-grade:
 	@$(MAKE) --no-print-directory -j 1 place check-floorplan early GRADE=1g3

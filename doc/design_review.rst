@@ -344,7 +344,10 @@ at the commit that the README names and passed.
        The hand-off views read the parasitics before the constraints and again
        after them.
      - flow-to-sign-off correlation of the ten worst setup paths on revision
-       3's routed layout (``make correlation REVISION=rev3``, passes)
+       3's routed layout (``make correlation REVISION=rev3``): its six
+       reference registers lie within 0.1 ps of their clocks' mean arrivals;
+       the check fails on one shift path that the flow's extraction reads
+       3.3 ps fast, a listed miss
    * - R31
      - The clock stage takes every macro's clock pin off the clock and hangs
        it on a trunk buffer of its own. With a gate in the SRAM wrapper the

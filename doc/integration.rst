@@ -50,6 +50,16 @@ file                                             contents
                                                  (IEEE 1687)
 ================================================ ==================================================
 
+The SPEF is the flow's own extraction. Sign-off extracts again, and on long
+M6 and M7 wires its parasitics read slower: the flow's SPEF reads revision 3's
+shift path from ``scan_in[0]`` to the TAP's ``tdo`` flop 3.3 ps faster than
+sign-off, and revision 4's same path and five paths from ``rst_core_n`` to the
+register bank's ``bus_rdata`` 3.6 to 6.3 ps faster (about 92 ps and 164 to
+208 ps of slack at sign-off). A top timed with this SPEF should keep that
+margin on paths through these wires. Of the worst setup paths compared, the
+1.06 and 1.3 GHz grades' read at most 2.1 ps faster than sign-off and the
+derivative's at most 2 ps.
+
 Each Liberty view is written in a session that holds its corner alone, without
 the input driver, so that the top adds its own. ``make view-check`` times every
 port of the view and of the routed block with each port at its clock's edge.

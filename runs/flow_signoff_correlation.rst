@@ -349,7 +349,7 @@ flow extraction              scan_in to tdo  worst of 100,  worst of 100,
                                              func           shift
 ===========================  ==============  =============  =============
 final stage (50 ohm pieces)         +3.3 ps        -3.9 ps        +3.3 ps
-pieces of 200 / 400 ohm        +3.2 / +3.0 ps
+pieces of 200 / 400 ohm      +3.2 / +3.0 ps
 pieces of 1 kohm                    +1.7 ps        -3.6 ps        +1.7 ps
 nets left whole (1 Mohm)            +1.2 ps        -2.2 ps        +1.2 ps
 ===========================  ==============  =============  =============
@@ -367,3 +367,77 @@ check read the same parasitics, and the check compares them with sign-off's run
 of revision 4 (``runs/eco_rev4.rst``). Re-extracting inside the check alone was
 tried and also passes on revision 3, but the final stage's own reports would
 still read the path 3.3 ps fast, so it was not kept.
+
+Revision 4's new layout
+-----------------------
+
+Revision 4's layout of release 1.7 extracts nets whole (``RCX_MAX_RES`` in
+``flow/settings_rev4.mk``) and still reads six shift paths more than 2 ps above
+sign-off. Both levels were rebuilt from the RTL of this tree (``make
+layout-rev3 layout-rev4``, 237 and 224 s), and their routed databases, DEFs,
+netlists, SPEFs, GDS and hand-off views equal the released ones (``make
+released-views``, 23 of 23 views each). Sign-off's timing was made again with
+``signoff run --only slack`` on each (``rev3_slack_rebuilt``,
+``rev4_slack_rebuilt``: 84 of 84 items each, setup +63.2 and +72.9 ps, as in the
+recorded runs), and ``make correlation`` against those runs gave the recorded
+figures:
+
+=====================================================  ========  ==========  ==========  ====================
+path (shift, setup at SS)                              sign-off  flow, own   difference  flow with sign-off's
+                                                                 parasitics              parasitics
+=====================================================  ========  ==========  ==========  ====================
+rev 3: ``scan_in[0]`` to ``u_tap.tdo``/SI                 92.6       95.9       +3.3     92.6 (above)
+rev 4: ``scan_in[0]`` to ``u_tap.tdo``/SI                163.8      169.8       +5.9     163.5 (-0.3)
+rev 4: ``rst_core_n`` to ``u_regs.bus_rdata[27]``        191.8      196.7       +4.8     192.6 (+0.7)
+rev 4: ``rst_core_n`` to ``u_regs.bus_rdata[29]``        202.3      207.1       +4.8     203.2 (+0.9)
+rev 4: ``rst_core_n`` to ``u_regs.bus_rdata[28]``        203.8      207.3       +3.6     204.4 (+0.7)
+rev 4: ``rst_core_n`` to ``u_regs.bus_rdata[23]``        205.6      211.3       +5.7     206.3 (+0.7)
+rev 4: ``rst_core_n`` to ``u_regs.bus_rdata[22]``        208.3      214.6       +6.3     209.0 (+0.7)
+=====================================================  ========  ==========  ==========  ====================
+
+The last column is ``rev4_signoff_spef``: the same check on revision 4's routed
+database with sign-off's ``parasitics/SS.spef`` of ``rev4_slack_rebuilt`` in
+place of the flow's SPEF::
+
+   make correlation REVISION=rev4 CORRELATION_MODES=shift \
+     CORRELATION_SIGNOFF=build/rev4/signoff/slack \
+     CORRELATION_SPEF=build/rev4/signoff/slack/parasitics/SS.spef \
+     CORRELATION_DIR=build/rev4/correlation_signoff_spef
+
+All ten shift paths then read from 0.3 ps below to 0.9 ps above sign-off and
+the verdict passes, so revision 4's gap lies in the parasitics, not in the
+timer or the constraints. The reference registers agree within 0.1 ps of
+their means in both sessions. Stage by stage:
+
+- ``scan_in[0]`` to ``tdo``: with the flow's parasitics the tck tree reads
+  3.9 ps faster to the launch reference register and 3.6 ps faster to the
+  ``tdo`` flop, and the data path 4.5 ps faster, 2.1 ps of it on the last wire
+  (9.3 against 11.4 ps, slew 45.8 against 51.6 ps at the pin).
+- ``rst_core_n`` to ``bus_rdata[22]``: the fifteen stages read from 0.7 ps
+  slower to 1.7 ps faster each, 4.9 ps faster over the path. The largest
+  gaps lie on the stages of slow slew (``AO22x2``, ``OR4x2``, ``AO21x1``, 1.0
+  to 1.7 ps each), and the endpoint's setup time reads 0.7 ps shorter.
+
+Listed misses
+-------------
+
+Only other parasitics in the flow can bring these paths within the limit, and
+the flow's SPEF is a released view of revisions 3 and 4 (``make
+released-views``), as is every view made from it. Neither miss is met, and
+the check keeps its limits of 1 and 2 ps. Its seven failures are listed misses
+in ``signoff/listed_misses.tsv``, each with the text and figure that the check
+prints and its reason. ``make signoff-grade`` runs the check as it is and
+then compares its failures with the list (``scripts/listed_misses.py``). The
+level passes only if the check fails on exactly the listed failures, each at
+its listed figure, and its last line then names the check. A failure that is
+not listed, a changed figure, a listed miss that does not occur, a passing
+check with misses listed, or a log without a verdict fails the level.
+
+The comparison was run on the logs of the two rebuilt levels: revision 3
+gave its one listed miss and revision 4 its six, each at its listed figure,
+and revision 4's log compared as the derivative's failed with six failures
+not listed. ``make listed-misses-fails`` writes revision 3's listed miss into
+a log and shows the comparison passing it with the listed status, failing it
+0.1 ps worse (``+3.4 ps``: not listed, and the listed ``+3.3 ps`` not in the
+run), and failing a passing check while the miss is listed. No whole sign-off
+run was made for this section.

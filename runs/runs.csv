@@ -116,3 +116,6 @@ signoff_release17_rev4,2026-12-23,sign-off,73,0,9,0,0,7610,"make signoff-grade R
 signoff_release17_e6,2026-12-23,sign-off,58,0,8,0,0,6166,"make signoff-grade REVISION=e6 SIGNOFF_ARGS=--release on the clean clone of 3813875 (release 1.7): SIGNOFF PASS with the release bars, 29 checks, record 18 of 18; every own check passed; 987 s"
 released_add_link,2026-12-23,layout,,,,,,,"signoff/released_views.txt: the rows of grackle_bist_rev4 and grackle_bist_e6 dropped (scripts/released_views.py drop) and their 23 views each from the release 1.7 runs added; released-views passes on both builds"
 ci17_clean,2026-12-23,ci,,,,,,,".ci/run on a clean clone of 18758ee with an empty HOME, alone on the machine: passed in 522 s on 15 cores (four lanes), the core-reset sweep of revision 4 with its failing case and of the derivative among the checks"
+rev3_slack_rebuilt,2026-12-23,sign-off,63,,7,,,,"signoff run --only slack on revision 3 rebuilt from this tree (views equal release 1.4's): 84 of 84 items, setup +63.2 ps, hold +6.5 ps; make correlation against it: one shift path +3.3 ps above sign-off (listed miss)"
+rev4_slack_rebuilt,2026-12-23,sign-off,73,,9,,,,"signoff run --only slack on revision 4 rebuilt from this tree (views equal release 1.7's): 84 of 84 items, setup +72.9 ps, hold +8.8 ps; make correlation against it: six shift paths +3.6 to +6.3 ps above sign-off (listed misses)"
+rev4_signoff_spef,2026-12-23,correlation,,,,,,,"make correlation on revision 4's routed database with sign-off's SS.spef of rev4_slack_rebuilt in place of the flow's SPEF, shift: the ten paths -0.3 to +0.9 ps from sign-off, verdict passes; the gap lies in the parasitics"
