@@ -439,5 +439,16 @@ and revision 4's log compared as the derivative's failed with six failures
 not listed. ``make listed-misses-fails`` writes revision 3's listed miss into
 a log and shows the comparison passing it with the listed status, failing it
 0.1 ps worse (``+3.4 ps``: not listed, and the listed ``+3.3 ps`` not in the
-run), and failing a passing check while the miss is listed. No whole sign-off
-run was made for this section.
+run), and failing a passing check while the miss is listed.
+
+``make signoff`` on a clean clone of ``25e785f`` with an empty ``HOME``
+(``signoff43_clean``) built the six levels (686 s, two at a time) and signed
+them off three at a time in 6,698 s in all, exit status 0. Each level gave
+SIGNOFF PASS and equal released views. Revision 3's level ended with its one
+listed miss (+3.3 ps) and revision 4's with its six (+3.6 to +6.3 ps), each at
+its listed figure, the derivative's check passed with none listed, and the
+last line read:
+
+.. code-block:: text
+
+   signoff: every level passed the sign-off command and every own check, but for listed misses in: rev3 rev4

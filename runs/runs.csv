@@ -119,3 +119,5 @@ ci17_clean,2026-12-23,ci,,,,,,,".ci/run on a clean clone of 18758ee with an empt
 rev3_slack_rebuilt,2026-12-23,sign-off,63,,7,,,,"signoff run --only slack on revision 3 rebuilt from this tree (views equal release 1.4's): 84 of 84 items, setup +63.2 ps, hold +6.5 ps; make correlation against it: one shift path +3.3 ps above sign-off (listed miss)"
 rev4_slack_rebuilt,2026-12-23,sign-off,73,,9,,,,"signoff run --only slack on revision 4 rebuilt from this tree (views equal release 1.7's): 84 of 84 items, setup +72.9 ps, hold +8.8 ps; make correlation against it: six shift paths +3.6 to +6.3 ps above sign-off (listed misses)"
 rev4_signoff_spef,2026-12-23,correlation,,,,,,,"make correlation on revision 4's routed database with sign-off's SS.spef of rev4_slack_rebuilt in place of the flow's SPEF, shift: the ten paths -0.3 to +0.9 ps from sign-off, verdict passes; the gap lies in the parasitics"
+ci43_clean,2026-12-23,ci,,,,,,,".ci/run on a clean clone of 25e785f with an empty HOME, alone on the machine: passed in 750 s on 15 cores (four lanes), listed-misses-fails among the checks"
+signoff43_clean,2026-12-23,sign-off,,,,,,,"make signoff on a clean clone of 25e785f with an empty HOME: exit 0 in 6698 s on 15 cores (layouts 686 s, sign-off 6012 s, 3 levels at a time, -j 5); SIGNOFF PASS at all six levels, released views equal at all six; correlation failed on rev3 (1 path +3.3 ps) and rev4 (6 paths +3.6 to +6.3 ps), each failure a listed miss at its figure; every other own check passed"

@@ -181,8 +181,8 @@ six-engine derivative's model, unit, bench, coverage, mutant and assertion
 checks, its core-reset sweep, its placement with the floorplan check and its
 early run. Each own check has a
 `-fails` target that shows it failing on a bad input. `.ci/run` on a clean
-clone of `18758ee` with an empty `HOME` passed in 522 s on 15 cores, alone on
-the machine (`ci17_clean`). Later commits change records and documents only.
+clone of `25e785f` with an empty `HOME` passed in 750 s on 15 cores, alone on
+the machine (`ci43_clean`). Later commits change records and documents only.
 
 `make signoff` builds all six levels from their RTL to GDS with their hand-off
 packages, two layouts at a time, then runs the whole sign-off command on each,
@@ -190,7 +190,11 @@ three levels at a time, with the own checks on each routed netlist and the
 comparison with the released views. A level passes if sign-off passes and every
 own check passes, or if the correlation check fails only on the listed misses
 of that level at their figures; the last lines then list those misses.
-`SIGNOFF_ARGS=--release` applies the
+On a clean clone of `25e785f`, `make signoff` passed
+in 6,698 s on 15 cores (`signoff43_clean`): SIGNOFF PASS at all six levels,
+every released view equal to its list, every own check passed at the 1.06 and
+1.3 GHz grades, revision 2 and the derivative, and revisions 3 and 4 passed with
+their one and six listed misses. `SIGNOFF_ARGS=--release` applies the
 release bars, and `make signoff-grade` takes one level (`GRADE=1g3`, or
 `REVISION=rev2`, `rev3`, `rev4` or `e6`). A revision builds in
 `build/REVISION/` from a copy of `rtl/`, `tb/`, `model/`, `tap/` and `tests/`
